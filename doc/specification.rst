@@ -1,0 +1,293 @@
+Specification
+=============
+
+Elbaite-MDD is a market-data decoder cluster for ASAP7 at 1.171875 GHz. The
+cluster (``mdd_cluster``) holds eight copies of one hardened decoder
+partition (``mdd_decoder``, instances ``u_feed0`` to ``u_feed7``), one per
+25GbE multicast feed, and a thin top that stamps each packet with its receive
+time, merges the eight record streams onto two 256-bit links and runs the
+register ring. The chip uses two clusters, one for each of the A and B feed
+lines. What is seen at the ports and registers is given in the Interface
+document; this one describes how the design produces it.
+
+Partition
+---------
+
+A packet enters at the south edge on ``clk_mac`` and is written into the
+ingress buffer. Once its last beat is in, the prefix pass reads it eight
+bytes a cycle on ``clk_core``, finds each message's length, presence map and
+template ID, and hands the messages in turn to ``E`` template engines. Each
+engine decodes one field a cycle with its own copy of the descriptors. Fields
+that need the previous value of a dictionary key read it from four
+dictionary banks through a crossbar, or take it from the pending-update
+buffer when an older message in flight has written it. The ordering unit
+checks that no message read a key that an older one wrote later, replays the
+message when it did, and retires the records in order to the north edge.
+
+.. list-table:: Units (E = 4)
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ingress buffer
+     - ``mdd_ingress``
+     - AXI4-Stream write side on ``clk_mac``, 256 x 64 buffer in two two-clock macros (even and odd words), packet queue, flow control
+   * - prefix pass
+     - ``mdd_prefix``
+     - Reads packets, parses message headers, assigns tags, dispatches messages and streams their field bytes to the engines, rewinds on replay
+   * - template engine
+     - ``mdd_engine``
+     - Key issue ahead of execution, one field a cycle, record assembly; holds its descriptor copy
+   * - dictionary crossbar
+     - ``mdd_xbar``, ``mdd_bank_arbiter``
+     - E x 4 request crossbar, one arbiter for each bank, the four banks, return crossbar, sweep after reset
+   * - ordering unit
+     - ``mdd_order``
+     - Pending-update buffer with forward match and selects, read logs, replay, commit and drain, retire, record queue
+   * - ring node and registers
+     - ``mdd_ring_node``, ``mdd_decoder_regs``
+     - Ring hop, crossing to ``clk_core``, descriptor access and counters
+
+Messages and tags
+~~~~~~~~~~~~~~~~~
+
+Every message in flight holds a tag from 0 to ``2E-1``. The prefix pass gives
+tags out in order, so the age of a message is its tag's distance from the
+oldest tag in flight (the head). Message tag ``t`` always goes to engine
+``t mod E``, and so each engine holds at most two messages, the one it is
+executing and the next, whose keys it may already be issuing. A packet that
+decodes no message (dropped, oversize or empty) also takes a tag and passes
+through an engine, which turns it into the packet's error record without
+decoding a field.
+
+Prefix pass
+~~~~~~~~~~~
+
+The prefix pass pops one packet at a time from the packet queue and reads the
+buffer two words a cycle, so that a window of 16 bytes is always at hand. At
+each message start it decodes the length, the presence map and the template
+ID, and dispatches the message (tag, template ID, presence map, length,
+number of field bytes, message index, last-in-packet and error flags) to the
+engine of the next tag. It then streams the message's field bytes, up to
+eight a cycle, into that engine's byte queue, and moves to the next message.
+It dispatches at most one message a cycle.
+
+For every tag in flight the prefix pass keeps the message's start byte, its
+packet and its index within the packet. A replay of tag ``R`` sets the next
+tag back to ``R`` and the read position back to ``R``'s start, and the
+messages from ``R`` on are dispatched again. Packets stay in a small packet
+table until their last record retires, so a rewind can reach back into a
+packet that has already been fully dispatched. A packet's buffer words are
+freed when its last record retires.
+
+Template engine
+~~~~~~~~~~~~~~~
+
+The engine has two stages that run apart. Key issue walks the fields of a
+message, reads each descriptor from the engine's 256 x 32 descriptor copy,
+and issues the key of every field that needs the dictionary value (copy
+absent and recorded, increment absent, delta). It pushes each field with its
+descriptor and operand slot into a 16-entry field queue. Execution pops the
+field queue in order, one field a cycle, in two stages: the first takes the
+field's bytes from the byte queue (1 to 10 bytes by the stop bit, the loop
+that sets the engine's rate), and the second applies the operator, writes the
+record slot and sends a changed value to the pending-update buffer.
+
+Key issue runs up to 16 fields ahead of execution. An operand takes six
+cycles from its key (below), so with no bank contention execution never
+waits. Issue holds a key while an earlier field of the same message that
+writes the same key has not yet executed. The later field then finds the
+earlier one's value in the pending-update buffer, which serves a message's
+own writes as well as older messages'. After the last field the engine sends
+the record to the ordering unit. Issue moves on to the next message as soon
+as the current one's keys are out, so messages follow each other without a
+gap.
+
+Operand pipeline
+~~~~~~~~~~~~~~~~
+
+For a key issued in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Crossbar and bank
+     - Ordering unit
+   * - 0
+     - The engine's request register holds key, tag and operand slot
+     -
+   * - 1
+     - The bank's arbiter grants one requester; the winner enters the bank input register
+     -
+   * - 2
+     - The macro reads
+     - The key is matched against every live pending entry; the match and the read-log entry are registered
+   * - 3
+     - The macro output enters the bank output register
+     - The forward select picks the matching entry's value; value and hit are registered
+   * - 4
+     - The return crossbar registers bank value, forwarded value and hit for the engine
+     -
+   * - 5
+     - The engine picks the forwarded value on a hit, else the bank value, into the operand register
+     -
+
+A request that loses arbitration stays in the engine's request register and
+is tried again the next cycle; contention delays the operand but not the
+issue of later keys' descriptors. A flush removes the flushed tags' requests
+from every stage.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank serves one access a cycle. Drains of committed values take the bank
+first, so that a committed value can never be held back by reads. Otherwise
+the bank's arbiter (``mdd_bank_arbiter``) grants the requesting engines in
+rotating priority in ``rev_a``: the engine after the last one granted comes
+first. In ``rev_b`` the oldest requesting message wins. Which engine wins
+changes only the timing, never a record.
+
+Pending-update buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Every value that a field writes enters the pending-update buffer: 14 entries
+for each engine, each with key, value, tag and state. An engine writes only
+into its own 14 entries. An entry is live until it is drained to its bank or
+dropped.
+
+A read of key ``K`` by message ``M`` takes the youngest live entry of ``K``
+written by ``M`` itself or by an older message, else the bank value.
+Committed entries count as older than every message in flight. There is never
+more than one live entry of one key for one message, because a second write
+of a key by the same message drops the first entry, and never more than one
+of one key among committed entries, because of the commit rule below. The
+forward match therefore only has to find the highest age that is not above
+the reader's. Each engine's forward select sits beside the buffer and sends
+one 64-bit value and a hit bit to its engine.
+
+An engine stalls when fewer than two of its entries are free. The oldest
+message always has room in the end, because its entries are committed and
+drain, so no reserve is needed. A younger message that writes more than 14
+keys waits until it is the oldest.
+
+Read logs and replay
+~~~~~~~~~~~~~~~~~~~~
+
+Each tag has a read log of 32 keys, one for each field that a template can
+hold, filled in the cycle of the forward match. Each value written is
+registered and, one cycle later, compared with the read logs of every message
+younger than its writer. When a younger message has logged that key, the
+oldest such message and every message younger than it are flushed: their
+pending entries, read logs, requests, engine state and byte queues are
+dropped, and the prefix pass dispatches them again from the oldest one's
+start. The check runs one cycle after the write so that a read matched in the
+same cycle as the write is already in its log. A read matched after that sees
+the entry. The oldest message is never flushed, so decoding always makes
+progress.
+
+Retire, commit and drain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A message is done three cycles after its engine hands over the record, when
+the conflict checks of all its writes have resolved. The head retires when it
+is done and committed, and its record enters the four-entry record queue.
+
+A message commits when it is the head and no committed entry of an earlier
+message is left. Its entries then become committed at once, and its later
+writes are committed as they are written. Committed entries drain to their
+banks, ahead of reads. An entry stays live for two cycles after its drain is
+granted, so that a read that passed the bank before the write still finds it,
+and so that no entry is reused before the forward select has used it.
+
+Record output
+~~~~~~~~~~~~~
+
+The record queue sends one record a cycle while the partition holds credits.
+A record with ``last`` set that leaves the partition ends its packet's time in
+flight, which the write side counts for its limit of six packets.
+
+Ring node
+~~~~~~~~~
+
+The ring node (``mdd_ring_node``) passes the ring through one register stage
+on ``clk_ring``, decrements the hop count and takes the frames addressed to
+it. An access crosses to ``clk_core`` by a request and acknowledge toggle
+pair with the address and data held in the ring domain. The node takes a
+frame only when no access is in progress and the core side, as seen through a
+synchronizer, is out of reset and not sweeping. Its register block
+(``mdd_decoder_regs``) writes descriptors into all engines' copies, reads
+engine 0's, and holds the counters.
+
+Cluster
+-------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - stamp queues (x 8)
+     - ``mdd_stamp_queue``
+     - Eight entries of 64 bits, pushed with ``time_now`` on each feed's ``pkt_start``, popped by the record that ends the packet
+   * - record FIFOs (x 8)
+     - ``mdd_record_fifo``
+     - Two entries each, with credits to the partition
+   * - merges (x 2)
+     - ``mdd_merge``
+     - Feeds 0 to 3 onto link 0, 4 to 7 onto link 1, oldest receive time first, ties to the lower feed, against the link's credits
+   * - ring node and registers
+     - ``mdd_ring_node``, ``mdd_cluster_regs``
+     - Hop 0 of the ring, link counters
+
+Eight stamp entries cover the six packets that a partition may hold plus the
+two records in its FIFO. Each merge finds the feed whose stamp queue holds
+the oldest stamp (the lower feed on a tie) and sends that feed's FIFO head if
+there is one and the link holds a credit. The comparison is registered, so
+the merge waits one cycle after any change of a stamp queue's head; records
+of one packet share a stamp, so this costs a cycle only at packet edges.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 0.853333 ns (1.171875 GHz)
+     - Decoding, records, stamps, links
+   * - ``clk_mac``
+     - 2.56 ns (390.625 MHz)
+     - Ingress write side
+   * - ``clk_ring``
+     - 10 ns
+     - Register ring
+
+The three clocks are asynchronous to one another. Each reset is synchronized
+into every domain that it clears by ``mdd_reset_sync``, which asserts
+asynchronously and releases after two edges. All other registers use the
+synchronizer's output as a synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. The MAC domain has two: its own and the core reset's,
+which clears the state that the core side reads across the crossing (the
+packet queue, the in-flight count and the packet-start toggle). ``rx_tready``
+is the AND of a register and both of those synchronizers' outputs, so it falls
+as soon as either reset asserts.
+
+Single signals cross through ``mdd_sync`` (two flops). The packet queue and
+the in-flight count cross as Gray-coded pointers, and the buffer words and
+the packet queue's entries are read only after the pointer that covers them
+has crossed. The ring access crosses as a toggle pair with held data.
+
+Clock gates are ``ICGx1`` cells behind ``mdd_clock_gate``, with ``scan_en`` on
+the test enable. They gate the large storage arrays (pending values, read
+logs, the record table and queues, stamp queues and record FIFOs). SRAMs sit
+behind ``mdd_sram_bank``, ``mdd_sram_descriptor`` and ``mdd_sram_ingress``.
+
+Every register is on a scan chain, inserted after the floorplan and stitched
+by location after global placement. Chains never cross clock domains, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
