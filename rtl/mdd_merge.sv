@@ -1,0 +1,130 @@
+// Merges the records of four feeds onto one link in order of receive time.
+// The feed whose stamp queue holds the oldest head stamp (the lower feed on a
+// tie) is the only one that may send, and it sends its FIFO head when the
+// link holds a credit. The six pairwise stamp comparisons are registered to
+// meet the core period, so sending pauses for the cycle after any head change.
+module mdd_merge
+  import mdd_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+
+  input  logic [3:0] stamp_valid,
+  input  logic [3:0][63:0] stamp,
+  input  logic [3:0] stamp_change,
+  output logic [3:0] stamp_pop,
+
+  input  logic [3:0] record_valid,
+  input  logic [3:0][RECORD_W-1:0] record,
+  output logic [3:0] record_pop,
+
+  input  logic link_credit,
+  output logic link_valid,
+  output logic [LINK_RECORD_W-1:0] link_data
+);
+
+  localparam int FEEDS = 4;
+  localparam int CREDIT_W = 4;
+
+  // Feed a goes ahead of feed b, with a numbered below b
+  function automatic logic ahead(
+    input logic valid_a,
+    input logic [63:0] stamp_a,
+    input logic valid_b,
+    input logic [63:0] stamp_b
+  );
+    return valid_a && (!valid_b || (stamp_a <= stamp_b));
+  endfunction
+
+  // Pairwise order
+  logic [FEEDS-1:0] valid_q;
+  logic ahead_01;
+  logic ahead_02;
+  logic ahead_03;
+  logic ahead_12;
+  logic ahead_13;
+  logic ahead_23;
+  logic settling;
+
+  always_ff @(posedge clk) begin
+    ahead_01 <= ahead(stamp_valid[0], stamp[0], stamp_valid[1], stamp[1]);
+    ahead_02 <= ahead(stamp_valid[0], stamp[0], stamp_valid[2], stamp[2]);
+    ahead_03 <= ahead(stamp_valid[0], stamp[0], stamp_valid[3], stamp[3]);
+    ahead_12 <= ahead(stamp_valid[1], stamp[1], stamp_valid[2], stamp[2]);
+    ahead_13 <= ahead(stamp_valid[1], stamp[1], stamp_valid[3], stamp[3]);
+    ahead_23 <= ahead(stamp_valid[2], stamp[2], stamp_valid[3], stamp[3]);
+  end
+
+  // The order registers lag the heads by a cycle, so a head change blocks
+  // the next cycle, in which they still describe the old heads.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_q <= '0;
+      settling <= 1'b0;
+    end else begin
+      valid_q <= stamp_valid;
+      settling <= |stamp_change;
+    end
+  end
+
+  // Oldest feed, one-hot
+  logic [FEEDS-1:0] oldest;
+
+  assign oldest[0] = valid_q[0] && ahead_01 && ahead_02 && ahead_03;
+  assign oldest[1] = valid_q[1] && !ahead_01 && ahead_12 && ahead_13;
+  assign oldest[2] = valid_q[2] && !ahead_02 && !ahead_12 && ahead_23;
+  assign oldest[3] = valid_q[3] && !ahead_03 && !ahead_13 && !ahead_23;
+
+  // Send decision
+  logic [CREDIT_W-1:0] credits;
+  logic send;
+
+  assign send = |(oldest & record_valid) && (credits != '0) && !settling;
+
+  always_comb begin
+    for (int f = 0; f < FEEDS; f++) begin
+      record_pop[f] = send && oldest[f];
+      stamp_pop[f] = send && oldest[f] && record[f][RECORD_W-1];
+    end
+  end
+
+  // Link credits, saturating at 15
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= '0;
+    end else if (link_credit && !send && (credits != '1)) begin
+      credits <= credits + 1'b1;
+    end else if (send && !link_credit) begin
+      credits <= credits - 1'b1;
+    end
+  end
+
+  // Link record
+  logic [63:0] send_stamp;
+  logic [1:0] send_feed;
+  logic [RECORD_W-1:0] send_record;
+
+  always_comb begin
+    send_stamp = '0;
+    send_feed = '0;
+    send_record = '0;
+    for (int f = 0; f < FEEDS; f++) begin
+      send_stamp |= {64{oldest[f]}} & stamp[f];
+      send_feed |= {2{oldest[f]}} & 2'(f);
+      send_record |= {RECORD_W{oldest[f]}} & record[f];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_data <= {send_stamp, send_feed, send_record};
+  end
+
+endmodule
