@@ -1,0 +1,1590 @@
+// Self-checking testbench of the cluster
+`timescale 1ns/1ps
+
+module mdd_tb;
+  import mdd_ref_pkg::*;
+
+  localparam int FEEDS = 8;
+  localparam int LINKS = 2;
+  localparam int CREDIT_DEPTH = 8;
+  localparam int CREDIT_DELAY = 8;
+  localparam int SWEEP_CYCLES = 256;
+  localparam real MAC_PERIOD = 2.56;
+  localparam real RING_PERIOD = 10.0;
+  localparam logic [63:0] TIME_OFFSET = 64'h0000_5A5A_0000_0000;
+
+  // A packet's receive time lies between the time_now value at its first
+  // beat and this many core cycles later.
+  localparam int STAMP_BOUND = 64;
+
+  class tb_packet;
+    byte_q_t data;
+    int beats;
+    bit user;
+    int gap;
+    int tag;
+    logic [31:0] noise;
+
+    function new(input byte_q_t bytes, input bit user_last, input int idle, input logic [31:0] seed);
+      data = bytes;
+      user = user_last;
+      gap = idle;
+      noise = seed;
+      tag = 0;
+      beats = (data.size() + 7) / 8;
+      if (beats == 0) begin
+        beats = 1;
+      end
+    endfunction
+  endclass
+
+  class ring_request;
+    logic [7:0] hop;
+    logic [1:0] op;
+    logic broadcast;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit fetching;
+    bit done;
+    int fetch_tries;
+    realtime sent_at;
+  endclass
+
+  // Clocks
+  real core_period = 0.853333;
+  logic clk_core = 1'b0;
+  logic clk_mac = 1'b0;
+  logic clk_ring = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("clk_core period %f ns", core_period);
+    end
+    #0.11;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.37;
+    forever #(MAC_PERIOD / 2.0) clk_mac = ~clk_mac;
+  end
+
+  initial begin
+    #1.93;
+    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
+  // Design
+  logic rst_core_n = 1'b0;
+  logic rst_mac_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic [7:0] rx_tvalid = '0;
+  logic [511:0] rx_tdata = '0;
+  logic [63:0] rx_tkeep = '0;
+  logic [7:0] rx_tlast = '0;
+  logic [7:0] rx_tuser = '0;
+  logic [7:0] rx_tready;
+  logic [63:0] time_now = TIME_OFFSET;
+  logic rec0_valid;
+  logic [255:0] rec0_data;
+  logic rec0_credit = 1'b0;
+  logic rec1_valid;
+  logic [255:0] rec1_data;
+  logic rec1_credit = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [12:0] scan_in = '0;
+  logic [12:0] scan_out;
+
+  mdd_cluster dut (
+    .clk_core(clk_core),
+    .clk_mac(clk_mac),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_mac_n(rst_mac_n),
+    .rst_ring_n(rst_ring_n),
+    .rx_tvalid(rx_tvalid),
+    .rx_tdata(rx_tdata),
+    .rx_tkeep(rx_tkeep),
+    .rx_tlast(rx_tlast),
+    .rx_tuser(rx_tuser),
+    .rx_tready(rx_tready),
+    .time_now(time_now),
+    .rec0_valid(rec0_valid),
+    .rec0_data(rec0_data),
+    .rec0_credit(rec0_credit),
+    .rec1_valid(rec1_valid),
+    .rec1_data(rec1_data),
+    .rec1_credit(rec1_credit),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int seed = 1;
+  logic [31:0] random_state = 32'h1234_5678;
+  bit started = 1'b0;
+  bit monitor_on = 1'b0;
+  longint core_cycles = 0;
+  int core_resets = 0;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  bit failed = 1'b0;
+
+  task automatic fail(input string text);
+    if (failed) begin
+      return;
+    end
+    failed = 1'b1;
+    $display("ERROR %s (test %s, %0t ps, core cycle %0d)", text, test_name, $realtime * 1000.0,
+             core_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Reference model and scoreboard
+  mdd_ref_decoder model[FEEDS];
+  logic [31:0] descriptor_words[256];
+  ref_record_t expected[FEEDS][$];
+  logic [63:0] first_beat_time[FEEDS][$];
+  logic [63:0] packet_stamp[FEEDS];
+  bit in_packet[FEEDS];
+  int records_seen[FEEDS];
+  int errors_seen[FEEDS];
+  int packets_seen[FEEDS];
+  int link_records[LINKS];
+  logic [66:0] link_last_key[LINKS];
+  longint message_times[FEEDS][$];
+  tb_packet decoded[FEEDS][$];
+  int total_records = 0;
+  int total_errors = 0;
+  int total_packets = 0;
+  bit record_times = 1'b0;
+  int watch_feed = -1;
+  bit watch_outstanding = 1'b0;
+
+  // Quiet window of a core reset: no beat, record or ring access is taken
+  realtime quiet_from = -1.0;
+  realtime quiet_to = -1.0;
+
+  // Ingress drivers
+  tb_packet send_queue[FEEDS][$];
+  tb_packet current[FEEDS];
+  int beat_index[FEEDS];
+  int gap_left[FEEDS];
+  bit open[FEEDS];
+  bit cut[FEEDS];
+  int beats_taken[FEEDS];
+
+  initial begin
+    for (int f = 0; f < FEEDS; f++) begin
+      model[f] = new();
+      current[f] = null;
+      beat_index[f] = 0;
+      gap_left[f] = 0;
+      open[f] = 1'b0;
+      cut[f] = 1'b0;
+      in_packet[f] = 1'b0;
+      records_seen[f] = 0;
+      errors_seen[f] = 0;
+      packets_seen[f] = 0;
+      beats_taken[f] = 0;
+    end
+    foreach (descriptor_words[i]) begin
+      descriptor_words[i] = 'x;
+    end
+  end
+
+  function automatic bit in_quiet(input realtime at);
+    return started && at > quiet_from && at < quiet_to;
+  endfunction
+
+  task automatic beat_taken(input int f);
+    ref_record_t records[$];
+    if (current[f] == null) begin
+      fail($sformatf("feed %0d: beat taken while none was offered", f));
+    end
+    if (in_quiet($realtime)) begin
+      fail($sformatf("feed %0d: beat taken during core reset or sweep", f));
+    end
+    beats_taken[f]++;
+    if (beat_index[f] == 0 && !cut[f]) begin
+      first_beat_time[f].push_back(time_now);
+      open[f] = 1'b1;
+    end
+    if (beat_index[f] == current[f].beats - 1) begin
+      if (!cut[f]) begin
+        records = {};
+        model[f].decode_packet(current[f].data, current[f].beats, current[f].user, records);
+        foreach (records[i]) begin
+          expected[f].push_back(records[i]);
+        end
+        decoded[f].push_back(current[f]);
+      end
+      cut[f] = 1'b0;
+      open[f] = 1'b0;
+      current[f] = null;
+      beat_index[f] = 0;
+    end else begin
+      beat_index[f]++;
+    end
+  endtask
+
+  task automatic present_beat(input int f);
+    logic [63:0] data;
+    logic [7:0] keep;
+    logic [31:0] noise;
+    bit last;
+    int valid;
+    if (current[f] == null) begin
+      if (send_queue[f].size() == 0) begin
+        rx_tvalid[f] <= 1'b0;
+        return;
+      end
+      current[f] = send_queue[f].pop_front();
+      beat_index[f] = 0;
+      gap_left[f] = current[f].gap;
+    end
+    if (gap_left[f] > 0) begin
+      gap_left[f]--;
+      rx_tvalid[f] <= 1'b0;
+      return;
+    end
+
+    // Bytes past the end, tkeep of inner beats and tuser of inner beats
+    // are noise that must be ignored; they stay fixed while a beat waits.
+    noise = current[f].noise ^ (32'(beat_index[f] + 1) * 32'h9E37_79B9);
+    noise ^= noise >> 15;
+    noise *= 32'h85EB_CA6B;
+    noise ^= noise >> 13;
+    last = (beat_index[f] == current[f].beats - 1);
+    for (int b = 0; b < 8; b++) begin
+      int position;
+      position = 8 * beat_index[f] + b;
+      if (position < current[f].data.size()) begin
+        data[8 * b +: 8] = current[f].data[position];
+      end else begin
+        data[8 * b +: 8] = noise[8 * (b % 4) +: 8] ^ 8'(b);
+      end
+    end
+    if (last) begin
+      valid = current[f].data.size() - 8 * beat_index[f];
+      keep = (valid >= 8) ? 8'hFF : 8'((1 << valid) - 1);
+    end else begin
+      keep = noise[7:0];
+    end
+    rx_tvalid[f] <= 1'b1;
+    rx_tdata[64 * f +: 64] <= data;
+    rx_tkeep[8 * f +: 8] <= keep;
+    rx_tlast[f] <= last;
+    rx_tuser[f] <= last ? current[f].user : noise[9];
+  endtask
+
+  always @(posedge clk_mac) begin
+    if (started && (rst_core_n !== 1'b1 || rst_mac_n !== 1'b1) && rx_tready !== 8'h00) begin
+      fail($sformatf("rx_tready %b while a reset is asserted", rx_tready));
+    end
+    if (started) begin
+      for (int f = 0; f < FEEDS; f++) begin
+        if (rx_tvalid[f] === 1'b1 && rx_tready[f] === 1'b1) begin
+          beat_taken(f);
+        end else if (rx_tvalid[f] === 1'b1 && rx_tready[f] !== 1'b0) begin
+          fail($sformatf("feed %0d: rx_tready is %b", f, rx_tready[f]));
+        end
+      end
+      for (int f = 0; f < FEEDS; f++) begin
+        present_beat(f);
+      end
+    end
+  end
+
+  // A MAC reset ends every open packet as dropped
+  always @(negedge rst_mac_n) begin
+    if (started) begin
+      for (int f = 0; f < FEEDS; f++) begin
+        if (open[f]) begin
+          expected[f].push_back(error_record(2'd1));
+          decoded[f].push_back(current[f]);
+          open[f] = 1'b0;
+          current[f] = null;
+          beat_index[f] = 0;
+        end
+      end
+      #0.002;
+      if (rx_tready !== 8'h00) begin
+        fail($sformatf("rx_tready %b just after rst_mac_n asserted", rx_tready));
+      end
+    end
+  end
+
+  // A core reset cuts every open packet; its tail gives nothing
+  always @(negedge rst_core_n) begin
+    if (started) begin
+      quiet_from = $realtime;
+      quiet_to = $realtime + 1.0e9;
+      for (int f = 0; f < FEEDS; f++) begin
+        if (open[f]) begin
+          cut[f] = 1'b1;
+          open[f] = 1'b0;
+        end
+      end
+      #0.002;
+      if (rx_tready !== 8'h00) begin
+        fail($sformatf("rx_tready %b just after rst_core_n asserted", rx_tready));
+      end
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (started) begin
+      quiet_to = $realtime + SWEEP_CYCLES * core_period;
+    end
+  end
+
+  // Link receivers
+  bit core_held = 1'b0;
+  int since_release = 0;
+  bit credit_on[LINKS];
+  bit withhold[LINKS];
+  int credit_owed[LINKS];
+  int credit_outstanding[LINKS];
+  int credit_stall = 0;
+
+  task automatic flush_core();
+    for (int f = 0; f < FEEDS; f++) begin
+      expected[f].delete();
+      decoded[f].delete();
+      first_beat_time[f].delete();
+      in_packet[f] = 1'b0;
+      records_seen[f] = 0;
+      errors_seen[f] = 0;
+      packets_seen[f] = 0;
+      model[f].clear_dictionary();
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      link_records[n] = 0;
+      link_last_key[n] = '0;
+      credit_on[n] = 1'b0;
+      credit_owed[n] = 0;
+      credit_outstanding[n] = 0;
+    end
+  endtask
+
+  task automatic link_record(input int n, input logic [255:0] word);
+    int feed;
+    logic [63:0] stamp;
+    ref_record_t record;
+    ref_record_t want;
+    logic [66:0] order_key;
+    feed = 4 * n + int'(word[191:190]);
+    stamp = word[255:192];
+    record = word[189:0];
+    if (^word === 1'bx) begin
+      fail($sformatf("link %0d: record with unknown bits %h", n, word));
+    end
+    if (core_held) begin
+      fail($sformatf("link %0d: record during core reset", n));
+    end
+    if (in_quiet($realtime)) begin
+      fail($sformatf("link %0d: record before the sweep ended", n));
+    end
+    if (credit_outstanding[n] <= 0) begin
+      fail($sformatf("link %0d: record without credit", n));
+    end
+    credit_outstanding[n]--;
+    credit_owed[n]++;
+    link_records[n]++;
+
+    // Record against the model
+    if (expected[feed].size() == 0) begin
+      fail($sformatf("feed %0d: unexpected record %s", feed, record_text(record)));
+    end
+    want = expected[feed].pop_front();
+    if (record !== want) begin
+      if (decoded[feed].size() > 0) begin
+        string text;
+        text = "";
+        foreach (decoded[feed][0].data[i]) begin
+          text = $sformatf("%s %h", text, decoded[feed][0].data[i]);
+        end
+        $display("feed %0d packet of %0d beats, tuser %0d:%s", feed, decoded[feed][0].beats,
+                 decoded[feed][0].user, text);
+      end
+      $display("feed %0d record %0d differs", feed, records_seen[feed]);
+      $display("  got      %s", record_text(record));
+      $display("  expected %s", record_text(want));
+      fail($sformatf("feed %0d: record mismatch", feed));
+    end
+    records_seen[feed]++;
+    total_records++;
+    if (record[188]) begin
+      errors_seen[feed]++;
+      total_errors++;
+    end else if (record_times) begin
+      message_times[feed].push_back(core_cycles);
+    end
+
+    // Receive time of the packet
+    if (!in_packet[feed]) begin
+      if (first_beat_time[feed].size() == 0) begin
+        fail($sformatf("feed %0d: record of no packet", feed));
+      end
+      if (stamp < first_beat_time[feed][0] || stamp > first_beat_time[feed][0] + STAMP_BOUND) begin
+        fail($sformatf("feed %0d: receive time %0d outside %0d to %0d", feed,
+                       stamp - TIME_OFFSET, first_beat_time[feed][0] - TIME_OFFSET,
+                       first_beat_time[feed][0] - TIME_OFFSET + STAMP_BOUND));
+      end
+      packet_stamp[feed] = stamp;
+      in_packet[feed] = 1'b1;
+    end else if (stamp !== packet_stamp[feed]) begin
+      fail($sformatf("feed %0d: receive time changed within a packet", feed));
+    end
+
+    // Link order and older packets of the other feeds
+    order_key = {stamp, 3'(feed)};
+    if (order_key < link_last_key[n]) begin
+      fail($sformatf("link %0d: feed %0d record at time %0d after time %0d of feed %0d", n, feed,
+                     stamp - TIME_OFFSET, link_last_key[n][66:3] - TIME_OFFSET,
+                     link_last_key[n][2:0]));
+    end
+    link_last_key[n] = order_key;
+    for (int g = 4 * n; g < 4 * n + 4; g++) begin
+      if (g != feed && first_beat_time[g].size() > 0) begin
+        if (first_beat_time[g][0] + STAMP_BOUND < stamp) begin
+          fail($sformatf("link %0d: feed %0d record left ahead of an older packet of feed %0d",
+                         n, feed, g));
+        end
+      end
+    end
+    if (feed == watch_feed && first_beat_time[0].size() > 0) begin
+      watch_outstanding = 1'b1;
+    end
+    if (record[189]) begin
+      in_packet[feed] = 1'b0;
+      packets_seen[feed]++;
+      total_packets++;
+      void'(first_beat_time[feed].pop_front());
+      void'(decoded[feed].pop_front());
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    time_now <= time_now + 64'd1;
+    core_cycles++;
+    if (monitor_on) begin
+      if (rec0_valid === 1'b1) begin
+        link_record(0, rec0_data);
+      end else if (rec0_valid !== 1'b0) begin
+        fail("rec0_valid unknown");
+      end
+      if (rec1_valid === 1'b1) begin
+        link_record(1, rec1_data);
+      end else if (rec1_valid !== 1'b0) begin
+        fail("rec1_valid unknown");
+      end
+    end
+    if (rst_core_n !== 1'b1) begin
+      if (!core_held) begin
+        flush_core();
+      end
+      core_held = 1'b1;
+      since_release = 0;
+    end else begin
+      core_held = 1'b0;
+      since_release++;
+    end
+
+    // Credits: the buffer depth after reset, then one per record freed
+    for (int n = 0; n < LINKS; n++) begin
+      bit pulse;
+      pulse = 1'b0;
+      if (since_release == CREDIT_DELAY && !credit_on[n]) begin
+        credit_on[n] = 1'b1;
+        credit_owed[n] = CREDIT_DEPTH;
+      end
+      if (credit_on[n] && !withhold[n] && credit_owed[n] > 0 && !chance(credit_stall)) begin
+        pulse = 1'b1;
+        credit_owed[n]--;
+        credit_outstanding[n]++;
+      end
+      if (n == 0) begin
+        rec0_credit <= pulse;
+      end else begin
+        rec1_credit <= pulse;
+      end
+    end
+  end
+
+  // Ring master
+  ring_request ring_pending[$];
+  ring_request ring_flight[$];
+  int ring_window = 4;
+
+  // Broadcast writes are spaced out because a partition that is still busy
+  // with the previous write misses the next one, and every miss costs a frame.
+  int ring_spacing = 4;
+  int ring_idle = 0;
+  logic [7:0] ring_tx[8];
+  logic [7:0] ring_rx[8];
+  int ring_tx_count = 0;
+  int ring_rx_count = 0;
+  int ring_quiet = 0;
+  int ring_lost = 0;
+  int ring_retries = 0;
+
+  // A node holds one read result, so each node has one unicast access at a time
+  ring_request hop_owner[256];
+
+  task automatic ring_returned();
+    ring_request request;
+    logic [7:0] opcode;
+    logic done;
+    logic valid;
+    logic missed;
+    ring_quiet = 0;
+    if (ring_flight.size() == 0) begin
+      fail("frame on ring_out that was never sent");
+    end
+    request = ring_flight.pop_front();
+    opcode = ring_rx[1];
+    done = opcode[7];
+    valid = opcode[6];
+    missed = opcode[5];
+    if (ring_rx[0] !== request.hop - 8'd9 || ring_rx[2] !== request.addr[15:8] ||
+        ring_rx[3] !== request.addr[7:0] || opcode[4] !== request.broadcast ||
+        opcode[1:0] !== (request.fetching ? 2'd3 : request.op)) begin
+      fail($sformatf("ring frame came back as %h %h %h %h, sent hop %0d address %h", ring_rx[0],
+                     ring_rx[1], ring_rx[2], ring_rx[3], request.hop, request.addr));
+    end
+    if (in_quiet(request.sent_at - 3.0 * RING_PERIOD) &&
+        in_quiet(request.sent_at + 20.0 * RING_PERIOD)) begin
+      if ((request.broadcast && !missed) || (!request.broadcast && done)) begin
+        fail($sformatf("ring access to hop %0d taken during core reset or sweep", request.hop));
+      end
+    end
+    if (request.broadcast) begin
+      if (missed) begin
+        ring_retries++;
+        ring_pending.push_back(request);
+      end else begin
+        request.done = 1'b1;
+      end
+    end else if (!done) begin
+      ring_retries++;
+      ring_pending.push_back(request);
+    end else if (request.op == 2'd1) begin
+      request.done = 1'b1;
+      hop_owner[request.hop] = null;
+    end else if (!request.fetching) begin
+      request.fetching = 1'b1;
+      request.fetch_tries = 0;
+      ring_pending.push_back(request);
+    end else if (valid) begin
+      request.rdata = {ring_rx[4], ring_rx[5], ring_rx[6], ring_rx[7]};
+      request.done = 1'b1;
+      hop_owner[request.hop] = null;
+    end else begin
+      if ({ring_rx[4], ring_rx[5], ring_rx[6], ring_rx[7]} !== 32'h0) begin
+        fail($sformatf("fetch without valid returned data %h", {ring_rx[4], ring_rx[5],
+                                                                 ring_rx[6], ring_rx[7]}));
+      end
+      request.fetch_tries++;
+      if (request.fetch_tries >= 16) begin
+        request.fetching = 1'b0;
+      end
+      ring_pending.push_back(request);
+    end
+  endtask
+
+  always @(posedge clk_ring) begin
+    if (rst_ring_n !== 1'b1) begin
+      ring_in_frame <= 1'b0;
+      ring_in_data <= '0;
+      ring_tx_count = 0;
+      ring_rx_count = 0;
+      ring_quiet = 0;
+      ring_idle = 0;
+      while (ring_flight.size() > 0) begin
+        ring_pending.push_front(ring_flight.pop_back());
+      end
+    end else if (started) begin
+      // Returning frames
+      if (ring_out_frame === 1'b1) begin
+        ring_rx[ring_rx_count] = ring_out_data;
+        ring_rx_count++;
+        if (ring_rx_count == 8) begin
+          ring_returned();
+          ring_rx_count = 0;
+        end
+      end else if (ring_out_frame !== 1'b0) begin
+        fail("ring_out_frame unknown");
+      end else begin
+        ring_rx_count = 0;
+      end
+
+      // Frames lost to a ring reset are sent again
+      if (ring_flight.size() > 0) begin
+        ring_quiet++;
+      end
+      if (ring_quiet > 40) begin
+        ring_lost += ring_flight.size();
+        while (ring_flight.size() > 0) begin
+          ring_pending.push_front(ring_flight.pop_back());
+        end
+        ring_quiet = 0;
+      end
+
+      // Next frame: one read at a time for each node
+      if (ring_tx_count == 0 && ring_idle > 0) begin
+        ring_idle--;
+      end else if (ring_tx_count == 0 && ring_flight.size() < ring_window) begin
+        for (int i = 0; i < ring_pending.size(); i++) begin
+          ring_request request;
+          request = ring_pending[i];
+          if (request.broadcast || hop_owner[request.hop] == null ||
+              hop_owner[request.hop] == request) begin
+            ring_pending.delete(i);
+            if (!request.broadcast) begin
+              hop_owner[request.hop] = request;
+            end
+            ring_tx[0] = request.hop;
+            ring_tx[1] = {3'b000, request.broadcast, 2'b00,
+                          request.fetching ? 2'd3 : request.op};
+            ring_tx[2] = request.addr[15:8];
+            ring_tx[3] = request.addr[7:0];
+            {ring_tx[4], ring_tx[5], ring_tx[6], ring_tx[7]} = (request.op == 2'd1) ?
+                                                               request.wdata : 32'h0;
+            request.sent_at = $realtime;
+            ring_flight.push_back(request);
+            ring_tx_count = 8;
+            ring_idle = request.broadcast ? ring_spacing : 0;
+            break;
+          end
+        end
+      end
+      if (ring_tx_count > 0) begin
+        ring_in_frame <= 1'b1;
+        ring_in_data <= ring_tx[8 - ring_tx_count];
+        ring_tx_count--;
+      end else begin
+        ring_in_frame <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  end
+
+  function automatic ring_request ring_issue(input int hop, input logic [1:0] op,
+                                             input logic broadcast, input logic [15:0] addr,
+                                             input logic [31:0] wdata);
+    ring_request request;
+    request = new();
+    request.hop = 8'(hop);
+    request.op = op;
+    request.broadcast = broadcast;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.rdata = '0;
+    request.fetching = 1'b0;
+    request.done = 1'b0;
+    request.fetch_tries = 0;
+    ring_pending.push_back(request);
+    return request;
+  endfunction
+
+  task automatic ring_wait(input ring_request request);
+    int cycles;
+    cycles = 0;
+    while (!request.done) begin
+      @(posedge clk_ring);
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("ring access to hop %0d address %h never completed", request.hop,
+                       request.addr));
+      end
+    end
+  endtask
+
+  task automatic ring_wait_all();
+    int cycles;
+    cycles = 0;
+    while (ring_pending.size() > 0 || ring_flight.size() > 0) begin
+      @(posedge clk_ring);
+      cycles++;
+      if (cycles > 8000) begin
+        fail("ring accesses never completed");
+      end
+    end
+  endtask
+
+  // Reads of one address on each hop in parallel
+  task automatic ring_read_round(input int hops[$], input logic [15:0] addrs[$],
+                                 output logic [31:0] values[$]);
+    ring_request requests[$];
+    values = {};
+    foreach (hops[i]) begin
+      requests.push_back(ring_issue(hops[i], 2'd2, 1'b0, addrs[i], 32'h0));
+    end
+    foreach (requests[i]) begin
+      ring_wait(requests[i]);
+      values.push_back(requests[i].rdata);
+    end
+  endtask
+
+  // Descriptors
+  task automatic write_template(input int template_id, input logic [31:0] words[$]);
+    foreach (words[i]) begin
+      logic [31:0] word;
+      int addr;
+      addr = 32 * template_id + i;
+      word = words[i];
+      word[31:17] = random32() & 32'h7FFF;
+      descriptor_words[addr] = word;
+      for (int f = 0; f < FEEDS; f++) begin
+        model[f].write_descriptor(addr, word);
+      end
+      void'(ring_issue(0, 2'd1, 1'b1, 16'(addr), word));
+    end
+  endtask
+
+  task automatic check_descriptors(input int addr);
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    for (int h = 1; h <= FEEDS; h++) begin
+      hops.push_back(h);
+      addrs.push_back(16'(addr));
+    end
+    ring_read_round(hops, addrs, values);
+    foreach (values[i]) begin
+      if (values[i] !== descriptor_words[addr]) begin
+        fail($sformatf("hop %0d: descriptor %0d reads %h, written %h", i + 1, addr, values[i],
+                       descriptor_words[addr]));
+      end
+    end
+  endtask
+
+  int engines = 0;
+
+  // Cluster ID, one partition ID and an unused register
+  task automatic check_identity(input int hop);
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    hops = '{0, hop, 1 + hop % FEEDS};
+    addrs = '{16'h0000, 16'h0100, 16'h0105};
+    ring_read_round(hops, addrs, values);
+    if (values[0] !== 32'h4D43_0008) begin
+      fail($sformatf("cluster ID reads %h", values[0]));
+    end
+    if (values[1][31:16] !== 16'h4D44 || values[1][15:0] == 16'h0) begin
+      fail($sformatf("hop %0d: partition ID reads %h", hop, values[1]));
+    end
+    if (values[2] !== 32'h0) begin
+      fail($sformatf("hop %0d: register 0105 reads %h", 1 + hop % FEEDS, values[2]));
+    end
+    engines = int'(values[1][15:0]);
+  endtask
+
+  // Counters since the last core reset, once the traffic has drained. The
+  // ring moves one frame in 80 ns, so each call reads three partition
+  // counters of different feeds and one link counter.
+  int counter_round = 0;
+
+  task automatic check_counters();
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    int feeds[3];
+    int wants[3];
+    int link;
+    for (int k = 0; k < 3; k++) begin
+      feeds[k] = (counter_round + 3 * k) % FEEDS;
+      hops.push_back(1 + feeds[k]);
+      addrs.push_back(16'h0101 + 16'(k));
+    end
+    link = counter_round % LINKS;
+    hops.push_back(0);
+    addrs.push_back(16'h0001 + 16'(link));
+    counter_round++;
+    ring_read_round(hops, addrs, values);
+    wants[0] = packets_seen[feeds[0]];
+    wants[1] = records_seen[feeds[1]];
+    wants[2] = errors_seen[feeds[2]];
+    for (int k = 0; k < 3; k++) begin
+      if (values[k] !== 32'(wants[k])) begin
+        fail($sformatf("feed %0d: register %h reads %0d, expected %0d", feeds[k], addrs[k],
+                       values[k], wants[k]));
+      end
+    end
+    if (values[3] !== 32'(link_records[link])) begin
+      fail($sformatf("link %0d: record count reads %0d, expected %0d", link, values[3],
+                     link_records[link]));
+    end
+  endtask
+
+  // Waits until every packet is sent and every expected record has left
+  task automatic drain(input int limit);
+    int cycles;
+    bit busy;
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+      busy = 1'b0;
+      for (int f = 0; f < FEEDS; f++) begin
+        if (send_queue[f].size() > 0 || current[f] != null || expected[f].size() > 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (cycles > limit) begin
+        for (int f = 0; f < FEEDS; f++) begin
+          if (expected[f].size() > 0 || send_queue[f].size() > 0 || current[f] != null) begin
+            $display("feed %0d: %0d packets unsent, %0d records outstanding, next %s", f,
+                     send_queue[f].size(), expected[f].size(),
+                     expected[f].size() > 0 ? record_text(expected[f][0]) : "none");
+          end
+        end
+        fail($sformatf("traffic did not drain in %0d core cycles", limit));
+      end
+    end while (busy);
+    repeat (64) @(posedge clk_core);
+  endtask
+
+  // Stimulus
+  logic [31:0] templates[8][$];
+
+  function automatic void define_template(input int template_id, input logic [31:0] words[$]);
+    templates[template_id] = words;
+  endfunction
+
+  task automatic load_templates(input int ids[$]);
+    foreach (ids[i]) begin
+      write_template(ids[i], templates[ids[i]]);
+    end
+    ring_wait_all();
+  endtask
+
+  function automatic logic [63:0] random_value(input int bits);
+    logic [63:0] value;
+    value = {random32(), random32()};
+    if (bits < 64) begin
+      value &= (64'd1 << bits) - 64'd1;
+    end
+    return value;
+  endfunction
+
+  function automatic void put_field(ref byte_q_t fields, input logic [31:0] word);
+    if (word[1:0] == 2'd3 || word[3:2] == 2'd1) begin
+      logic [63:0] value;
+      value = random_value(random_range(1, 64));
+      if (chance(60)) begin
+        value = 64'($signed(random_range(-64, 63)));
+      end
+      put_signed(fields, value);
+    end else if (word[3:2] == 2'd2) begin
+      string text;
+      int length;
+      length = random_range(1, 10);
+      text = "";
+      for (int k = 0; k < length; k++) begin
+        text = $sformatf("%s%c", text, 8'(random_range(32, 126)));
+      end
+      put_ascii(fields, text);
+    end else begin
+      put_unsigned(fields, random_value(random_range(1, 64)));
+    end
+  endfunction
+
+  // A message of the template with each field present at the given rate
+  function automatic void random_message(ref byte_q_t packet, input int template_id,
+                                         input int present_percent);
+    byte_q_t fields;
+    logic [34:0] present;
+    int count;
+    int map_bytes;
+    present = '0;
+    count = templates[template_id].size();
+    for (int i = 0; i < count; i++) begin
+      if (chance(present_percent)) begin
+        present[i] = 1'b1;
+        put_field(fields, templates[template_id][i]);
+      end
+    end
+    map_bytes = (count + 6) / 7;
+    if (map_bytes < 5 && chance(20)) begin
+      map_bytes++;
+    end
+    put_message(packet, template_id, present, fields, map_bytes);
+  endfunction
+
+  // Malformed messages of each format-error case
+  function automatic void bad_message(ref byte_q_t packet, input int kind,
+                                      input int template_id);
+    byte_q_t body;
+    case (kind)
+      0: begin
+        // Length without stop bit
+        packet.push_back(8'h00);
+        packet.push_back(8'h03);
+        packet.push_back(8'h80);
+        packet.push_back(8'h80 | 8'(template_id));
+        packet.push_back(8'h81);
+      end
+      1: begin
+        // Presence map without stop bit
+        body = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        put_unsigned(body, 64'(template_id));
+        packet.push_back(8'h80 | 8'(body.size()));
+        foreach (body[i]) begin
+          packet.push_back(body[i]);
+        end
+      end
+      2: begin
+        // Template ID without stop bit
+        packet.push_back(8'h82);
+        packet.push_back(8'h80);
+        packet.push_back(8'(template_id));
+      end
+      3: begin
+        // Field bytes run past the body
+        random_message(body, template_id, 100);
+        if (body[0][7] && body.size() > 3) begin
+          body[0] = body[0] - 8'd1;
+          void'(body.pop_back());
+        end
+        foreach (body[i]) begin
+          packet.push_back(body[i]);
+        end
+      end
+      4: begin
+        // Bytes left after the last field
+        byte_q_t fields;
+        fields.push_back(8'h81);
+        fields.push_back(8'h82);
+        put_message(packet, template_id, '0, fields, 1);
+      end
+      5: begin
+        // Template ID 8 or more
+        byte_q_t fields;
+        fields.push_back(8'h85);
+        put_message(packet, random_range(8, 127), 35'h1, fields, 1);
+      end
+      default: begin
+        // Field without stop bit in ten bytes
+        packet.push_back(8'h8C);
+        packet.push_back(8'hC0);
+        packet.push_back(8'h80 | 8'(template_id));
+        for (int i = 0; i < 10; i++) begin
+          packet.push_back(8'(random_range(0, 127)));
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic send(input int f, input byte_q_t bytes, input bit user = 1'b0,
+                      input int gap = 0);
+    tb_packet packet;
+    packet = new(bytes, user, gap, random32());
+    send_queue[f].push_back(packet);
+  endtask
+
+  function automatic byte_q_t random_packet(input int ids[$], input int messages,
+                                            input int present_percent, input int bad_percent);
+    byte_q_t packet;
+    for (int m = 0; m < messages; m++) begin
+      int template_id;
+      template_id = ids[random_range(0, ids.size() - 1)];
+      if (chance(bad_percent)) begin
+        bad_message(packet, random_range(0, 6), template_id);
+      end else begin
+        random_message(packet, template_id, present_percent);
+      end
+    end
+    return packet;
+  endfunction
+
+  function automatic real steady_interval(input int f);
+    int low;
+    int high;
+    low = message_times[f].size() / 4;
+    high = (3 * message_times[f].size()) / 4;
+    if (high - low < 8) begin
+      return -1.0;
+    end
+    return real'(message_times[f][high] - message_times[f][low]) / real'(high - low);
+  endfunction
+
+  // Resets
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (3) @(posedge clk_ring);
+    monitor_on = 1'b1;
+    @(negedge clk_mac);
+    rst_mac_n = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    started = 1'b1;
+    quiet_from = 0.0;
+    quiet_to = $realtime + SWEEP_CYCLES * core_period;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk_core);
+    #0.013;
+    rst_core_n = 1'b0;
+    core_resets++;
+    repeat (cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_open(input int f, input int beats);
+    int cycles;
+    cycles = 0;
+    while (!(open[f] && beat_index[f] >= beats && current[f] != null &&
+             current[f].beats > beats + 2)) begin
+      @(posedge clk_mac);
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("feed %0d never opened a packet", f));
+      end
+    end
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    int ids[$];
+    logic [31:0] words[$];
+    real worst;
+
+    // Fields 0 to 2 are recorded and written by every message, but no field
+    // of this template reads a key, so sharing them cannot cause a replay.
+    for (int i = 0; i < 24; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, 40 + i, (i < 3) ? 2'(i) : 2'd3, i == 23));
+    end
+    define_template(0, words);
+    ids = '{0};
+    fork
+      load_templates(ids);
+      check_identity(1 + seed % FEEDS);
+    join
+    record_times = 1'b1;
+    for (int f = 0; f < FEEDS; f++) begin
+      int message;
+      message = 3 * f;
+      for (int p = 0; p < 2; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 20; m++) begin
+          byte_q_t fields;
+          logic [34:0] present;
+          int start;
+          present = 35'h7;
+          start = (message * 5) % 21;
+          for (int j = 0; j < 5; j++) begin
+            present[3 + (start + j) % 21] = 1'b1;
+          end
+          for (int i = 0; i < 24; i++) begin
+            if (present[i]) begin
+              put_unsigned(fields, 64'(random_range(0, 127)));
+            end
+          end
+          put_message(packet, 0, present, fields, 4);
+          message++;
+        end
+        send(f, packet);
+      end
+    end
+    drain(8000);
+    worst = 0.0;
+    for (int f = 0; f < FEEDS; f++) begin
+      real interval;
+      interval = steady_interval(f);
+      if (interval < 0.0) begin
+        fail($sformatf("feed %0d: too few records to measure", f));
+      end
+      if (interval > worst) begin
+        worst = interval;
+      end
+    end
+    $display("FIGURE message_cycles %0.2f", worst);
+    $display("FIGURE engines %0d", engines);
+    $display("message_cycles x engines = %0.1f (goal 24)", worst * engines);
+  endtask
+
+  task automatic test_conflicts();
+    int ids[$];
+    logic [31:0] words[$];
+    define_template(0, '{descriptor(2'd1, 2'd0, 300, 2'd0, 1'b0),
+                         descriptor(2'd3, 2'd0, 300, 2'd1, 1'b1)});
+    define_template(1, '{descriptor(2'd2, 2'd0, 301, 2'd0, 1'b1)});
+
+    // Field 0 reads the key that field 31 of the previous message writes
+    for (int i = 0; i < 32; i++) begin
+      logic [1:0] slot;
+      slot = (i == 0) ? 2'd0 : (i == 16) ? 2'd1 : (i == 31) ? 2'd2 : 2'd3;
+      words.push_back(descriptor(2'd3, 2'd1, (i == 0) ? 431 : 400 + i, slot, i == 31));
+    end
+    define_template(2, words);
+    define_template(3, '{descriptor(2'd3, 2'd0, 431, 2'd0, 1'b0),
+                         descriptor(2'd1, 2'd0, 301, 2'd1, 1'b0),
+                         descriptor(2'd2, 2'd0, 300, 2'd2, 1'b1)});
+    ids = '{0, 1, 2, 3};
+    load_templates(ids);
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 2; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 8; m++) begin
+          int pick;
+          pick = random_range(0, 9);
+          if (pick < 2) begin
+            random_message(packet, 0, 50);
+          end else if (pick < 4) begin
+            random_message(packet, 1, 20);
+          end else if (pick < 8) begin
+            random_message(packet, 2, 15);
+          end else begin
+            random_message(packet, 3, 40);
+          end
+        end
+        send(f, packet);
+      end
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_backlog();
+    logic [31:0] words[$];
+    int ids[$];
+    real worst;
+    for (int i = 0; i < 8; i++) begin
+      words.push_back(descriptor((i % 2 == 0) ? 2'd2 : 2'd3, 2'd0, 500 + i,
+                                 (i < 3) ? 2'(i) : 2'd3, i == 7));
+    end
+    define_template(0, words);
+    ids = '{0};
+    load_templates(ids);
+    record_times = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 40; m++) begin
+          random_message(packet, 0, 10);
+        end
+        send(4 * k, packet);
+      end
+    end
+    drain(12000);
+    worst = 0.0;
+    for (int k = 0; k < 2; k++) begin
+      real interval;
+      interval = steady_interval(4 * k);
+      if (interval < 0.0) begin
+        fail("too few records to measure the backlog");
+      end
+      if (interval > worst) begin
+        worst = interval;
+      end
+    end
+    $display("FIGURE backlog_cycles %0.2f", worst);
+    check_counters();
+  endtask
+
+  task automatic simple_templates();
+    int ids[$];
+    define_template(0, '{descriptor(2'd0, 2'd0, 0, 2'd0, 1'b0),
+                         descriptor(2'd0, 2'd1, 0, 2'd1, 1'b0),
+                         descriptor(2'd0, 2'd2, 0, 2'd2, 1'b1)});
+    define_template(1, '{descriptor(2'd2, 2'd0, 301, 2'd0, 1'b0),
+                         descriptor(2'd3, 2'd1, 302, 2'd1, 1'b0),
+                         descriptor(2'd1, 2'd0, 303, 2'd2, 1'b1)});
+    ids = '{0, 1};
+    load_templates(ids);
+  endtask
+
+  task automatic traffic(input int packets, input int messages, input int bad_percent,
+                         input int max_gap);
+    int ids[$];
+    ids = '{0, 1};
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < packets; p++) begin
+        send(f, random_packet(ids, random_range(1, messages), 60, bad_percent), 1'b0,
+             random_range(0, max_gap));
+      end
+    end
+  endtask
+
+  task automatic test_links();
+    int link1_before;
+    int cycles;
+    byte_q_t long_packet;
+    byte_q_t short_packet;
+    simple_templates();
+
+    // Link 0 withheld while link 1 flows
+    withhold[0] = 1'b1;
+    traffic(2, 4, 0, 10);
+    link1_before = link_records[1];
+    cycles = 0;
+    while (expected[4].size() + expected[5].size() + expected[6].size() +
+           expected[7].size() > 0 || send_queue[4].size() + send_queue[5].size() +
+           send_queue[6].size() + send_queue[7].size() > 0) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 6000) begin
+        fail("link 1 stopped while link 0 was withheld");
+      end
+    end
+    if (link_records[0] > CREDIT_DEPTH) begin
+      fail("link 0 sent more records than its credits");
+    end
+    $display("link 1 sent %0d records while link 0 sent %0d", link_records[1] - link1_before,
+             link_records[0]);
+    withhold[0] = 1'b0;
+    drain(6000);
+
+    // A long packet on feed 0 holds back a later short one on feed 1
+    while (long_packet.size() < 2010) begin
+      random_message(long_packet, 0, 100);
+    end
+    random_message(short_packet, 1, 100);
+    send(0, long_packet);
+    send(1, short_packet, 1'b0, 20);
+    watch_feed = 1;
+    drain(6000);
+    watch_feed = -1;
+    if (watch_outstanding) begin
+      fail("feed 1 record left while the long packet of feed 0 was outstanding");
+    end
+
+    // Credit stalls on both links
+    credit_stall = 60;
+    traffic(1, 4, 0, 30);
+    drain(8000);
+    credit_stall = 0;
+  endtask
+
+  task automatic test_reset_core();
+    ring_request request;
+    simple_templates();
+    traffic(3, 10, 0, 0);
+    wait_open(0, 2);
+    core_reset(5);
+
+    // A ring access in the first ring cycle after the release
+    request = ring_issue(1, 2'd2, 1'b0, 16'h0100, 32'h0);
+    ring_wait(request);
+    if (request.rdata[31:16] !== 16'h4D44) begin
+      fail($sformatf("partition ID after core reset reads %h", request.rdata));
+    end
+    drain(8000);
+    check_counters();
+
+    // Reset with the feeds idle, then a packet and a ring access right after the sweep
+    core_reset(4);
+    while ($realtime < quiet_to) begin
+      @(posedge clk_mac);
+    end
+    request = ring_issue(8, 2'd2, 1'b0, 16'h0002, 32'h0);
+    traffic(1, 5, 0, 0);
+    ring_wait(request);
+    if (request.rdata !== descriptor_words[2]) begin
+      fail($sformatf("descriptor 2 after core reset reads %h", request.rdata));
+    end
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_mac();
+    simple_templates();
+    traffic(4, 10, 0, 0);
+    wait_open(0, 3);
+    @(negedge clk_mac);
+    #0.017;
+    rst_mac_n = 1'b0;
+    repeat (4) @(posedge clk_mac);
+    @(negedge clk_mac);
+    rst_mac_n = 1'b1;
+    drain(8000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_ring();
+    ring_request requests[$];
+    simple_templates();
+    traffic(2, 6, 0, 5);
+    ring_window = 1;
+    for (int h = 1; h <= 3; h++) begin
+      requests.push_back(ring_issue(3 * h - 1, 2'd2, 1'b0, 16'(h % 3), 32'h0));
+    end
+    void'(ring_issue(0, 2'd1, 1'b1, 16'd224, 32'hC0DE_0001));
+    descriptor_words[224] = 32'hC0DE_0001;
+    while (!(ring_tx_count >= 3 && ring_tx_count <= 5)) begin
+      @(posedge clk_ring);
+    end
+    #1.1;
+    rst_ring_n = 1'b0;
+    repeat (3) @(posedge clk_ring);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    foreach (requests[i]) begin
+      ring_wait(requests[i]);
+      if (requests[i].rdata !== descriptor_words[(i + 1) % 3]) begin
+        fail($sformatf("hop %0d: descriptor reads %h after ring reset", 3 * i + 2,
+                       requests[i].rdata));
+      end
+    end
+    ring_wait_all();
+    ring_window = 4;
+    requests = {};
+    requests.push_back(ring_issue(1, 2'd2, 1'b0, 16'd224, 32'h0));
+    requests.push_back(ring_issue(8, 2'd2, 1'b0, 16'd224, 32'h0));
+    foreach (requests[i]) begin
+      ring_wait(requests[i]);
+      if (requests[i].rdata !== descriptor_words[224]) begin
+        fail($sformatf("broadcast write around the ring reset reads back %h", requests[i].rdata));
+      end
+    end
+    drain(8000);
+    check_counters();
+  endtask
+
+  task automatic test_ring_sweep();
+    ring_request reads[$];
+    int ids[$];
+    simple_templates();
+    traffic(1, 5, 0, 0);
+    drain(4000);
+    @(negedge clk_core);
+    #0.013;
+    rst_core_n = 1'b0;
+    core_resets++;
+
+    // Template 7 is written and partition IDs read during the reset and sweep
+    define_template(7, '{descriptor(2'd2, 2'd0, 800, 2'd0, 1'b0),
+                         descriptor(2'd1, 2'd2, 801, 2'd2, 1'b0),
+                         descriptor(2'd3, 2'd1, 802, 2'd1, 1'b1)});
+    repeat (4) @(posedge clk_ring);
+    write_template(7, templates[7]);
+    reads.push_back(ring_issue(2, 2'd2, 1'b0, 16'h0100, 32'h0));
+    reads.push_back(ring_issue(7, 2'd2, 1'b0, 16'h0100, 32'h0));
+    repeat (24) @(posedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    foreach (reads[i]) begin
+      ring_wait(reads[i]);
+      if (reads[i].rdata[31:16] !== 16'h4D44) begin
+        fail($sformatf("partition ID reads %h after the sweep", reads[i].rdata));
+      end
+    end
+    ring_wait_all();
+    ids = '{0, 7};
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 2; p++) begin
+        send(f, random_packet(ids, random_range(1, 6), 50, 0));
+      end
+    end
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    int ids[$];
+    simple_templates();
+    ids = '{0, 1};
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 6; p++) begin
+        byte_q_t packet;
+        case ((p + f) % 6)
+          0: send(f, random_packet(ids, random_range(1, 4), 60, 0), 1'b1);
+          1: begin
+            if (f < 2) begin
+              while (packet.size() <= 2048 + 8 * f) begin
+                random_message(packet, 0, 100);
+              end
+            end
+            send(f, packet);
+          end
+          2: begin
+            packet = random_packet(ids, 2, 60, 0);
+            packet.push_back(8'hBC);
+            packet.push_back(8'hC0);
+            packet.push_back(8'h80);
+            packet.push_back(8'h81);
+            send(f, packet);
+          end
+          default: send(f, random_packet(ids, random_range(2, 8), 60, 40));
+        endcase
+      end
+    end
+    drain(8000);
+    check_counters();
+  endtask
+
+  task automatic test_drain();
+    int ids[$];
+    logic [31:0] words[$];
+
+    // Template 1 reads eight keys of bank 0; its last three fields read the
+    // keys that template 0 writes.
+    define_template(0, '{descriptor(2'd1, 2'd0, 612, 2'd0, 1'b0),
+                         descriptor(2'd1, 2'd0, 616, 2'd1, 1'b0),
+                         descriptor(2'd1, 2'd0, 620, 2'd2, 1'b1)});
+    for (int i = 0; i < 8; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, 600 + 4 * ((i + 6) % 8), 2'(i % 3), i == 7));
+    end
+    define_template(1, words);
+    define_template(2, '{descriptor(2'd0, 2'd0, 0, 2'd0, 1'b1)});
+    ids = '{0, 1, 2};
+    load_templates(ids);
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 2; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 5; m++) begin
+          int spacing;
+          random_message(packet, 0, 70);
+          spacing = random_range(0, 4);
+          for (int s = 0; s < spacing; s++) begin
+            random_message(packet, chance(70) ? 1 : 2, chance(80) ? 0 : 100);
+          end
+          random_message(packet, 1, 0);
+        end
+        send(f, packet);
+      end
+    end
+    drain(10000);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    int ids[$];
+    int total;
+    total = 0;
+    for (int t = 0; t < 4; t++) begin
+      logic [31:0] words[$];
+      int count;
+      count = random_range(1, (t == 3) ? 7 : 4);
+      for (int i = 0; i < count; i++) begin
+        words.push_back(descriptor(2'(random_range(0, 3)), 2'(random_range(0, 3)),
+                                   random_range(0, 11) * 37 % 1024, 2'(random_range(0, 3)),
+                                   i == count - 1));
+      end
+      define_template(t, words);
+      ids.push_back(t);
+    end
+    load_templates(ids);
+    credit_stall = random_range(0, 50);
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (chance(3)) begin
+          byte_q_t empty;
+          send(f, empty);
+        end else begin
+          send(f, random_packet(ids, random_range(1, 8), random_range(0, 100), 5), chance(3),
+               chance(30) ? random_range(0, 60) : 0);
+        end
+      end
+    end
+    fork
+      begin
+        repeat (random_range(200, 600)) @(posedge clk_core);
+        withhold[random_range(0, 1)] = 1'b1;
+        repeat (random_range(100, 300)) @(posedge clk_core);
+        withhold[0] = 1'b0;
+        withhold[1] = 1'b0;
+      end
+    join_none
+    drain(10000);
+    check_counters();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(40_000.0);
+    fail("watchdog: run exceeded 40 us");
+  end
+
+  initial begin
+    int failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ 32'(test_name.len());
+    for (int k = 0; k < test_name.len(); k++) begin
+      random_state = (random_state * 32'd33) ^ 32'(test_name[k]);
+    end
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      withhold[n] = 1'b0;
+      credit_on[n] = 1'b0;
+      credit_owed[n] = 0;
+      credit_outstanding[n] = 0;
+      link_records[n] = 0;
+      link_last_key[n] = '0;
+    end
+
+    failures = model_self_test();
+    if (failures != 0) begin
+      fail($sformatf("reference model failed %0d of its own cases", failures));
+    end
+
+    reset_all();
+    repeat (SWEEP_CYCLES + 40) @(posedge clk_core);
+    case (test_name)
+      "workload": test_workload();
+      "conflicts": test_conflicts();
+      "backlog": test_backlog();
+      "links": test_links();
+      "reset_core": test_reset_core();
+      "reset_mac": test_reset_mac();
+      "reset_ring": test_reset_ring();
+      "ring_sweep": test_ring_sweep();
+      "errors": test_errors();
+      "drain": test_drain();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name == "conflicts" || test_name == "links") begin
+      check_counters();
+    end
+    $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
+             total_records, total_packets, total_errors, ring_retries);
+    if (total_records == 0) begin
+      fail("no record was checked");
+    end
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
