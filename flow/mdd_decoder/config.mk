@@ -1,0 +1,60 @@
+# mdd_decoder, ASAP7, through placement
+
+export DESIGN_NAME = mdd_decoder
+export DESIGN_NICKNAME = mdd_decoder
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(DECODER_SYNTH_NETLIST)
+export SDC_FILE = $(DECODER_SDC)
+
+# Libraries
+# Setup is closed at SS. LVT is the main flavour and SLVT is allowed on the
+# paths that need it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The platform bars SDF* and ICG*, which the scan swap and the RTL's clock
+# gates need. override keeps the platform from setting the list again.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Floorplan
+# A 1:2 core sized for 50% utilization of cells and macros together.
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_decoder/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/mdd_decoder/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/mdd_decoder/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# Routing layers
+# The partition owns M1 to M5. The cluster routes over it from M6 up.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_decoder/io.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdd_decoder/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/write_def.tcl

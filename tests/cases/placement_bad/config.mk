@@ -1,0 +1,2 @@
+export CORE_ASPECT_RATIO = 2
+export MAX_ROUTING_LAYER = M6
