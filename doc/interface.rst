@@ -40,7 +40,7 @@ the valid bytes are the run of ones in ``rx_tkeep`` that starts at bit 0
 
 The last record of every packet has ``last`` set, so each packet ends with
 exactly one record flagged last. A packet starts when its first beat is taken,
-and ``pkt_start`` pulses for one core cycle some cycles later. A packet's
+and ``pkt_start`` pulses for one core cycle at most 16 core cycles later. A packet's
 records never leave before its ``pkt_start``.
 
 Messages
@@ -142,7 +142,9 @@ Descriptors and templates
 
 Each partition holds 256 descriptors of 32 bits. Template ``t`` is
 descriptors ``32t`` to ``32t+31``; field ``i`` uses descriptor ``32t+i``. A
-template ends at the descriptor whose ``last`` bit is set, or after 32 fields.
+template's length is the position, plus one, of the most recently written
+descriptor of that template whose ``last`` bit is set; until such a write it
+has 32 fields.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -369,14 +371,17 @@ Link order
 ----------
 
 Feeds 0 to 3 always use link 0 and feeds 4 to 7 link 1, so the records of
-one feed leave in order on one link. Within a link the records leave in
-order of receive time, and records of one receive time in order of feed
-number. A record is sent only when no other feed of its link holds an older
-packet, or one of equal time from a lower feed, whose records have not all
-been sent, even when that packet is still being received or decoded. A long
-packet on one feed therefore holds back the later packets of the other three
-feeds of its link. The two links are independent: withholding credits on one
-never stops the other.
+one feed leave in order on one link, and their receive times never fall.
+Among the feeds of a link that have a record ready at the top, the one with
+the oldest receive time sends first, and the lower feed on equal times. The
+merge does not wait for a feed that has no record ready, so a record can
+leave ahead of an older packet of another feed that is still being received
+or decoded. For example, a 2,048-byte packet on feed 0 that starts at time
+100 gives its first record at least 768 cycles later, and a 14-byte packet
+that starts on feed 1 at time 110 gives its record well before that: the
+record of time 110 leaves first. The order-book block must therefore not
+assume that times rise across feeds. The two links are independent:
+withholding credits on one never stops the other.
 
 Register ring
 -------------
@@ -442,7 +447,7 @@ not, and the master must check or repeat it.
      - Records sent
    * - ``16'h0103``
      - read
-     - Error records sent
+     - Records sent with ``error`` set, format errors included
    * - ``16'h0104``
      - read
      - Replays

@@ -1,8 +1,8 @@
 // Merges the records of four feeds onto one link in order of receive time.
-// The feed whose stamp queue holds the oldest head stamp (the lower feed on a
-// tie) is the only one that may send, and it sends its FIFO head when the
-// link holds a credit. The six pairwise stamp comparisons are registered to
-// meet the core period, so sending pauses for the cycle after any head change.
+// Among the feeds whose FIFO holds a record, the one with the oldest stamp
+// (the lower feed on a tie) sends when the link holds a credit. The six
+// pairwise stamp comparisons are registered to meet the core period, so
+// sending pauses for the cycle after a stamp queue's head changes.
 module mdd_merge
   import mdd_pkg::*;
 (
@@ -67,19 +67,24 @@ module mdd_merge
     end
   end
 
-  // Oldest feed, one-hot
+  // Oldest feed with a record, one-hot
+  // A feed takes part only while its FIFO holds a record, because waiting for
+  // an older packet that is still being received or decoded on another feed
+  // would hold the link's other feeds to one feed's rate.
+  logic [FEEDS-1:0] ready;
   logic [FEEDS-1:0] oldest;
 
-  assign oldest[0] = valid_q[0] && ahead_01 && ahead_02 && ahead_03;
-  assign oldest[1] = valid_q[1] && !ahead_01 && ahead_12 && ahead_13;
-  assign oldest[2] = valid_q[2] && !ahead_02 && !ahead_12 && ahead_23;
-  assign oldest[3] = valid_q[3] && !ahead_03 && !ahead_13 && !ahead_23;
+  assign ready = valid_q & record_valid;
+  assign oldest[0] = ready[0] && (ahead_01 || !ready[1]) && (ahead_02 || !ready[2]) && (ahead_03 || !ready[3]);
+  assign oldest[1] = ready[1] && (!ahead_01 || !ready[0]) && (ahead_12 || !ready[2]) && (ahead_13 || !ready[3]);
+  assign oldest[2] = ready[2] && (!ahead_02 || !ready[0]) && (!ahead_12 || !ready[1]) && (ahead_23 || !ready[3]);
+  assign oldest[3] = ready[3] && (!ahead_03 || !ready[0]) && (!ahead_13 || !ready[1]) && (!ahead_23 || !ready[2]);
 
   // Send decision
   logic [CREDIT_W-1:0] credits;
   logic send;
 
-  assign send = |(oldest & record_valid) && (credits != '0) && !settling;
+  assign send = |oldest && (credits != '0) && !settling;
 
   always_comb begin
     for (int f = 0; f < FEEDS; f++) begin

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding
+below was shown with a concrete failing case, and the plan was fixed before
+the RTL was written. A second set of cases, found by reading the plan and the
+requirements, came later (rows 14 to 18). Work that changes the architecture
+is reviewed the same way and added here.
+
+Severity is serious where a record, a stamp or a transfer would be wrong or
+lost, or a target missed, and minor where only an estimate was off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A pending entry is freed at its bank write while a read of the same key is still in the operand pipeline. The oldest message writes K into entry P in cycle 100, a younger reader issues K in 101, the bank returns the old value in 103, P drains and is freed in 104, and the match in 105 misses. The stale operand retires and is never replayed.
+     - serious
+     - The key is matched in the cycle of the bank read, and an entry stays matchable for two cycles after its drain is granted.
+     - Pipeline model; bench run ``drain``
+   * - 2
+     - The conflict check of a retiring message's last write resolves after the next message has become the oldest, which is never replayed, so it retires with the old value. Common when the last field is a sequence number.
+     - serious
+     - A message is done only once the conflict checks of all its writes have resolved.
+     - Pipeline model; bench run ``conflicts``
+   * - 3
+     - With five or six engines the rate cannot hold: four single-port banks give four accesses a cycle, so 24 one-access fields take six cycles, and 6 x 5 = 30 exceeds 24.
+     - serious
+     - Four or three engines.
+     - First synthesis; bench run ``workload``
+   * - 4
+     - The first workload (48-byte messages) is bound by the ingress: 8 bytes a MAC cycle is 2.67 bytes a core cycle, so a message arrives every 18 cycles and the figure reads 72. One-message packets also stop at the six-packet limit.
+     - serious
+     - The workload uses 24-field messages of at most 14 bytes in packets of several hundred bytes, and the specification states the ingress bound.
+     - Bench run ``workload``
+   * - 5
+     - A 48-entry pending buffer is too small when every field writes: in cycle 19 of the oldest message the four messages hold 40 entries and the younger engines stall at 12 to 14 cycles a message.
+     - serious
+     - The oldest message's values commit as they are written, and each engine has 14 entries of its own. A younger message that writes more than 14 keys waits until it is the oldest; the cost is measured, not required.
+     - Bench run ``backlog``
+   * - 6
+     - With the forward selects in the engines, 48 x 64 = 3,072 wires cross each end of the bank pairs against about 3,930 tracks.
+     - serious
+     - The selects sit beside the pending buffer and each engine receives one 64-bit value and a hit bit.
+     - Global-route congestion of the first placement, in the run records
+   * - 7
+     - One feed's records split across the two links are reordered at the order-book block when one link's credits stall.
+     - serious
+     - Feeds 0 to 3 always use link 0 and feeds 4 to 7 link 1.
+     - Bench run ``links``
+   * - 8
+     - A MAC reset that clears the write pointer, packet count and packet-start toggle breaks the crossing: the Gray pointer jumps, a toggle's fall reads as a packet, and the stamp queue overflows.
+     - serious
+     - A MAC reset only ends the open packet as dropped and holds ``rx_tready`` low. The crossing state is cleared by the core reset alone.
+     - Bench run ``reset_mac``
+   * - 9
+     - A core reset that leaves the write side running decodes stale packets again, or takes a packet's tail as a new packet.
+     - serious
+     - A core reset clears both sides; the core side reads nothing until the write side has come out of the reset.
+     - Bench run ``reset_core``
+   * - 10
+     - A registered ``rx_tready`` with a synchronous reset still reads 1 at the first MAC edge after a reset asserts, so a beat is taken while the logic is in reset.
+     - serious
+     - ``rx_tready`` is ANDed with both asynchronously asserted reset synchronizer outputs of the MAC domain.
+     - Bench runs ``reset_core`` and ``reset_mac``; four-state reset check
+   * - 11
+     - The ring has no flow control: during a core reset a node takes one frame, loses the next, and a fetch returns stale data with no mark.
+     - serious
+     - A busy node, or one whose core side is in reset or sweeping, passes the frame on without ``done`` and the master repeats it. A fetch returns a valid bit.
+     - Bench run ``ring_sweep``
+   * - 12
+     - The locked cell limits are twice the estimates, so the size check passes a netlist of up to 1.5 times that.
+     - minor
+     - None. The limit is a ceiling; the planned size is held by the engine-count rule, the cell counts in the run records and the area target.
+     - Cell counts in the run records
+   * - 13
+     - The ordering unit was estimated at 8,000 cells, but its storage alone is about 6,500 flops.
+     - minor
+     - Re-estimated at 14,000; the partition comes to about 33,000 cells at four engines and 26,000 at three.
+     - First synthesis
+   * - 14
+     - A field reuses a key written earlier in the same message (copy present on K giving 7, then delta +1 on K). Key issue runs ahead, so the delta reads K before the copy executes, the forward match returns only older messages' values, and the result is 4 where 8 is right. Nothing replays it.
+     - serious
+     - Key issue holds a key while an earlier field of the same message that writes it has not executed, and the forward match includes the reader's own message.
+     - Bench run ``conflicts``
+   * - 15
+     - The read log holds 24 keys but a 32-field message can read 32, so a late write by an older message to the 31st key read is missed.
+     - serious
+     - 32 log entries for each message.
+     - Bench run ``conflicts`` (32-field delta messages)
+   * - 16
+     - After a core reset while the feed is idle, the write side drops the next whole packet; after a MAC reset mid-packet, the source's remaining beats were taken as a new packet.
+     - serious
+     - The source is taken to restart with a new packet after a MAC reset and to resume its packet after a core reset. A packet-open flag, cleared only by the MAC reset, decides whether beats are discarded through ``rx_tlast`` after a core reset.
+     - Bench runs ``reset_core`` and ``reset_mac``
+   * - 17
+     - A committed write waits for its bank as long as reads keep the bank busy, until its sequence number is reused and its age is misread.
+     - serious
+     - Drains of committed values always take the bank ahead of reads, so none waits. Entries carry tags, not sequence numbers, and a message commits only when no earlier committed entry is left, so committed entries are never ordered against each other.
+     - Bench run ``drain``; pipeline model
+   * - 18
+     - The merge could send a later receive time ahead of an earlier packet that is still being received or decoded on another feed of the same link, and the order-book block may rely on rising times.
+     - serious
+     - Settled the other way: the merge orders the records that are ready at the top, times rise within each feed, and the Interface states that the order-book block must not assume rising times across feeds. A strict merge would hold each link to one feed's rate when every feed is loaded (18.25 cycles a message against 12.0 in the same workload).
+     - Bench run ``links`` (per-feed order, independent links); workload figures
