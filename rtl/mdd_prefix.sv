@@ -64,14 +64,22 @@ module mdd_prefix
   end
 
   // Tags in flight
-  logic [TAG_W:0] tag_head;
-  logic [TAG_W:0] tag_tail;
+  // Tags count modulo TAGS, which need not be a power of two.
+  function automatic logic [TAG_W-1:0] next_tag(input logic [TAG_W-1:0] value);
+    next_tag = (value == TAG_W'(TAGS - 1)) ? '0 : value + TAG_W'(1);
+  endfunction
+
+  function automatic logic [TAG_W-1:0] tag_age(input logic [TAG_W-1:0] value, input logic [TAG_W-1:0] head);
+    tag_age = (value >= head) ? value - head : value + TAG_W'(TAGS) - head;
+  endfunction
+
+  logic [TAG_W-1:0] tag_head;
+  logic [TAG_W-1:0] tag_tail;
   logic [TAG_W:0] tags_used;
   logic fire;
   logic [TAG_W-1:0] flush_age;
 
-  assign tags_used = tag_tail - tag_head;
-  assign flush_age = flush_tag - tag_head[TAG_W-1:0];
+  assign flush_age = tag_age(flush_tag, tag_head);
 
   // Free pointer follows the oldest packet's last retire
   logic [PACKET_BYTES_W-1:0] head_bytes;
@@ -84,22 +92,29 @@ module mdd_prefix
       table_tail <= '0;
       tag_head <= '0;
       tag_tail <= '0;
+      tags_used <= '0;
       free_word_ptr <= '0;
     end else begin
       if (pkt_pop) begin
         table_tail <= table_tail + 4'd1;
       end
       if (retire_valid) begin
-        tag_head <= tag_head + 1'b1;
+        tag_head <= next_tag(tag_head);
       end
       if (retire_valid && retire_last) begin
         table_head <= table_head + 4'd1;
         free_word_ptr <= free_word_ptr + 9'((head_bytes + 12'd7) >> 3);
       end
       if (flush_valid) begin
-        tag_tail <= tag_head + (TAG_W + 1)'(flush_age);
+        tag_tail <= flush_tag;
+        tags_used <= (TAG_W + 1)'(flush_age) - (TAG_W + 1)'(retire_valid);
+      end else if (fire && !retire_valid) begin
+        tag_tail <= next_tag(tag_tail);
+        tags_used <= tags_used + 1'b1;
       end else if (fire) begin
-        tag_tail <= tag_tail + 1'b1;
+        tag_tail <= next_tag(tag_tail);
+      end else if (retire_valid) begin
+        tags_used <= tags_used - 1'b1;
       end
     end
   end
@@ -214,9 +229,9 @@ module mdd_prefix
 
   always_comb begin
     head_msg = slot_msg[slot_read];
-    head_msg.tag = tag_tail[TAG_W-1:0];
+    head_msg.tag = tag_tail;
     head_pseudo = head_msg.packet_error;
-    tail_engine = ENGINE_W'(tag_tail[TAG_W-1:0] % ENGINES);
+    tail_engine = ENGINE_W'(tag_tail % ENGINES);
     dispatch_able = run && (slot_count != '0) && !flush_valid
                     && (tags_used < (TAG_W + 1)'(TAGS)) && (head_pseudo || !stream_busy);
     msg = head_msg;
@@ -226,7 +241,7 @@ module mdd_prefix
     end
     fire = dispatch_able && msg_ready[tail_engine];
     dispatch_valid = fire;
-    dispatch_tag = tag_tail[TAG_W-1:0];
+    dispatch_tag = tag_tail;
   end
 
   always_ff @(posedge clk) begin
@@ -253,9 +268,9 @@ module mdd_prefix
       slot_field_offset[slot_write] <= header_field_offset;
     end
     if (fire) begin
-      snap_packet[tag_tail[TAG_W-1:0]] <= slot_packet[slot_read];
-      snap_offset[tag_tail[TAG_W-1:0]] <= slot_offset[slot_read];
-      snap_index[tag_tail[TAG_W-1:0]] <= head_msg.index;
+      snap_packet[tag_tail] <= slot_packet[slot_read];
+      snap_offset[tag_tail] <= slot_offset[slot_read];
+      snap_index[tag_tail] <= head_msg.index;
     end
   end
 
@@ -273,7 +288,7 @@ module mdd_prefix
   always_comb begin
     chunk_end = stream_left <= 12'd8;
     chunk_count = chunk_end ? stream_left[3:0] : 4'd8;
-    stream_dropped = flush_valid && ((stream_tag - tag_head[TAG_W-1:0]) >= flush_age);
+    stream_dropped = flush_valid && (tag_age(stream_tag, tag_head) >= flush_age);
     chunk_issue = stream_busy && !header_read && !stream_dropped && (bytes_used < 3'd4);
   end
 

@@ -34,9 +34,14 @@ module mdd_prefix_bytes
     logic [TAG_W-1:0] tag;
   } chunk_t;
 
+  // Tags count modulo TAGS, which need not be a power of two
+  function automatic logic [TAG_W-1:0] tag_age(input logic [TAG_W-1:0] value, input logic [TAG_W-1:0] head);
+    tag_age = (value >= head) ? value - head : value + TAG_W'(TAGS) - head;
+  endfunction
+
   function automatic logic dropped(input logic [TAG_W-1:0] tag, input logic [TAG_W-1:0] flushed,
                                    input logic [TAG_W-1:0] head);
-    return (tag - head) >= (flushed - head);
+    return tag_age(tag, head) >= tag_age(flushed, head);
   endfunction
 
   // Read latency
