@@ -143,8 +143,9 @@ Descriptors and templates
 Each partition holds 256 descriptors of 32 bits. Template ``t`` is
 descriptors ``32t`` to ``32t+31``; field ``i`` uses descriptor ``32t+i``. A
 template's length is the position, plus one, of the most recently written
-descriptor of that template whose ``last`` bit is set; until such a write it
-has 32 fields.
+descriptor of that template whose ``last`` bit is set. Like the descriptors,
+the lengths keep their values through a core reset and are undefined after
+power-up until the template is written.
 
 .. list-table:: Descriptor
    :header-rows: 1

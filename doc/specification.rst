@@ -87,22 +87,26 @@ Template engine
 The engine has two stages that run apart. Key issue walks the fields of a
 message, reads each descriptor from the engine's 256 x 32 descriptor copy,
 and issues the key of every field that needs the dictionary value (copy
-absent and recorded, increment absent, delta). It pushes each field with its
-descriptor and operand slot into a 16-entry field queue. Execution pops the
-field queue in order, one field a cycle, in two stages: the first takes the
-field's bytes from the byte queue (1 to 10 bytes by the stop bit, the loop
-that sets the engine's rate), and the second applies the operator, writes the
-record slot and sends a changed value to the pending-update buffer.
+absent and recorded, increment absent, delta). A table of the eight template
+lengths, written along with the descriptors, tells issue which field is a
+message's last one when it sends the address. Each field enters a 16-entry
+field queue, and a field that reads also takes one of eight operand slots,
+where its value waits. Execution pops the field queue in order, one field a
+cycle, in two stages: the first takes the field's bytes from an 18-byte
+window (1 to 10 bytes by the stop bit, the loop that sets the engine's rate),
+and the second applies the operator, writes the record slot and sends a
+changed value to the pending-update buffer.
 
-Key issue runs up to 16 fields ahead of execution. An operand takes six
-cycles from its key (below), so with no bank contention execution never
-waits. Issue holds a key while an earlier field of the same message that
-writes the same key has not yet executed. The later field then finds the
-earlier one's value in the pending-update buffer, which serves a message's
-own writes as well as older messages'. After the last field the engine sends
-the record to the ordering unit. Issue moves on to the next message as soon
-as the current one's keys are out, so messages follow each other without a
-gap.
+Key issue runs up to 16 fields and eight reads ahead of execution. An
+operand takes six cycles from its key (below), so at one read a cycle six or
+seven slots are in use, and with no bank contention execution never waits.
+Issue holds a key while an earlier field of the same message that writes the
+same key has not yet executed. The later field then finds the earlier one's
+value in the pending-update buffer, which serves a message's own writes as
+well as older messages'. After the last field the engine hands the record to
+the ordering unit straight from its assembly registers. Issue moves on to the
+next message as soon as the current one's keys are out, so messages follow
+each other without a gap.
 
 Operand pipeline
 ~~~~~~~~~~~~~~~~
@@ -154,23 +158,49 @@ Pending-update buffer
 
 Every value that a field writes enters the pending-update buffer: 14 entries
 for each engine, each with key, value, tag and state. An engine writes only
-into its own 14 entries. An entry is live until it is drained to its bank or
-dropped.
+into its own 14 entries, and they form a FIFO in program order. A write is
+placed at the tail and entries leave only from the head. This works because
+an engine executes its messages in order and a flush always drops the
+youngest messages, so the dropped entries are always the last ones of each
+FIFO. A flush therefore moves each engine's tail back to the first entry of
+its oldest dropped message. An entry is live until it is superseded, dropped
+or leaves the head after its drain.
 
 A read of key ``K`` by message ``M`` takes the youngest live entry of ``K``
 written by ``M`` itself or by an older message, else the bank value.
 Committed entries count as older than every message in flight. There is never
 more than one live entry of one key for one message, because a second write
-of a key by the same message drops the first entry, and never more than one
-of one key among committed entries, because of the commit rule below. The
-forward match therefore only has to find the highest age that is not above
-the reader's. Each engine's forward select sits beside the buffer and sends
-one 64-bit value and a hit bit to its engine.
+of a key by the same message drops the first entry. The forward match
+therefore only has to find the highest age that is not above the reader's.
 
-An engine stalls when fewer than two of its entries are free. The oldest
-message always has room in the end, because its entries are committed and
-drain, so no reserve is needed. A younger message that writes more than 14
-keys waits until it is the oldest.
+Among committed entries, at most one live entry of a key waits for its drain,
+because only the head's entries wait (see the commit rule below) and the
+head's second write of a key drops its first. Entries that are draining, that
+is, in the two-cycle window after their grant, may be live next to it. Every
+entry keeps a count of the window cycles it has left: 2 in the cycle after its
+grant, then 1, and 0 while it waits. Among committed matches of one key the
+forward match takes, in this order:
+
+1. the entry that waits for its drain,
+2. the draining entry with count 2,
+3. the draining entry with count 1.
+
+The later of two drains of a key is always granted in a later cycle, so it
+has the higher count, and the waiting entry is later in program order than
+any draining one. As built, the commit decision is registered and an entry
+is matched as committed only from the cycle after its commit, by which time
+the draining entries of the earlier message have left. The ordering unit
+therefore does not produce these cases yet, and the priority keeps the match
+correct if the commit is made earlier.
+
+Each engine's forward select sits beside the buffer and sends one 64-bit
+value and a hit bit to its engine.
+
+An engine stalls when fewer than two of its entries are free. An entry is
+free only once it has left the head, so a superseded entry keeps its place
+until the drain has passed it. The oldest message always has room in the end,
+because its entries are committed and drain, so no reserve is needed. A
+younger message that writes more than 14 keys waits until it is the oldest.
 
 Read logs and replay
 ~~~~~~~~~~~~~~~~~~~~
@@ -194,12 +224,39 @@ A message is done three cycles after its engine hands over the record, when
 the conflict checks of all its writes have resolved. The head retires when it
 is done and committed, and its record enters the four-entry record queue.
 
-A message commits when it is the head and no committed entry of an earlier
-message is left. Its entries then become committed at once, and its later
-writes are committed as they are written. Committed entries drain to their
-banks, ahead of reads. An entry stays live for two cycles after its drain is
-granted, so that a read that passed the bank before the write still finds it,
-and so that no entry is reused before the forward select has used it.
+A message commits when it is the head and every committed entry of an
+earlier message has been granted its drain or passed over. Entries that are
+still in their two-cycle window do not hold the commit back. The decision is
+registered, so the head commits in the second cycle after the last such
+grant. Its entries then become committed at once, and its later writes are
+committed as they are written.
+
+Committed entries drain to their banks in FIFO order, ahead of reads. The
+engine of the committing message offers the first two of its entries that
+have not yet drained, and each goes to its own bank's drain port. An entry of
+the head is offered in the cycle that commits it. The second entry drains
+only when the first drains in the same cycle from another bank, or when the
+first is superseded and passed over. Two entries of one key always share a
+bank, so the later one waits for the next cycle and the drains of a key stay
+in program order. A superseded entry is passed over
+without a drain, in the same cycle as the entry before it. Because the
+entries of only one message wait for their drain at any time, at most one
+engine offers. Were two engines to offer, the lower engine would go first.
+The crossbar grants every drain of a cycle together, or none while it sweeps.
+It must never grant only some of them, because a second entry would then be
+written ahead of an ungranted first one.
+
+An entry stays live for two cycles after its drain is granted, so that a
+read that passed the bank before the write still finds it, and so that no
+entry is reused before the forward select has used it. It then leaves the
+head. A superseded entry that the drain passes over leaves two cycles later
+in the same way. For example, a message whose eight writes are all waiting
+when it commits drains them in four cycles when no two neighbouring entries
+share a bank. With its last grant in cycle ``g`` the next message commits in
+cycle ``g + 2`` and drains its first two entries in that cycle, while the
+earlier entries are still in their windows. One message's commit and drain
+thus take five cycles, or six when one pair of neighbours shares a bank,
+which keeps up with four engines at 24 fields a message.
 
 Record output
 ~~~~~~~~~~~~~
@@ -243,11 +300,19 @@ Cluster
      - Hop 0 of the ring, link counters
 
 Eight stamp entries cover the six packets that a partition may hold plus the
-two records in its FIFO. Each merge finds the feed whose stamp queue holds
-the oldest stamp (the lower feed on a tie) and sends that feed's FIFO head if
-there is one and the link holds a credit. The comparison is registered, so
-the merge waits one cycle after any change of a stamp queue's head; records
-of one packet share a stamp, so this costs a cycle only at packet edges.
+two records in its FIFO. Each merge looks at the feeds whose FIFO holds a
+record, picks the one whose stamp queue head is the oldest (the lower feed on
+a tie), and sends its FIFO head when the link holds a credit. The stamp
+comparisons are registered, so the merge waits one cycle after any change of
+a stamp queue's head; records of one packet share a stamp, so this costs a
+cycle only at packet edges.
+
+The merge does not wait for a feed whose older packet has no record ready.
+A strict merge would have to, and then with every feed loaded the records of
+all but the oldest packet back up into the six record slots of their feed,
+so each link runs at one feed's rate. The first workload run showed it:
+18.25 cycles a message with the strict merge against 12.0 without it, on the
+same RTL.
 
 Clocks, resets and test
 -----------------------
@@ -291,3 +356,63 @@ behind ``mdd_sram_bank``, ``mdd_sram_descriptor`` and ``mdd_sram_ingress``.
 Every register is on a scan chain, inserted after the floorplan and stitched
 by location after global placement. Chains never cross clock domains, so no
 lockup latch is needed, and no chain ends on a synchronizer's first stage.
+
+Rates
+-----
+
+The ingress brings 8 bytes every ``clk_mac`` cycle, which is 25 Gb/s and
+2.67 bytes a core cycle. An engine decodes one field a cycle, so with ``E``
+engines and 24-field messages the partition retires a message every
+``24/E`` cycles: 6 at four engines. A 14-byte message arrives every 5.25 core
+cycles, so typical copy-coded messages keep the engines busy, and messages
+longer than ``16`` bytes (at four engines) are limited by the ingress instead.
+For example, a 48-byte message arrives every 18 cycles.
+
+Four single-port banks give four dictionary accesses a cycle. A field costs
+one read if its operator needs the previous value and one write if it changes
+the dictionary, and an absent copy field that the record does not take costs
+nothing. The workload's messages (8 present copy fields, 16 absent copy
+fields that are not recorded) cost 8 writes in 6 cycles, a third of the
+banks' capacity. A delta field, and an absent increment, cost two accesses,
+so a template of nothing but deltas is bank-bound at 2 cycles a field over
+the four engines.
+
+An operand arrives six cycles after its key, and key issue may run 16 fields
+ahead of execution, so up to ten cycles of bank contention are hidden.
+
+Each link carries at most one record a cycle, against the four feeds'
+``4E/24`` (0.67 at four engines).
+
+Clock tree budget
+-----------------
+
+Insertion delay is at most 595 ps from the cluster's clock pin to every flop
+and macro, and skew at most 100 ps. The budget gives 270 ps from the
+cluster pin to each partition's clock pin (south edge, centre), 270 ps inside
+the partition, and balances the top's own registers to the partitions'
+sinks, which leaves 55 ps of margin. Macro clock pins are on the same tree as
+the flops. The partition's trees run on M5 and the top's on M6 and M7.
+
+Port budgets
+------------
+
+Every partition port except clocks, resets and test is registered next to its
+pin, so a path from a partition register to a top register crosses one
+partition edge and some top wiring. The partition takes 40% of the cycle and
+the top 60%: the partition's constraints put 60% of the port clock's period
+outside (512 ps on ``clk_core``), and the top's put the partition's 40%
+inside. The top's external budgets are the specification's: 300 ps for the
+record links and credits, 400 ps for the time bus, 1.2 ns for the ingress and
+4 ns for the ring, counted from the mean clock arrival at the port registers.
+The flat timing run across both levels checks the sum.
+
+Power
+-----
+
+The grid has M1 and M2 rails and M5 straps in the partition, whose M5 straps
+are its supply pins, and M6 and M7 straps at the top over the partitions.
+Static IR drop is at most 2.5% of the supply per rail, shared 1.0% to the
+partition and 1.5% to the top, because their drops add. The macros are taken
+at 4 mW per dictionary bank, 2 mW per descriptor copy and 3 mW per ingress
+macro, 30 mW per partition. LVT cells are used freely and SLVT on at most 32%
+of the cells.

@@ -1,7 +1,7 @@
 package mdd_pkg;
 
   // Engine count and what follows from it
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
   localparam int TAGS = 2 * ENGINES;
   localparam int TAG_W = $clog2(TAGS);
   localparam int ENGINE_W = (ENGINES > 1) ? $clog2(ENGINES) : 1;
