@@ -24,7 +24,7 @@ buffer when an older message in flight has written it. The ordering unit
 checks that no message read a key that an older one wrote later, replays the
 message when it did, and retires the records in order to the north edge.
 
-.. list-table:: Units (E = 4)
+.. list-table:: Units
    :header-rows: 1
 
    * - Unit
@@ -48,6 +48,50 @@ message when it did, and retires the records in order to the north edge.
    * - ring node and registers
      - ``mdd_ring_node``, ``mdd_decoder_regs``
      - Ring hop, crossing to ``clk_core``, descriptor access and counters
+
+Size and engine count
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition uses three engines (``E`` = 3 in the package). The first
+synthesis, at four engines, gave 147,000 cells, nearly three times the
+locked cell limit of 52,000 and far from the planned 26,000 to 33,000. Both
+large units were then made smaller without changing what they do: the
+pending-update buffer became a FIFO for each engine, so that only head
+entries drain, and the engine lost its copy of the descriptors' last bits,
+half of its operand buffer and its done register. At three engines the
+partition then synthesizes to about 70,800 cells, 16,900 of them registers,
+which is under 1.5 times the limit. Four engines would still give about
+96,000 (estimate from the units synthesized alone), over it. The rate goal
+holds at three engines: 24-field messages retire every 8 cycles, 24
+engine-cycles a message.
+
+.. list-table:: Units synthesized alone for area, three engines
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ordering unit
+     - 36,200
+     - 8,200
+   * - template engine (each of 3)
+     - 7,300
+     - 1,700
+   * - prefix pass
+     - 5,400
+     - 1,700
+   * - dictionary crossbar
+     - 4,000
+     - 1,300
+   * - ingress, ring node, registers
+     - 2,200
+     - 900
+
+With three engines the partition holds nine SRAMs (four banks, three
+descriptor copies, two ingress macros) and the cluster 72, where the
+statement of work counted 80 for four engines. The area is about 2.7 times
+the planned 26,000 cells, so the outline grows with it (Floorplan).
+
 
 Messages and tags
 ~~~~~~~~~~~~~~~~~
@@ -363,25 +407,28 @@ Rates
 The ingress brings 8 bytes every ``clk_mac`` cycle, which is 25 Gb/s and
 2.67 bytes a core cycle. An engine decodes one field a cycle, so with ``E``
 engines and 24-field messages the partition retires a message every
-``24/E`` cycles: 6 at four engines. A 14-byte message arrives every 5.25 core
+``24/E`` cycles: 8 at three engines. A 14-byte message arrives every 5.25 core
 cycles, so typical copy-coded messages keep the engines busy, and messages
-longer than ``16`` bytes (at four engines) are limited by the ingress instead.
+longer than 21 bytes (at three engines) are limited by the ingress instead.
 For example, a 48-byte message arrives every 18 cycles.
 
 Four single-port banks give four dictionary accesses a cycle. A field costs
 one read if its operator needs the previous value and one write if it changes
 the dictionary, and an absent copy field that the record does not take costs
 nothing. The workload's messages (8 present copy fields, 16 absent copy
-fields that are not recorded) cost 8 writes in 6 cycles, a third of the
-banks' capacity. A delta field, and an absent increment, cost two accesses,
+fields that are not recorded) cost 8 writes in 8 cycles, a quarter of the
+banks' capacity. The committing message's engine drains two values a cycle,
+so the drains keep up with one write a cycle. A delta field, and an absent increment, cost two accesses,
 so a template of nothing but deltas is bank-bound at 2 cycles a field over
 the four engines.
 
-An operand arrives six cycles after its key, and key issue may run 16 fields
-ahead of execution, so up to ten cycles of bank contention are hidden.
+An operand arrives six cycles after its key, and key issue may run up to 8
+reads and 16 fields ahead of execution. A template that reads in every field
+keeps six or seven of the eight operand slots busy, so only about one cycle
+of bank contention is hidden there. Templates with fewer reads hide more.
 
 Each link carries at most one record a cycle, against the four feeds'
-``4E/24`` (0.67 at four engines).
+``4E/24`` (0.5 at three engines).
 
 Clock tree budget
 -----------------

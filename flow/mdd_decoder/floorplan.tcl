@@ -27,23 +27,28 @@ proc snap {value grid} {
 set banks [macros_of $block fakeram_256x64]
 set descriptors [macros_of $block fakeram7_256x32]
 set ingress [macros_of $block fakeregfile_128x64]
-if {[llength $banks] != 4 || [llength $descriptors] != 4 || [llength $ingress] != 2} {
-  error "floorplan expects 4 banks, 4 descriptor copies and 2 ingress macros, found [llength $banks], [llength $descriptors] and [llength $ingress]"
+if {[llength $banks] != 4 || [llength $descriptors] < 3 || [llength $descriptors] > 4 || [llength $ingress] != 2} {
+  error "floorplan expects 4 banks, 3 or 4 descriptor copies and 2 ingress macros, found [llength $banks], [llength $descriptors] and [llength $ingress]"
 }
 
 # Macro walls
 # The west wall is mirrored so that its pins, on the macros' left edge, face
 # the centre. From the south each wall holds a descriptor copy, two banks and
 # another descriptor copy, with equal gaps between them and at both ends.
+# Engine e's copy goes to slot e (south-west, south-east, north-west,
+# north-east), so with three engines the north-east slot stays empty.
 set wall_height [expr {4 * 42.0}]
 set wall_gap [snap [expr {($core_ury - $core_lly - $wall_height) / 5.0}] $row_height]
 set walls [dict create \
-  west [list [lindex $descriptors 0] [lindex $banks 0] [lindex $banks 1] [lindex $descriptors 1]] \
-  east [list [lindex $descriptors 2] [lindex $banks 2] [lindex $banks 3] [lindex $descriptors 3]]]
+  west [list [lindex $descriptors 0] [lindex $banks 0] [lindex $banks 1] [lindex $descriptors 2]] \
+  east [list [lindex $descriptors 1] [lindex $banks 2] [lindex $banks 3] [lindex $descriptors 3]]]
 
 dict for {side names} $walls {
   set y [expr {$core_lly + $wall_gap}]
   foreach name $names {
+    if {$name eq ""} {
+      continue
+    }
     set master [[$block findInst $name] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]

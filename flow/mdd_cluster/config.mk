@@ -1,0 +1,60 @@
+# mdd_cluster, ASAP7, through placement, with the eight partitions as blocks
+
+export DESIGN_NAME = mdd_cluster
+export DESIGN_NICKNAME = mdd_cluster
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Netlist, constraints and the partition's views
+export SYNTH_NETLIST_FILES = $(CLUSTER_SYNTH_NETLIST)
+export SDC_FILE = $(CLUSTER_SDC)
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_LIB)
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Floorplan
+# Two rows of four partitions over a south strip for the port buffers, with
+# the logic band along the north edge. The die follows the abstract's size.
+export CLUSTER_CHANNEL_X = 10
+export CLUSTER_CHANNEL_Y = 12
+export CLUSTER_SOUTH = 14
+export CLUSTER_BAND = 16
+export CORE_MARGIN = 1.08
+CLUSTER_SIZE = python3 $(FLOW_DIR)/mdd_cluster/cluster_size.py --lef $(PARTITION_LEF) \
+  --channel-x $(CLUSTER_CHANNEL_X) --channel-y $(CLUSTER_CHANNEL_Y) \
+  --south $(CLUSTER_SOUTH) --band $(CLUSTER_BAND) --margin $(CORE_MARGIN)
+export DIE_AREA := $(shell $(CLUSTER_SIZE) die)
+export CORE_AREA := $(shell $(CLUSTER_SIZE) core)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_cluster/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/mdd_cluster/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/mdd_cluster/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# Routing layers
+# The partitions own M1 to M5 inside their outline. The top routes over them
+# on M6 and M7.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_cluster/io.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdd_cluster/wire_rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/mdd_cluster/wire_rc.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/mdd_cluster/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/write_def.tcl

@@ -1,0 +1,28 @@
+# Power grid of mdd_cluster
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top rails and straps
+# M1 and M2 rails and M5 straps feed the top's rows, as in the partition. M6
+# and M7 straps run over the whole core, partitions included.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 arrays stand closer than the spacing rule allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Partitions
+# Their supply pins are the M5 straps of their own grid. The top's M6 straps
+# land on them across the whole outline.
+define_pdn_grid -name partition -macro -voltage_domains CORE -cells {mdd_decoder} -halo {1 1}
+add_pdn_connect -grid partition -layers {M5 M6}
