@@ -17,9 +17,9 @@ sdc = ["constraints/mdd_cluster.shift.sdc"]
 # The hardened partition, by the views of its own flow
 [[macro]]
 name = "mdd_decoder"
-lef = "build/mdd_decoder/views/mdd_decoder.lef"
+lef = "build/mdd_cluster/views/mdd_decoder.lef"
 gds = "build/mdd_decoder/final/mdd_decoder.gds"
-lib = { slow = "build/mdd_decoder/views/mdd_decoder_slow.lib", fast = "build/mdd_decoder/views/mdd_decoder_fast.lib", typical = "build/mdd_decoder/views/mdd_decoder_typical.lib" }
+lib = { slow = "build/mdd_cluster/views/mdd_decoder_slow.lib", fast = "build/mdd_cluster/views/mdd_decoder_fast.lib", typical = "build/mdd_cluster/views/mdd_decoder_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -12,7 +12,11 @@ ROW_HEIGHT = 0.27
 
 def partition_size(lef_path, macro):
     inside = False
-    with open(lef_path) as lef:
+    try:
+        lef = open(lef_path)
+    except OSError as error:
+        raise SystemExit(f"{lef_path}: {error.strerror}")
+    with lef:
         for line in lef:
             words = line.split()
             if words[:2] == ["MACRO", macro]:

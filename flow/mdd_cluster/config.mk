@@ -30,6 +30,9 @@ CLUSTER_SIZE = python3 $(FLOW_DIR)/mdd_cluster/cluster_size.py --lef $(PARTITION
   --south $(CLUSTER_SOUTH) --band $(CLUSTER_BAND) --margin $(CORE_MARGIN)
 export DIE_AREA := $(shell $(CLUSTER_SIZE) die)
 export CORE_AREA := $(shell $(CLUSTER_SIZE) core)
+ifeq ($(strip $(DIE_AREA)),)
+$(error mdd_cluster: no die size from the partition abstract $(PARTITION_LEF))
+endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_cluster/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1

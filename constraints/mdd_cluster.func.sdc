@@ -1,0 +1,102 @@
+# mdd_cluster, functional mode (times in ps, capacitance in fF)
+
+# Clocks
+set core_period 853.333
+set mac_period 2560.0
+set ring_period 10000.0
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_mac -period $mac_period [get_ports clk_mac]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Both test controls are low in functional operation (Interface, Cluster ports).
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low selects the synchronized resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+# The SRAMs sit inside the partitions, whose slow and fast views carry their
+# own 10% macro derate, so the top has no typical-only view to derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports {rec0_valid rec0_data[*] rec1_valid rec1_data[*]}]
+set_load 10 [get_ports {rx_tready[*] ring_out_data[*] ring_out_frame scan_out[*]}]
+
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+
+# Ingress (clk_mac, south)
+set mac_outside [at_mean_arrival clk_mac]
+set ingress_inputs [get_ports {rx_tvalid[*] rx_tdata[*] rx_tkeep[*] rx_tlast[*] rx_tuser[*]}]
+set_input_delay {*}$mac_outside -max 1200 $ingress_inputs
+set_input_delay {*}$mac_outside -min 0 $ingress_inputs
+set_output_delay {*}$mac_outside -max 1200 [get_ports {rx_tready[*]}]
+set_output_delay {*}$mac_outside -min 0 [get_ports {rx_tready[*]}]
+
+# Time bus (clk_core, east)
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 400 [get_ports {time_now[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {time_now[*]}]
+
+# Record links and credits (clk_core, north)
+set link_outputs [get_ports {rec0_valid rec0_data[*] rec1_valid rec1_data[*]}]
+set_input_delay {*}$core_outside -max 300 [get_ports {rec0_credit rec1_credit}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rec0_credit rec1_credit}]
+set_output_delay {*}$core_outside -max 300 $link_outputs
+set_output_delay {*}$core_outside -min 0 $link_outputs
+
+# Register ring (clk_ring, east)
+set ring_outside [at_mean_arrival clk_ring]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+
+# Scan ports
+# They carry no data in functional mode. Each takes the budget of the
+# interface on its chain's clock, so that no port is left unconstrained.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[10] scan_in[11]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[10] scan_out[11]}]
+set_input_delay {*}$core_outside -max 300 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 300 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$mac_outside -max 1200 [get_ports {scan_in[8]}]
+set_input_delay {*}$mac_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$mac_outside -max 1200 [get_ports {scan_out[8]}]
+set_output_delay {*}$mac_outside -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[9] scan_in[12]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9] scan_in[12]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[9] scan_out[12]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9] scan_out[12]}]
+
+# Resets
+# The resets are asynchronous inputs. An assertion must reach every
+# synchronizer, in the top and in the partitions, within one core period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]
+# A partition's rx_tready falls combinationally when rst_core_n or rst_mac_n
+# asserts. That path is bounded by one clk_mac period.
+set_max_delay -ignore_clock_latency $mac_period -from [get_ports {rst_core_n rst_mac_n}] -to [get_ports {rx_tready[*]}]
+# Hold is meaningless on an asynchronous input.
+set_false_path -hold -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]
+
+# Clock domain crossings
+# At the top only the cluster's ring node crosses, by a request and
+# acknowledge toggle pair with held data. Each direction is bounded by one
+# core period, so the held data settles before the toggle is sampled.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Acknowledge and read data back into clk_ring, bounded alike.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Hold between asynchronous clocks has no common edge to check against.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Hold between asynchronous clocks, from clk_ring.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
