@@ -1,0 +1,46 @@
+# Four-state reset check of the cluster in Poppy
+
+POPPY ?= poppy
+RESET_CHECK_BUILD ?= build/reset_check
+RESET_CHECK_SEED ?= 1
+RESET_CHECK_RTL ?= rtl/mdd_pkg.sv $(filter-out rtl/mdd_pkg.sv,$(sort $(wildcard rtl/mdd_*.sv)))
+RESET_CHECK_BENCH := $(sort $(wildcard tb/macros/*.v)) tests/reset/mdd_reset_tb.sv
+
+# $(call reset-check-run,FOLDER,RTL_FILES)
+# The run passes only with exit 0 and the bench's closing line with no error.
+reset-check-run = mkdir -p $(1) && \
+  printf '%s\n' --timescale 1ns/1ps $(abspath $(2) $(RESET_CHECK_BENCH)) > $(1)/files.f && \
+  $(POPPY) sim -f $(1)/files.f --top mdd_reset_tb --seed $(RESET_CHECK_SEED) > $(1)/sim.log 2>&1 && \
+  grep -q '^reset check: [0-9]* core samples, 0 errors' $(1)/sim.log
+
+.PHONY: reset-check test-reset-check
+
+reset-check:
+	@start=$$(date +%s); \
+	if { $(call reset-check-run,$(RESET_CHECK_BUILD),$(RESET_CHECK_RTL)); }; then \
+	  grep '^reset check:' $(RESET_CHECK_BUILD)/sim.log; \
+	  echo "reset-check: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -m 20 -i -E 'error|fatal|reset check' $(RESET_CHECK_BUILD)/sim.log; \
+	  echo "reset-check: FAIL, see $(RESET_CHECK_BUILD)/sim.log"; \
+	  exit 1; \
+	fi
+
+# Bad input: a copy of the link merge whose valid register keeps its value in
+# reset. The check has to fail on it and name rec0_valid.
+RESET_MUTANT_BUILD := $(RESET_CHECK_BUILD)/mutant
+RESET_MUTANT_RTL = $(filter-out rtl/mdd_merge.sv,$(RESET_CHECK_RTL)) $(RESET_MUTANT_BUILD)/mdd_merge.sv
+
+test-reset-check:
+	mkdir -p $(RESET_MUTANT_BUILD)
+	sed "s/link_valid <= 1'b0;/link_valid <= link_valid;/" rtl/mdd_merge.sv > $(RESET_MUTANT_BUILD)/mdd_merge.sv
+	! cmp -s rtl/mdd_merge.sv $(RESET_MUTANT_BUILD)/mdd_merge.sv
+	@if { $(call reset-check-run,$(RESET_MUTANT_BUILD),$(RESET_MUTANT_RTL)); }; then \
+	  echo "test-reset-check: FAIL, the check passed a merge without the valid reset"; \
+	  exit 1; \
+	elif grep -q 'rec0_valid = x' $(RESET_MUTANT_BUILD)/sim.log; then \
+	  echo "test-reset-check: PASS, the check failed on the mutant as it should"; \
+	else \
+	  echo "test-reset-check: FAIL, the mutant run failed without naming rec0_valid"; \
+	  exit 1; \
+	fi
