@@ -1,22 +1,59 @@
-# Elbaite-MDD build and sign-off
+# Elbaite-MDD build and checks
 
 SIGNOFF ?= signoff
-LEVELS := mdd_decoder mdd_cluster
+CI_BUILD ?= build/ci
+DECODER_BUILD ?= build/mdd_decoder
+PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
-.PHONY: all test model bench early signoff clean
+.PHONY: all test function design-decoder flow-decoder early-decoder early-cluster \
+  model picture clean
 
 all: test
 
--include Makefile.flow
+include Makefile.flow
+include tools/eqcheck.mk
+include tools/poppy.mk
 
-# Function checks of both levels, as CI runs them
-bench:
-	$(SIGNOFF) run signoff/mdd_cluster.toml --only lock,design,bench --out build/signoff-bench-mdd_cluster
+# What CI runs on every landing
+test: function design-decoder reset-check test-reset-check test-check-placement \
+  flow-decoder eqcheck-mdd_decoder early-decoder early-cluster
+
+# Lock, design files, the bench and its mutants, at the cluster level, where
+# the bench stands. The partition is tested there as u_feed0 to u_feed7.
+function:
+	$(SIGNOFF) run signoff/mdd_cluster.toml --only lock,design,bench,mutants \
+	  --out $(CI_BUILD)/function-mdd_cluster
+
+design-decoder:
+	$(SIGNOFF) run signoff/mdd_decoder.toml --only lock,design --out $(CI_BUILD)/design-mdd_decoder
+
+# Partition through placement, with the placed-design and floorplan checks
+flow-decoder:
+	$(MAKE) synth-mdd_decoder place-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
+	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
+
+# Constraints, exceptions and taps before routing, on every level
+early-decoder: flow-decoder
+	$(SIGNOFF) run signoff/mdd_decoder.toml --early $(PLACED_DEF) --out $(CI_BUILD)/early-mdd_decoder
+
+early-cluster: flow-decoder
+	$(MAKE) views-mdd_cluster synth-mdd_cluster
+	$(SIGNOFF) run signoff/mdd_cluster.toml --early build/mdd_cluster/synth/mdd_cluster.v \
+	  --out $(CI_BUILD)/early-mdd_cluster
 
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model BUILD=$(abspath build/model)
 
-test: bench
+# Layout picture of the placed partition for the documents (needs ImageMagick)
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 PICTURE_DEF=$(PLACED_DEF) \
+	PICTURE_PNG=$(abspath build/mdd_decoder_placed_full.png) \
+	PICTURE_LEFS="$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef \
+	  $(ASAP7_LEF_DIR)/fakeram7_256x32.lef $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef" \
+	  openroad -no_splash -gui scripts/layout_picture.tcl > build/picture.log 2>&1
+	convert build/mdd_decoder_placed_full.png -resize 360x -colors 64 doc/images/mdd_decoder_placed.png
 
 clean:
 	rm -rf build/*
