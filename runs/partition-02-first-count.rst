@@ -5,10 +5,9 @@ The whole partition was synthesized at four engines, at the slow corner with
 the real clock, from the first complete RTL. The count came out at about four
 times the plan.
 
-.. code-block:: text
-
-   147333 cells, 26688 of them registers, area 25411.3
-   the clock of 853 ps is missed by 8 ps, by an estimate of the layout
+The synthesis report gave 147,333 cells, 26,688 of them registers, and
+25,411 um2 including the SRAMs, with the clock missed by 8 ps on the
+synthesis estimate of the layout (log excerpt in the tools' run record).
 
 Units synthesized alone for area (no timing), to see where the size is:
 

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at SS in functional
+mode with the 5% derates and the specification's uncertainty; before the
+clock tree the clocks are ideal and the wires are placement estimates.
+Overflow counts routing tracks over the real capacity at global route. No
+run has reached detailed routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, engines
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Area
+   * - partition-02
+     - (work tree before c9b1059's units landed)
+     - decoder, 4
+     - placement
+     - 147,333
+     - -54.9
+     - -3,565
+     - not read
+     - 5,698 tracks over in the bank channel
+     - die 161.9 x 321.6 um
+   * - partition-03
+     - (work tree, units changing)
+     - decoder, 4
+     - placement
+     - 112,570
+     - -4.4
+     - -5.3
+     - not read
+     - not recorded
+     - die 147.5 x 292.7 um
+   * - partition-04
+     - ce2454b
+     - decoder, 3
+     - placement, global route
+     - 70,763
+     - +50.5
+     - 0
+     - +8.5
+     - 0 (324 tracks over the adjusted capacity, 72 of them in the bank rows)
+     - die 125.9 x 249.6 um, 56% used
+   * - cluster-05
+     - f844eb3 (partition views of partition-03)
+     - cluster
+     - placement, global route
+     - 31,599 placed
+     - -888.3
+     - -142,774
+     - not read
+     - 3 gcell edges over the real capacity
+     - die 621.9 x 629.6 um
+
+Bench figures of the workload run (cluster bench, all feeds at line rate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Engines
+     - Cycles a message
+     - Engine-cycles a message (goal 24)
+   * - first complete RTL, strict merge
+     - 4
+     - 18.25
+     - 73.0
+   * - the same, merge of ready records
+     - 4
+     - 12.00
+     - 48.0
+   * - two drains a cycle, early commit
+     - 4
+     - 6.03
+     - 24.1
+   * - smaller engine and ordering unit (94cb2a6)
+     - 3
+     - 8.00
+     - 24.0
