@@ -8,7 +8,7 @@ each feed's packets one message at a time, in arrival order, against its own
 dictionary, which is the behaviour that the Interface document requires of
 every record whatever the timing inside the partition. The bench runs in the
 simulator with the SRAM models of ``tb/macros`` and a model of the clock-gate
-cell, and it uses plain SystemVerilog (classes and queues, no DPI, no file
+cell. It uses plain SystemVerilog (classes and queues, no DPI, no file
 output), so the same sources also build in a four-state event simulator.
 
 Bench
@@ -32,7 +32,7 @@ outputs is judged before that reset has acted.
    * - Link receivers (2)
      - Grant eight credits eight cycles after the core reset ends, then one for each record taken, with optional random stalls or a full hold.
    * - Ring master
-     - Streams frames back to back, repeats unicast frames that come back without ``done`` and broadcasts that come back with ``missed``, reads by a read frame and then fetch frames until ``valid``, and keeps one unicast access for each node at a time because a node holds one read result.
+     - Streams frames, repeats unicast frames that come back without ``done`` and broadcasts that come back with ``missed``, reads by a read frame and then fetch frames until ``valid`` (after four fetches without it the read is sent again), and keeps one unicast access for each node at a time because a node holds one read result. Broadcast writes are spaced by four ring cycles.
    * - Scoreboard
      - One queue of expected records for each feed, filled by the model when a packet's last beat is taken.
 
@@ -48,19 +48,15 @@ Checks
 
 Every record on a link is compared in full with the next expected record of
 its feed, so per-feed order, slot values, flags, index, length and the feed
-number field are all checked. The bench also fails on the following.
+number field are all checked. When a record differs and equals the next
+record of another feed of the same link, the bench says so, because that
+points at the feed number field rather than at the decoding. The bench also
+fails on the following.
 
 * A record on a link that holds no credit, and a record with unknown bits.
-* A receive time before the ``time_now`` value of the packet's first beat or
-  more than 64 core cycles after it. This bound is the bench's own choice,
-  as the Interface document only says that ``pkt_start`` follows some cycles
-  after the first beat.
+* A receive time outside the bound given below.
 * Records of one packet with different receive times.
-* A decrease of (receive time, feed) along a link.
-* A record that leaves while another feed of its link holds a packet whose
-  first beat came more than 64 cycles before the record's receive time and
-  whose records have not all been seen (the long-packet case of the Interface
-  document, section Link order).
+* A receive time below that of the feed's previous packet.
 * ``rx_tready`` high while ``rst_core_n`` or ``rst_mac_n`` is asserted, or
   2 ps after either asserts.
 * A beat taken, a record sent or a ring access taken between a core reset's
@@ -68,18 +64,14 @@ number field are all checked. The bench also fails on the following.
 * A ring frame that comes back changed (hop count not less nine, address or
   operation different) and a fetch without ``valid`` whose data is not zero.
 * A register value that differs from the scoreboard: cluster and partition
-  IDs, descriptor read-back including the stored bits 31:17, packet, record
-  and error-record counters of three feeds and the record counter of one
-  link for each check.
+  IDs, descriptor read-back including the stored bits 31:17, and in the
+  errors and reset_core runs the packet, record and error-record counters of
+  three feeds and the record counter of one link.
 * Expected records still missing when a run drains, and a run in which no
   record was checked.
 
-The error-record counter (``16'h0103``) is taken to count every record with
-``error`` set, format errors included. The Interface document does not say
-this in so many words.
-
-A watchdog ends every run after 40 us of simulated time. Every bench wait
-also has its own limit in core or ring cycles.
+A watchdog ends every run after 40 us of simulated time, and every bench
+wait has its own limit in core or ring cycles.
 
 The model checks itself at the start of every run against hand-computed
 cases from the Interface document: the stop-bit, signed and ASCII encoders,
@@ -88,16 +80,86 @@ and absent, a key used twice in one message, overrun, underrun, template ID
 9, a template ID, length field and presence map without stop bit, a field
 without stop bit in ten bytes, a message cut by the end of the packet, a
 template shortened and then lengthened by later descriptor writes, and the
-dropped, oversize and empty outcomes.
+dropped, oversize and empty outcomes. The receive-time rules below are kept
+in the model package as well (``stamp_fault``), with two allowed stamps and
+three faulty ones among the cases.
+
+Receive-time bound
+~~~~~~~~~~~~~~~~~~
+
+The bench takes a packet's first-beat time ``F`` as the ``time_now`` value at
+the ``clk_mac`` edge that takes the first beat. The Interface document
+(section Packets) puts ``pkt_start`` at most 16 core cycles after that beat,
+at the partition's port, so the partition's own output register is inside
+those 16 cycles. The stamp is the value of the time register at the cluster's
+pin in the cycle when ``pkt_start`` arrives. That register holds the
+``time_now`` value of the previous core cycle, so it can only make a stamp
+older and adds nothing to the bound. The bench therefore requires
+``F`` <= stamp <= ``F`` + 16.
+
+For example, with ``F`` = 1,000 and ``pkt_start`` driven from the 16th core
+edge after the beat, the cluster takes it at the 17th edge together with the
+time register's value of 1,015. The remaining cycle of the bound covers where
+the MAC edge falls within a core cycle. The runs measured at most 5 cycles.
+
+Link order
+~~~~~~~~~~
+
+The merge orders only the records that are ready at the top (Interface,
+section Link order), and the bench cannot see when a record becomes ready.
+It therefore checks what the ports show: per-feed order and values, the
+receive-time rules above, the feed number field, and the independence of the
+links. The choice of the oldest ready feed, and of the lower feed on equal
+times, is not checked.
+
+The links run holds link 0's credits while link 1 carries traffic, and fails
+if link 1 does not drain its four feeds in that time, if it sends nothing, or
+if link 0 sends more than its eight credits. Link 0 is then released and
+everything drains in order. Next, a packet of 2,010 to 2,043 bytes starts on
+feed 0 and a one-message packet on feed 1 starts 20 MAC cycles later. The
+short packet's record must leave before the long packet's first record, and
+the long packet's receive time must be the older one.
+
+Protocol model cases
+--------------------
+
+The Protocol models document names a bench case for each protocol rule that
+its models showed to be needed (section Results). They are covered as
+follows. Each case needs a timing inside the partition (contention at a bank,
+or a drain grant in the cycle of a read), which the bench cannot steer or see
+from the ports. The runs place the messages at varying distances from each
+other, but they do not show that the timing was met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Stimulus
+   * - A younger message reads a key that an older message writes later
+     - conflicts
+     - Template 2: eight signed delta fields, each reading the key that the previous message wrote at the same position
+   * - The last field of each message writes a key that the next message reads
+     - conflicts
+     - Template 2: field 0 reads key 407, which field 7 writes
+   * - Field 1 writes key K and field 2 reads K, with field 1's operand delayed by contention
+     - conflicts
+     - Template 4: a delta on key 516 and an absent copy of 516 that is recorded, between reads of keys 512 and 520, all in bank 0, in runs of three messages
+   * - Back-to-back messages write the same key while reads of another key keep its bank busy
+     - conflicts
+     - Template 5: reads of keys 532 and 536 and an increment of key 540, all in bank 0, in runs of three messages
+   * - A template that writes one key twice
+     - conflicts
+     - Template 0: copy, delta and increment of key 300
+   * - A drain granted in the cycle of a read of its key, while its engine writes a new key
+     - drain
+     - Template 3: reads key 612, which template 0 writes, and writes keys 632 and 636 of the same bank, placed at random among the filler messages
+
+The first two were part of the conflicts run already, with a 32-field
+template. It now uses eight fields, which saves 24 descriptor writes.
 
 Runs
 ----
-
-The simulator runs from about 1,100 to 1,600 core cycles a second of wall
-time with all eight partitions in RTL, and loading one descriptor over the
-ring takes 80 ns (94 core cycles). The runs are kept to a few thousand core
-cycles each and templates to few descriptors, so that all twelve finish in
-the time allowed.
 
 .. list-table::
    :header-rows: 1
@@ -105,15 +167,15 @@ the time allowed.
    * - Run
      - Stimulus
    * - ``test=workload``
-     - One 24-field template of copy fields. Every feed at line rate, two packets of 20 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID.
+     - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID.
    * - ``test=conflicts``
-     - Copy then delta on one key in one message, an increment chain across messages, a 32-field delta template whose field 0 reads the key that field 31 of the previous message writes, while fields 1 to 30 read the keys that the previous message writes at the same position, and a three-field template that reads and writes keys of the other three. Two packets of eight messages on every feed.
+     - The six templates of the table above. Two packets of eight picks on every feed, where a pick of template 4 or 5 gives three messages in a row.
    * - ``test=backlog``
-     - Feeds 0 and 4 each get 80 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
+     - Feeds 0 and 4 each get 64 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
    * - ``test=links``
-     - Link 0 credits withheld while link 1 drains, then released. A 2,010 to 2,043-byte packet on feed 0 and, 20 MAC cycles later, a short one on feed 1, whose record must wait. Then traffic with credit stalls on both links.
+     - Link 0 withheld and released, then the long and short packets, as above. Then traffic with credit stalls on both links.
    * - ``test=reset_core``
-     - ``rst_core_n`` for five cycles with feed 0 in mid-packet and ``rx_tvalid`` held on every feed, a ring read issued at the release, then a second core reset with the feeds idle followed by a packet and a ring read right after the sweep.
+     - ``rst_core_n`` for five cycles with feed 0 in mid-packet and ``rx_tvalid`` held on every feed, a ring read issued at the release, then a second core reset with the feeds idle followed by a packet and a ring read right after the sweep. Counters are read at the end.
    * - ``test=reset_mac``
      - ``rst_mac_n`` for four MAC cycles with feed 0 in mid-packet under full traffic. The next packet's first beat is offered throughout.
    * - ``test=reset_ring``
@@ -121,27 +183,48 @@ the time allowed.
    * - ``test=ring_sweep``
      - A core reset held for 28 ring cycles while a template is written by broadcast and two partition IDs are read. Traffic then uses the new template.
    * - ``test=errors``
-     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages.
+     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Counters are read at the end.
    * - ``test=drain``
-     - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0, then a message that reads the written keys.
+     - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0 or are the drain case above, then a message that reads the written keys.
    * - ``test=random +seed=1``, ``+seed=2``
      - Four random templates of one to seven fields on twelve keys, random presence, values, gaps and malformed messages, empty and dropped packets, random credit stalls and one hold of a link.
+
+The design file must list these twelve entries as the bench's plusargs, in
+this order: ``+test=workload``, ``+test=conflicts``, ``+test=backlog``,
+``+test=links``, ``+test=reset_core``, ``+test=reset_mac``,
+``+test=reset_ring``, ``+test=ring_sweep``, ``+test=errors``,
+``+test=drain``, ``+test=random +seed=1`` and ``+test=random +seed=2``.
+
+Run time
+~~~~~~~~
+
+All twelve runs must finish within 40 seconds of wall time one after the
+other, so the runs are kept to a few thousand core cycles. Descriptor loading
+is the largest cost. A broadcast write takes about 170 core cycles, because
+a partition that is still busy with the previous write misses the next one,
+so writes are spaced by four ring cycles. Spacing of zero to three ring
+cycles was tried (``+ring_spacing``) and made loading slower, with up to 34
+repeated frames in the workload run. The workload's 24 descriptors take
+4,183 of its core cycles. A round of counter reads costs about 750 core
+cycles, so the counters are read only in the errors and reset_core runs.
 
 Figures
 -------
 
 The workload run prints ``FIGURE message_cycles``, the largest over the
 partitions of the mean number of core cycles between message records on the
-links, measured over the middle half of each feed's records, and
-``FIGURE engines`` from the partition ID register. The product of the two has
-a goal of 24 or less. The backlog run prints ``FIGURE backlog_cycles`` in the
-same way for feeds 0 and 4. Every run prints ``FIGURE cycles``, its length in
-core cycles. No figure decides whether a run passes.
+links, measured over the middle half of each feed's records. Each feed sends
+126 messages, so the window holds 63, and the run fails below 60. It also
+prints ``FIGURE engines`` from the partition ID register. The product of the
+two has a goal of 24 or less. The backlog run prints ``FIGURE backlog_cycles``
+in the same way for feeds 0 and 4. Every run prints ``FIGURE cycles``, its
+length in core cycles. No figure decides whether a run passes.
 
 Not covered
 -----------
 
 * Scan and test mode. ``scan_en`` and ``test_mode`` stay low.
+* Which ready feed a merge picks (see Link order above).
 * Combined resets (a MAC reset during a core reset, or a packet that is both
   cut by a core reset and open at a MAC reset).
 * A packet with both ``rx_tuser`` on the last beat and more than 256 beats,
@@ -149,17 +232,15 @@ Not covered
 * A message whose length field runs past the end of the packet. The model
   reads ``8'h80`` there and flags a format error, which is one reading of the
   Interface document, section Messages.
-* A template that has never had a descriptor with ``last`` written has 32
-  fields. Every run writes one for each template it uses, so this case and
-  a template shortened by a later write are only checked in the model's own
+* Template lengths are undefined after power-up, and every run writes a
+  descriptor with ``last`` for each template it uses. A template shortened
+  and then lengthened by later writes is checked only in the model's own
   cases, not against the RTL.
 * Descriptor writes while a feed carries traffic on the same template.
-* The limit of six packets in flight is reached only when the decoders fall behind, and
-  the bench does not check which beat is held back.
-* The counters are read for three feeds and one link in each check, not all
-  of them, and the replay counter is not checked.
-* Throughput is measured over short runs, so the figures carry start-up and
-  drain effects.
+* The limit of six packets in flight is reached only when the decoders fall
+  behind, and the bench does not check which beat is held back.
+* The counters are read in two runs, for three feeds and one link each time,
+  and the replay counter is not checked.
 * The workload template's recorded fields 0 to 2 share their keys among all
   messages. These keys are written and never read, so no replay can come of
   them, but the keys of messages in flight are not fully disjoint.
@@ -168,9 +249,13 @@ Results
 -------
 
 The twelve runs were built with the simulator (``--binary --timing``)
-against the RTL in the repository at the time of writing and run four at a
-time on the build host. All of them passed. The table gives each run's length
-and its checked records.
+against the RTL in the repository at the time of writing, which has three
+engines, and run one after the other from the project root with
+``+period_ns=0.853333`` appended, as the sign-off bench check runs them. All
+of them passed. Three serial loops took 20.3, 22.6 and 23.9 s of wall time
+under ``time``, on a build host shared with other work. The table gives the
+first loop. The sign-off bench check passed on the same sources, before one
+``return`` was added after a failure in the links run.
 
 .. list-table::
    :header-rows: 1
@@ -178,87 +263,106 @@ and its checked records.
    * - Run
      - Core cycles
      - Records (with ``error``)
+     - Seconds
      - Figures
    * - workload
-     - 6,046
-     - 320 (0)
-     - message_cycles 31.20, engines 4
+     - 5,740
+     - 1,008 (0)
+     - 2.87
+     - message_cycles 8.00, engines 3
    * - conflicts
-     - 7,678
-     - 128 (0)
+     - 4,210
+     - 228 (0)
+     - 1.95
      -
    * - backlog
-     - 4,540
-     - 160 (0)
-     - backlog_cycles 21.18
+     - 3,188
+     - 128 (0)
+     - 1.47
+     - backlog_cycles 21.34
    * - links
-     - 4,153
-     - 200 (0)
+     - 3,012
+     - 189 (0)
+     - 1.34
      -
    * - reset_core
-     - 5,277
-     - 100 (0)
+     - 4,153
+     - 44 (0)
+     - 1.84
      -
    * - reset_mac
-     - 2,725
-     - 127 (7)
+     - 1,534
+     - 146 (6)
+     - 0.90
      -
    * - reset_ring
-     - 5,816
-     - 44 (0)
+     - 4,697
+     - 39 (0)
+     - 2.39
      -
    * - ring_sweep
-     - 4,458
-     - 77 (0)
+     - 3,336
+     - 85 (0)
+     - 1.83
      -
    * - errors
-     - 3,392
-     - 159 (60)
+     - 3,216
+     - 167 (71)
+     - 1.68
      -
    * - drain
-     - 3,966
-     - 318 (0)
+     - 3,079
+     - 317 (0)
+     - 1.33
      -
    * - random, seed 1
-     - 3,322
+     - 2,157
      - 110 (9)
+     - 0.93
      -
    * - random, seed 2
-     - 4,130
+     - 3,153
      - 105 (13)
+     - 1.57
      -
 
-The measured message_cycles of 31.20 with four engines gives 125, against the
-goal of 24. A build of the previous RTL gave 18.25 (73) with the same
-stimulus. The workload run passes whatever the figure.
+The product of message_cycles and engines is 24.0, at the goal of 24. The
+previous RTL, with four engines, gave 6.03 (24.1) with the same stimulus. The engine count is read from the partition ID register, and
+nothing else in the bench depends on it. The receive time came at most 5
+core cycles after the first beat in every run, against the bound of 16. In
+the links run the short packet's record (time 1,518) left one record ahead
+of the long packet's first record (time 1,458).
 
-With the previous RTL, the twelve runs one after the other took 48 seconds
-of wall time on the build host, which is more than the 40 seconds that the
-sign-off bench check allows, so that check is expected to fail on a host of
-this speed. An earlier measurement, with the runs two at a time, summed to 36
-seconds of processor time, so the host's load matters. The conflicts run is the longest,
-because its 32-field template takes 32 ring writes and its messages replay
-often. The counter reads at the end of most runs cost about 750 core cycles
-each and are the next thing to trim.
+The errors, links, conflicts and reset_core runs were also run in the
+four-state event simulator against the same RTL and passed. The errors and
+conflicts runs gave the same records and lengths. The links run checked 190
+records against 189, and reset_core 43 against 44. The random stream is
+shared between the test and the link receivers' credit stalls, and the two
+simulators order these processes differently within a time step, so their
+stimulus drifts apart. The other runs were not run there.
 
-The errors and reset_core runs were also run in the four-state event
-simulator and passed with the same record counts and lengths (3,392 and
-5,277 core cycles). The other runs were not run there.
+To see the new checks fail, the bench was built once with the strict merge
+of the earlier RTL in place of the present one, on the four-engine RTL. The links run failed with
+``short packet of feed 1 left after the long packet of feed 0``, and the
+other eleven passed (workload message_cycles 32.00 with that merge). A copy
+of the RTL whose stamp queues take the time register plus 12 failed the links
+run on its first record (``feed 6: receive time 1236 more than 16 core cycles
+after the first beat (first beat 1219 ...)``). A copy of the bench with four
+workload packets a feed in place of six failed with ``feed 0: fewer than 60
+records to measure``. That run also showed that a failing run could go on to
+print ``BENCH PASS`` as its last line after ``BENCH FAIL``, because the
+simulator finishes only when the test process yields. The final line is now
+printed only when nothing failed. The check that link 1 sends while link 0 is
+held has not been seen to fail.
 
-The bench was run against a copy of the RTL with one fault planted in the
-link merge, which inverts bit 0 of the last record of a packet on feeds 1
-and 5 when that bit is set. The links run and the random run with seed 1
-failed on the first such record, with the packet's bytes and both records
-printed. An earlier, weaker planted fault (the same bit inverted only when
-the receive time's low six bits were 17) was not caught by the workload,
-conflicts, links, drain or errors runs, because few packets met its
-condition.
+With the previous version of the bench, a fault planted in the link merge
+(bit 0 of the last record of a packet on feeds 1 and 5 inverted) was caught
+by the links run and by the random run with seed 1.
 
 An open miss remains from the first build of the bench. The conflicts run,
 then with five packets of ten messages on every feed, failed on feed 0,
 record 13, a template 0 message with ``L`` = 3 that the link flagged with
 ``error`` where the model expects none (slot values equal). The packet's
 bytes were not printed at the time. The same stimulus, rebuilt against newer
-RTL, passed, so the cause was not found. The run was later cut to two
-packets on every feed to save time, so that stimulus is no longer part of
-the present runs.
+RTL, passed, so the cause was not found, and that stimulus is no longer part
+of the present runs.

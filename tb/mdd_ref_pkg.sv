@@ -118,6 +118,25 @@ package mdd_ref_pkg;
     return word;
   endfunction
 
+  // Link stamps
+  localparam int STAMP_BOUND = 16;
+
+  // Empty when a packet's receive time is allowed. The time register at the
+  // pin only makes a stamp older, so the bound is the pkt_start delay alone.
+  function automatic string stamp_fault(input logic [63:0] stamp, input logic [63:0] first_beat,
+                                        input logic [63:0] previous);
+    if (stamp < first_beat) begin
+      return "before the first beat";
+    end
+    if (stamp > first_beat + 64'(STAMP_BOUND)) begin
+      return $sformatf("more than %0d core cycles after the first beat", STAMP_BOUND);
+    end
+    if (stamp < previous) begin
+      return "older than the feed's previous packet";
+    end
+    return "";
+  endfunction
+
   function automatic string record_text(input ref_record_t word);
     return $sformatf("last=%0d err=%0d code=%0d tmpl=%0d idx=%0d len=%0d A=%h B=%h C=%h",
                      word[189], word[188], word[187:186], word[185:183], word[182:174],
@@ -383,6 +402,18 @@ package mdd_ref_pkg;
     return 0;
   endfunction
 
+  function automatic int check_stamp(input string name, input logic [63:0] stamp,
+                                     input logic [63:0] first_beat, input logic [63:0] previous,
+                                     input bit faulty);
+    string fault;
+    fault = stamp_fault(stamp, first_beat, previous);
+    if ((fault != "") != faulty) begin
+      $display("MODEL CHECK %s: '%s'", name, fault);
+      return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic ref_record_t message_record(input logic last, input logic error,
                                                  input int template_id, input int index,
                                                  input int length, input logic [63:0] slot_a,
@@ -560,6 +591,13 @@ package mdd_ref_pkg;
     failures += check_record("dropped", records[0], error_record(2'd1));
     failures += check_record("oversize", records[1], error_record(2'd2));
     failures += check_record("empty", records[2], error_record(2'd3));
+
+    // Stamp rules
+    failures += check_stamp("stamp at first beat", 64'd100, 64'd100, 64'd90, 1'b0);
+    failures += check_stamp("stamp at bound", 64'd116, 64'd100, 64'd116, 1'b0);
+    failures += check_stamp("stamp early", 64'd99, 64'd100, 64'd90, 1'b1);
+    failures += check_stamp("stamp late", 64'd117, 64'd100, 64'd90, 1'b1);
+    failures += check_stamp("stamp falls", 64'd105, 64'd100, 64'd106, 1'b1);
     return failures;
   endfunction
 

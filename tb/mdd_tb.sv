@@ -13,10 +13,6 @@ module mdd_tb;
   localparam real RING_PERIOD = 10.0;
   localparam logic [63:0] TIME_OFFSET = 64'h0000_5A5A_0000_0000;
 
-  // A packet's receive time lies between the time_now value at its first
-  // beat and this many core cycles later.
-  localparam int STAMP_BOUND = 64;
-
   class tb_packet;
     byte_q_t data;
     int beats;
@@ -174,20 +170,24 @@ module mdd_tb;
   ref_record_t expected[FEEDS][$];
   logic [63:0] first_beat_time[FEEDS][$];
   logic [63:0] packet_stamp[FEEDS];
+  logic [63:0] feed_last_stamp[FEEDS];
+  longint stamp_delay_max = 0;
   bit in_packet[FEEDS];
   int records_seen[FEEDS];
   int errors_seen[FEEDS];
   int packets_seen[FEEDS];
   int link_records[LINKS];
-  logic [66:0] link_last_key[LINKS];
   longint message_times[FEEDS][$];
   tb_packet decoded[FEEDS][$];
   int total_records = 0;
   int total_errors = 0;
   int total_packets = 0;
   bit record_times = 1'b0;
-  int watch_feed = -1;
-  bit watch_outstanding = 1'b0;
+
+  // Order of records on the links, kept while a test asks for it
+  bit log_records = 1'b0;
+  int logged_feed[$];
+  logic [63:0] logged_stamp[$];
 
   // Quiet window of a core reset: no beat, record or ring access is taken
   realtime quiet_from = -1.0;
@@ -211,6 +211,7 @@ module mdd_tb;
       open[f] = 1'b0;
       cut[f] = 1'b0;
       in_packet[f] = 1'b0;
+      feed_last_stamp[f] = '0;
       records_seen[f] = 0;
       errors_seen[f] = 0;
       packets_seen[f] = 0;
@@ -385,11 +386,11 @@ module mdd_tb;
       records_seen[f] = 0;
       errors_seen[f] = 0;
       packets_seen[f] = 0;
+      feed_last_stamp[f] = '0;
       model[f].clear_dictionary();
     end
     for (int n = 0; n < LINKS; n++) begin
       link_records[n] = 0;
-      link_last_key[n] = '0;
       credit_on[n] = 1'b0;
       credit_owed[n] = 0;
       credit_outstanding[n] = 0;
@@ -401,7 +402,7 @@ module mdd_tb;
     logic [63:0] stamp;
     ref_record_t record;
     ref_record_t want;
-    logic [66:0] order_key;
+    string fault;
     feed = 4 * n + int'(word[191:190]);
     stamp = word[255:192];
     record = word[189:0];
@@ -436,6 +437,11 @@ module mdd_tb;
         $display("feed %0d packet of %0d beats, tuser %0d:%s", feed, decoded[feed][0].beats,
                  decoded[feed][0].user, text);
       end
+      for (int g = 4 * n; g < 4 * n + 4; g++) begin
+        if (g != feed && expected[g].size() > 0 && record === expected[g][0]) begin
+          $display("record equals the next one of feed %0d: feed number field wrong?", g);
+        end
+      end
       $display("feed %0d record %0d differs", feed, records_seen[feed]);
       $display("  got      %s", record_text(record));
       $display("  expected %s", record_text(want));
@@ -450,40 +456,29 @@ module mdd_tb;
       message_times[feed].push_back(core_cycles);
     end
 
-    // Receive time of the packet
+    // Receive time: fixed within a packet, bounded, never falling per feed
     if (!in_packet[feed]) begin
       if (first_beat_time[feed].size() == 0) begin
         fail($sformatf("feed %0d: record of no packet", feed));
       end
-      if (stamp < first_beat_time[feed][0] || stamp > first_beat_time[feed][0] + STAMP_BOUND) begin
-        fail($sformatf("feed %0d: receive time %0d outside %0d to %0d", feed,
-                       stamp - TIME_OFFSET, first_beat_time[feed][0] - TIME_OFFSET,
-                       first_beat_time[feed][0] - TIME_OFFSET + STAMP_BOUND));
+      fault = stamp_fault(stamp, first_beat_time[feed][0], feed_last_stamp[feed]);
+      if (fault != "") begin
+        fail($sformatf("feed %0d: receive time %0d %s (first beat %0d, previous packet %0d)",
+                       feed, stamp - TIME_OFFSET, fault, first_beat_time[feed][0] - TIME_OFFSET,
+                       feed_last_stamp[feed] == '0 ? 0 : feed_last_stamp[feed] - TIME_OFFSET));
+      end
+      if (longint'(stamp - first_beat_time[feed][0]) > stamp_delay_max) begin
+        stamp_delay_max = longint'(stamp - first_beat_time[feed][0]);
       end
       packet_stamp[feed] = stamp;
+      feed_last_stamp[feed] = stamp;
       in_packet[feed] = 1'b1;
     end else if (stamp !== packet_stamp[feed]) begin
       fail($sformatf("feed %0d: receive time changed within a packet", feed));
     end
-
-    // Link order and older packets of the other feeds
-    order_key = {stamp, 3'(feed)};
-    if (order_key < link_last_key[n]) begin
-      fail($sformatf("link %0d: feed %0d record at time %0d after time %0d of feed %0d", n, feed,
-                     stamp - TIME_OFFSET, link_last_key[n][66:3] - TIME_OFFSET,
-                     link_last_key[n][2:0]));
-    end
-    link_last_key[n] = order_key;
-    for (int g = 4 * n; g < 4 * n + 4; g++) begin
-      if (g != feed && first_beat_time[g].size() > 0) begin
-        if (first_beat_time[g][0] + STAMP_BOUND < stamp) begin
-          fail($sformatf("link %0d: feed %0d record left ahead of an older packet of feed %0d",
-                         n, feed, g));
-        end
-      end
-    end
-    if (feed == watch_feed && first_beat_time[0].size() > 0) begin
-      watch_outstanding = 1'b1;
+    if (log_records) begin
+      logged_feed.push_back(feed);
+      logged_stamp.push_back(stamp);
     end
     if (record[189]) begin
       in_packet[feed] = 1'b0;
@@ -615,7 +610,7 @@ module mdd_tb;
                                                                  ring_rx[6], ring_rx[7]}));
       end
       request.fetch_tries++;
-      if (request.fetch_tries >= 16) begin
+      if (request.fetch_tries >= 4) begin
         request.fetching = 1'b0;
       end
       ring_pending.push_back(request);
@@ -884,10 +879,16 @@ module mdd_tb;
   endfunction
 
   task automatic load_templates(input int ids[$]);
+    longint start;
+    int retries;
+    start = core_cycles;
+    retries = ring_retries;
     foreach (ids[i]) begin
       write_template(ids[i], templates[ids[i]]);
     end
     ring_wait_all();
+    $display("templates loaded in %0d core cycles, %0d frames repeated", core_cycles - start,
+             ring_retries - retries);
   endtask
 
   function automatic logic [63:0] random_value(input int bits);
@@ -1029,12 +1030,13 @@ module mdd_tb;
     return packet;
   endfunction
 
-  function automatic real steady_interval(input int f);
+  // Mean spacing of a feed's message records over the middle half
+  function automatic real steady_interval(input int f, input int least);
     int low;
     int high;
     low = message_times[f].size() / 4;
     high = (3 * message_times[f].size()) / 4;
-    if (high - low < 8) begin
+    if (high - low < least) begin
       return -1.0;
     end
     return real'(message_times[f][high] - message_times[f][low]) / real'(high - low);
@@ -1102,9 +1104,9 @@ module mdd_tb;
     for (int f = 0; f < FEEDS; f++) begin
       int message;
       message = 3 * f;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 6; p++) begin
         byte_q_t packet;
-        for (int m = 0; m < 20; m++) begin
+        for (int m = 0; m < 21; m++) begin
           byte_q_t fields;
           logic [34:0] present;
           int start;
@@ -1128,9 +1130,10 @@ module mdd_tb;
     worst = 0.0;
     for (int f = 0; f < FEEDS; f++) begin
       real interval;
-      interval = steady_interval(f);
+      interval = steady_interval(f, 60);
       if (interval < 0.0) begin
-        fail($sformatf("feed %0d: too few records to measure", f));
+        fail($sformatf("feed %0d: fewer than 60 records to measure", f));
+        return;
       end
       if (interval > worst) begin
         worst = interval;
@@ -1144,42 +1147,63 @@ module mdd_tb;
   task automatic test_conflicts();
     int ids[$];
     logic [31:0] words[$];
+
+    // One key written three times in one message
     define_template(0, '{descriptor(2'd1, 2'd0, 300, 2'd0, 1'b0),
-                         descriptor(2'd3, 2'd0, 300, 2'd1, 1'b1)});
+                         descriptor(2'd3, 2'd0, 300, 2'd1, 1'b0),
+                         descriptor(2'd2, 2'd0, 300, 2'd2, 1'b1)});
     define_template(1, '{descriptor(2'd2, 2'd0, 301, 2'd0, 1'b1)});
 
-    // Field 0 reads the key that field 31 of the previous message writes
-    for (int i = 0; i < 32; i++) begin
+    // Field 0 reads the key that the last field of the previous message
+    // writes, and fields 1 to 6 read what the previous message wrote there
+    for (int i = 0; i < 8; i++) begin
       logic [1:0] slot;
-      slot = (i == 0) ? 2'd0 : (i == 16) ? 2'd1 : (i == 31) ? 2'd2 : 2'd3;
-      words.push_back(descriptor(2'd3, 2'd1, (i == 0) ? 431 : 400 + i, slot, i == 31));
+      slot = (i == 0) ? 2'd0 : (i == 4) ? 2'd1 : (i == 7) ? 2'd2 : 2'd3;
+      words.push_back(descriptor(2'd3, 2'd1, (i == 0) ? 407 : 400 + i, slot, i == 7));
     end
     define_template(2, words);
-    define_template(3, '{descriptor(2'd3, 2'd0, 431, 2'd0, 1'b0),
+    define_template(3, '{descriptor(2'd3, 2'd0, 407, 2'd0, 1'b0),
                          descriptor(2'd1, 2'd0, 301, 2'd1, 1'b0),
                          descriptor(2'd2, 2'd0, 300, 2'd2, 1'b1)});
-    ids = '{0, 1, 2, 3};
+
+    // Field 1 writes key 516 and field 2 reads it back, all in bank 0, so
+    // that field 1's operand waits behind the reads of the other engines.
+    define_template(4, '{descriptor(2'd1, 2'd0, 512, 2'd0, 1'b0),
+                         descriptor(2'd3, 2'd0, 516, 2'd3, 1'b0),
+                         descriptor(2'd1, 2'd0, 516, 2'd1, 1'b0),
+                         descriptor(2'd1, 2'd0, 520, 2'd2, 1'b1)});
+
+    // Back-to-back increments of key 540 between reads of two other keys of
+    // its bank
+    define_template(5, '{descriptor(2'd1, 2'd0, 532, 2'd0, 1'b0),
+                         descriptor(2'd1, 2'd0, 536, 2'd1, 1'b0),
+                         descriptor(2'd2, 2'd0, 540, 2'd2, 1'b1)});
+    ids = '{0, 1, 2, 3, 4, 5};
     load_templates(ids);
     for (int f = 0; f < FEEDS; f++) begin
       for (int p = 0; p < 2; p++) begin
         byte_q_t packet;
         for (int m = 0; m < 8; m++) begin
           int pick;
-          pick = random_range(0, 9);
+          pick = random_range(0, 11);
           if (pick < 2) begin
             random_message(packet, 0, 50);
-          end else if (pick < 4) begin
+          end else if (pick < 3) begin
             random_message(packet, 1, 20);
-          end else if (pick < 8) begin
+          end else if (pick < 6) begin
             random_message(packet, 2, 15);
-          end else begin
+          end else if (pick < 7) begin
             random_message(packet, 3, 40);
+          end else if (pick < 9) begin
+            repeat (3) random_message(packet, 4, 30);
+          end else begin
+            repeat (3) random_message(packet, 5, 10);
           end
         end
         send(f, packet);
       end
     end
-    drain(20000);
+    drain(12000);
   endtask
 
   task automatic test_backlog();
@@ -1197,7 +1221,7 @@ module mdd_tb;
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 2; k++) begin
         byte_q_t packet;
-        for (int m = 0; m < 40; m++) begin
+        for (int m = 0; m < 32; m++) begin
           random_message(packet, 0, 10);
         end
         send(4 * k, packet);
@@ -1207,16 +1231,16 @@ module mdd_tb;
     worst = 0.0;
     for (int k = 0; k < 2; k++) begin
       real interval;
-      interval = steady_interval(4 * k);
+      interval = steady_interval(4 * k, 8);
       if (interval < 0.0) begin
         fail("too few records to measure the backlog");
+        return;
       end
       if (interval > worst) begin
         worst = interval;
       end
     end
     $display("FIGURE backlog_cycles %0.2f", worst);
-    check_counters();
   endtask
 
   task automatic simple_templates();
@@ -1225,8 +1249,7 @@ module mdd_tb;
                          descriptor(2'd0, 2'd1, 0, 2'd1, 1'b0),
                          descriptor(2'd0, 2'd2, 0, 2'd2, 1'b1)});
     define_template(1, '{descriptor(2'd2, 2'd0, 301, 2'd0, 1'b0),
-                         descriptor(2'd3, 2'd1, 302, 2'd1, 1'b0),
-                         descriptor(2'd1, 2'd0, 303, 2'd2, 1'b1)});
+                         descriptor(2'd3, 2'd1, 302, 2'd1, 1'b1)});
     ids = '{0, 1};
     load_templates(ids);
   endtask
@@ -1246,6 +1269,8 @@ module mdd_tb;
   task automatic test_links();
     int link1_before;
     int cycles;
+    int short_at;
+    int long_at;
     byte_q_t long_packet;
     byte_q_t short_packet;
     simple_templates();
@@ -1267,24 +1292,50 @@ module mdd_tb;
     if (link_records[0] > CREDIT_DEPTH) begin
       fail("link 0 sent more records than its credits");
     end
+    if (link_records[1] == link1_before) begin
+      fail("link 1 sent nothing while link 0 was withheld");
+    end
     $display("link 1 sent %0d records while link 0 sent %0d", link_records[1] - link1_before,
              link_records[0]);
     withhold[0] = 1'b0;
     drain(6000);
 
-    // A long packet on feed 0 holds back a later short one on feed 1
+    // A short packet on feed 1 overtakes an older long one on feed 0
     while (long_packet.size() < 2010) begin
       random_message(long_packet, 0, 100);
     end
     random_message(short_packet, 1, 100);
+    logged_feed = {};
+    logged_stamp = {};
+    log_records = 1'b1;
     send(0, long_packet);
     send(1, short_packet, 1'b0, 20);
-    watch_feed = 1;
     drain(6000);
-    watch_feed = -1;
-    if (watch_outstanding) begin
-      fail("feed 1 record left while the long packet of feed 0 was outstanding");
+    log_records = 1'b0;
+    short_at = -1;
+    long_at = -1;
+    foreach (logged_feed[i]) begin
+      if (logged_feed[i] == 1 && short_at < 0) begin
+        short_at = i;
+      end
+      if (logged_feed[i] == 0 && long_at < 0) begin
+        long_at = i;
+      end
     end
+    if (short_at < 0 || long_at < 0) begin
+      fail("long or short packet gave no record");
+      return;
+    end
+    if (long_at < short_at) begin
+      fail("short packet of feed 1 left after the long packet of feed 0");
+    end
+    if (logged_stamp[long_at] >= logged_stamp[short_at]) begin
+      fail($sformatf("long packet stamped %0d, not older than the short one at %0d",
+                     logged_stamp[long_at] - TIME_OFFSET, logged_stamp[short_at] - TIME_OFFSET));
+    end
+    $display("feed 1 record of time %0d left %0d records ahead of feed 0 time %0d",
+             logged_stamp[short_at] - TIME_OFFSET, long_at - short_at,
+             logged_stamp[long_at] - TIME_OFFSET);
 
     // Credit stalls on both links
     credit_stall = 60;
@@ -1296,7 +1347,7 @@ module mdd_tb;
   task automatic test_reset_core();
     ring_request request;
     simple_templates();
-    traffic(3, 10, 0, 0);
+    traffic(2, 8, 0, 0);
     wait_open(0, 2);
     core_reset(5);
 
@@ -1307,7 +1358,6 @@ module mdd_tb;
       fail($sformatf("partition ID after core reset reads %h", request.rdata));
     end
     drain(8000);
-    check_counters();
 
     // Reset with the feeds idle, then a packet and a ring access right after the sweep
     core_reset(4);
@@ -1335,13 +1385,12 @@ module mdd_tb;
     @(negedge clk_mac);
     rst_mac_n = 1'b1;
     drain(8000);
-    check_counters();
   endtask
 
   task automatic test_reset_ring();
     ring_request requests[$];
     simple_templates();
-    traffic(2, 6, 0, 5);
+    traffic(2, 4, 0, 5);
     ring_window = 1;
     for (int h = 1; h <= 3; h++) begin
       requests.push_back(ring_issue(3 * h - 1, 2'd2, 1'b0, 16'(h % 3), 32'h0));
@@ -1375,7 +1424,6 @@ module mdd_tb;
       end
     end
     drain(8000);
-    check_counters();
   endtask
 
   task automatic test_ring_sweep();
@@ -1414,7 +1462,6 @@ module mdd_tb;
       end
     end
     drain(6000);
-    check_counters();
   endtask
 
   task automatic test_errors();
@@ -1464,7 +1511,13 @@ module mdd_tb;
     end
     define_template(1, words);
     define_template(2, '{descriptor(2'd0, 2'd0, 0, 2'd0, 1'b1)});
-    ids = '{0, 1, 2};
+
+    // Reads key 612 while its drain may be granted, and writes two keys of
+    // the same bank that have no entry yet
+    define_template(3, '{descriptor(2'd1, 2'd0, 612, 2'd0, 1'b0),
+                         descriptor(2'd1, 2'd0, 632, 2'd1, 1'b0),
+                         descriptor(2'd1, 2'd0, 636, 2'd2, 1'b1)});
+    ids = '{0, 1, 2, 3};
     load_templates(ids);
     for (int f = 0; f < FEEDS; f++) begin
       for (int p = 0; p < 2; p++) begin
@@ -1474,7 +1527,14 @@ module mdd_tb;
           random_message(packet, 0, 70);
           spacing = random_range(0, 4);
           for (int s = 0; s < spacing; s++) begin
-            random_message(packet, chance(70) ? 1 : 2, chance(80) ? 0 : 100);
+            if (chance(30)) begin
+              byte_q_t fields;
+              put_unsigned(fields, 64'(random_range(0, 127)));
+              put_unsigned(fields, 64'(random_range(0, 127)));
+              put_message(packet, 3, 35'h6, fields, 1);
+            end else begin
+              random_message(packet, chance(70) ? 1 : 2, chance(80) ? 0 : 100);
+            end
           end
           random_message(packet, 1, 0);
         end
@@ -1482,7 +1542,6 @@ module mdd_tb;
       end
     end
     drain(10000);
-    check_counters();
   endtask
 
   task automatic test_random();
@@ -1524,7 +1583,6 @@ module mdd_tb;
       end
     join_none
     drain(10000);
-    check_counters();
   endtask
 
   // Watchdog
@@ -1537,6 +1595,7 @@ module mdd_tb;
     int failures;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ring_spacing=%d", ring_spacing));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ 32'(test_name.len());
     for (int k = 0; k < test_name.len(); k++) begin
       random_state = (random_state * 32'd33) ^ 32'(test_name[k]);
@@ -1550,7 +1609,6 @@ module mdd_tb;
       credit_owed[n] = 0;
       credit_outstanding[n] = 0;
       link_records[n] = 0;
-      link_last_key[n] = '0;
     end
 
     failures = model_self_test();
@@ -1574,16 +1632,18 @@ module mdd_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (test_name == "conflicts" || test_name == "links") begin
-      check_counters();
-    end
     $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
              total_records, total_packets, total_errors, ring_retries);
+    $display("receive time at most %0d core cycles after the first beat", stamp_delay_max);
     if (total_records == 0) begin
       fail("no record was checked");
     end
     $display("FIGURE cycles %0d", core_cycles);
-    $display("BENCH PASS");
+
+    // The simulator may run on to here after a failure's $finish
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
