@@ -5,7 +5,7 @@ CI_BUILD ?= build/ci
 DECODER_BUILD ?= build/mdd_decoder
 PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
-.PHONY: all test function design-decoder flow-decoder early-decoder early-cluster \
+.PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
   model picture clean
 
 all: test
@@ -15,7 +15,7 @@ include tools/eqcheck.mk
 include tools/poppy.mk
 
 # What CI runs on every landing
-test: function design-decoder reset-check test-reset-check test-check-placement \
+test: function design-decoder reset-check test-reset-check test-check-placement test-vt-mix \
   flow-decoder eqcheck-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench and its mutants, at the cluster level, where
@@ -31,6 +31,11 @@ design-decoder:
 flow-decoder:
 	$(MAKE) synth-mdd_decoder place-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
 	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
+	python3 scripts/vt_mix.py $(PLACED_DEF)
+
+# The Vt check must fail on a placement with too much SLVT
+test-vt-mix:
+	! python3 scripts/vt_mix.py tests/cases/vt_mix/too_many_slvt.def
 
 # Constraints, exceptions and taps before routing, on every level
 early-decoder: flow-decoder
