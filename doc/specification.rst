@@ -430,6 +430,53 @@ of bank contention is hidden there. Templates with fewer reads hide more.
 Each link carries at most one record a cycle, against the four feeds'
 ``4E/24`` (0.5 at three engines).
 
+Floorplan
+---------
+
+The partition is a 1:2 rectangle sized for 50% utilization of its cells and
+macros at the floorplan. At three engines synthesis gives 15,217 um2, of
+which the nine SRAMs take 4,423 um2 (four banks of 16.72 x 42 um, three
+descriptor copies of 8.36 x 42 um, two ingress macros of 8.36 x 33.6 um).
+Twice that is a core of about 30,400 um2, 123 x 247 um, and with the core
+margin the die is 125.9 x 249.6 um. Placement adds the scan flops' extra
+area, taps and buffers and ends at 56%.
+
+The macros form two walls along the west and east edges with their pins,
+which all lie on one edge of each macro, facing the centre, so the west wall
+is mirrored about the y axis. From the south each wall has four slots of
+42 um with equal gaps: a descriptor copy, two dictionary banks and a second
+descriptor copy. Engine ``e``'s copy takes slot ``e`` in the order
+south-west, south-east, north-west, north-east, so that each engine sits
+beside its copy; at three engines the north-east slot is empty. The two
+ingress macros sit on the south edge, 40 um apart and facing each other
+across the ingress logic and the ``rx_`` pins. The crossbar and the ordering
+unit fill the channel between the bank pairs, and the records leave at the
+north edge. Spare cells (60 gates and 8 flops) sit beside the bank arbiters.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - south
+     - ``rx_*``, clocks, resets, ``scan_*``, ``test_mode``
+   * - north
+     - ``pkt_start``, ``rec_*``
+   * - west
+     - ``ring_in_*``
+   * - east
+     - ``ring_out_*``
+
+The partition routes on M2 to M5 and its M5 straps are its supply pins. The
+cluster places the eight partitions unflipped in two rows of four, with
+channels of at most 12 um, a strip along the south edge for the ingress and
+clock pins, and a band along the north edge that holds the stamp queues,
+record FIFOs and merges, with the links leaving at the north edge centre.
+The time bus and the ring enter at the east edge. The cluster routes up to M7;
+north-row ingress runs over the south row, and south-row records over the
+north row, on M6 and M7.
+
+
 Clock tree budget
 -----------------
 

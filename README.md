@@ -1,0 +1,102 @@
+# Elbaite-MDD
+
+Elbaite-MDD is a market-data decoder cluster for ASAP7 at 1.171875 GHz. The
+cluster (`mdd_cluster`) holds eight copies of a hardened decoder partition
+(`mdd_decoder`), one for each 25GbE multicast feed, and a thin top that stamps
+every packet with its receive time and merges the decoded records onto two
+256-bit credit links to the order-book block. Each partition parses
+stop-bit-encoded messages eight bytes a cycle, decodes them speculatively in
+three template engines against a four-bank dictionary, replays a message that
+read a key an older one wrote later, and retires 190-bit records in order.
+
+![Decoder partition after placement](doc/images/mdd_decoder_placed.png)
+
+The design is **not signed off**. This hand-off holds the RTL, testbench,
+models, constraints and the flow of both levels through placement; routing,
+GDS and the full sign-off are open (see Status).
+
+## Targets and results
+
+Figures name the run that made them (records in `runs/`); runs partition-04
+and the bench figures are from commit ce2454b and later, cluster-05 from
+f844eb3. Slack before the clock tree is with ideal clocks and placement
+wires, so it is an estimate of what routing will give.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: WNS +50.5 ps after placement | partition-04 |
+| the same, cluster | WNS -888.3 ps after placement (not met) | cluster-05 |
+| Hold at FF, uncertainty 8 ps | not run (no clock tree) | |
+| One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
+| Engines 3 to 6 | 3 | `mdd_pkg` |
+| Partition cells: planned 26,000, limit 52,000 | 70,763 (size check allows 78,000) | partition-04 |
+| Cluster top cells: planned 14,000, limit 28,000 | 15,572 synthesized, 31,599 placed | cluster-05 |
+| Partition 1:2 at 50% starting utilization | 125.9 x 249.6 um, 50% at floorplan, 56% placed | partition-04 |
+| Channels between partitions at most 12 um | 9.96 um (columns), 11.82 um (rows) | cluster-05 |
+| Partition layers M1 to M5, cluster to M7 | checked on the placed partition | partition-04 |
+| SLVT at most 32% of cells | 6.3% | partition-04 |
+| Insertion delay at most 595 ps, skew at most 100 ps | not run (no clock tree) | |
+| Static IR drop at most 2.5% (1.0% partition, 1.5% top) | not run | |
+| Sign-off (`signoff run`) at both levels | lock, design, bench pass; mutants 19 of 30 (pending); early checks pass on the partition | function run, early run |
+
+
+## Status
+
+The plan is in `doc/specification.rst` (the specification with its
+floorplan and clocking), the ports and registers in `doc/interface.rst`, the
+review of the plan in `doc/design_review.rst`, the bench in
+`doc/verification.rst` and the Murphi models in `doc/models.rst`.
+
+Closed: the full RTL of both levels at three engines; the self-checking
+cluster bench (twelve runs, all passing, about 22 s) against the in-order
+reference model; both Murphi models (no fault found); the partition through
+synthesis and placement at the real clock with scan, spares and its
+placement checks; equivalence of the placed partition with the RTL; the
+four-state reset check; the early sign-off of the partition.
+
+Open, with the reason:
+
+- Mutants: 19 of 30 caught, 26 needed. The survivors need directed tests.
+- Cluster timing after placement misses by 888 ps (functional-mode scan hops
+  across the die, the stamp compare of the merge, reset bounds).
+- Clock trees, routing, GDS, views for hand-off, IR drop, DRC and LVS, and
+  the full sign-off of both levels have not been run.
+- Coverage joins CI at RTL freeze, which has not been declared.
+- The late change (`rev_b`, oldest-message-first bank arbiters) is not
+  started.
+- The partition is 2.7 times the planned 26,000 cells and holds nine SRAMs
+  at three engines, so the cluster has 72 macros against the 80 counted in
+  the statement of work for four engines.
+
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `mdd_pkg.sv` holds the parameters |
+| `tb/` | Cluster testbench, reference model, macro simulation models |
+| `model/` | Murphi models of the speculation protocol and the ordering pipeline (`make model`) |
+| `doc/` | Specification, interface, design review, verification and models |
+| `constraints/` | SDC of both levels, by mode (`func`, `shift`) |
+| `flow/` | Floorplan, pins, power grid, scan, placement scripts of both levels |
+| `tools/` | Everything that names the synthesis, placement and routing, simulation and equivalence tools: command lines, synthesis script, versions, log excerpts |
+| `signoff/` | Sign-off configurations; the limits files are the specification's and are locked |
+| `runs/` | Run table and the records of runs that decided something |
+| `scripts/` | The project's own checks (placement and scan targets) |
+| `tests/` | Test inputs: `cases/` written here, `fixtures/` taken from elsewhere |
+
+## Building and testing
+
+Tools needed: the installed `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), the synthesis, placement and routing, simulation
+and equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts with
+the ASAP7 platform, Verilator, Yosys and rumur.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test command that CI runs: `.ci/run` calls it |
+| `make model` | Both Murphi models (outside CI, about six minutes) |
+| `make -f Makefile.flow place-mdd_decoder` | Partition through placement |
+
+`build/` is a link to a folder outside the checkout on the team's machines and
+starts empty in CI.
