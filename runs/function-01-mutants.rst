@@ -1,0 +1,29 @@
+Function checks and mutants of the first bench
+==============================================
+
+The sign-off command's function group ran at the cluster level, where the
+bench stands (``signoff run signoff/mdd_cluster.toml --only
+lock,design,bench,mutants``). Lock, design and all twelve bench runs pass.
+The mutant check drew 30 mutants over all modules and 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All (bar 26 of 30)
+     - Control
+   * - first bench, strict link checks
+     - 19
+     - passed
+   * - per-feed link checks, trimmed runs (commit before this record)
+     - 21
+     - passed
+
+Most survivors show behaviour that no run reaches: the in-flight packet count
+past eight packets on one feed, a read log filled beyond eight keys, the
+replay counter (a conflict check stuck at "hit" only costs replays, which no
+run counted), a cluster register access right after reset, and more than six
+packets queued at the prefix pass. One survivor inverts a bank's address bit
+at the macro for every access; since the sweep clears every word, it may
+change no output at all. The bench gets directed tests for the others; the
+row stays in the pending list until the bar is met.
