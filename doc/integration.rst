@@ -1,0 +1,96 @@
+Integration notes
+=================
+
+The chip places two clusters, one for the A feed line and one for the B feed
+line. Each is a hard block whose ports are listed in the Interface document.
+This note collects what the chip's integrators need beyond the port list.
+
+Neighbours and edges
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+   * - south
+     - SerDes and MAC at the die edge, clock and reset generation
+     - ``rx_*`` of the eight feeds, ``clk_*``, ``rst_*``, scan and test
+   * - north
+     - order-book block, abutting
+     - ``rec0_*`` and ``rec1_*``, at the centre of the edge
+   * - east
+     - time distribution, ring master
+     - ``time_now``, ``ring_in_*``, ``ring_out_*``
+
+The record links and credits are budgeted for an abutting neighbour: 300 ps
+of each core cycle belong to the order-book block, counted from the mean
+clock arrival at the cluster's port registers. The order-book block and the
+trigger block share one-cycle paths on ``clk_core`` with the cluster and must
+balance their trees to the same insertion delay (at most 595 ps from the
+cluster's clock pin).
+
+Start-up
+--------
+
+1. Start all three clocks, then release ``rst_mac_n``, ``rst_ring_n`` and
+   ``rst_core_n``. The core reset must be asserted together with the ring
+   reset at power-up.
+2. Wait for the dictionary sweep (256 core cycles). Until it ends, the ring
+   nodes pass frames on without taking them and ``rx_tready`` stays low.
+3. Grant the link credits (the order-book block's buffer depth, at most 15).
+4. Write the templates with broadcast ring writes and repeat any frame that
+   comes back with ``missed`` set. Template lengths and descriptors are
+   undefined after power-up until written.
+5. Start traffic.
+
+A core reset later clears everything in flight on the cluster's core side
+and the dictionaries, and keeps the templates.
+
+Ring master
+-----------
+
+The ring leaves and enters the cluster at the east edge. The master sends
+8-byte frames and reads them back after one pass; each node adds two ring
+cycles. A unicast frame that returns without ``done`` is repeated. After a
+ring reset the master must leave at least one idle ring cycle before the next
+frame, because the nodes drop the rest of a frame cut by the reset and start
+counting bytes only after ``ring_in_frame`` has been low.
+
+Power
+-----
+
+.. list-table:: Macro power figures for IR analysis
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count per partition
+     - Power
+   * - ``fakeram_256x64``
+     - dictionary bank
+     - 4
+     - 4 mW each
+   * - ``fakeram7_256x32``
+     - descriptor copy
+     - 3
+     - 2 mW each
+   * - ``fakeregfile_128x64``
+     - ingress buffer
+     - 2
+     - 3 mW each
+
+A partition's macros take 28 mW. The partition's supply pins are its M5
+straps; the cluster straps them from M6 and M7. The static IR-drop limit of
+2.5% per rail is shared 1.0% to the partition and 1.5% to the cluster.
+
+Test
+----
+
+Thirteen scan chains leave the cluster: chains 0 to 7 (``clk_core``), 8
+(``clk_mac``) and 9 (``clk_ring``) run through the eight partitions in order,
+and chains 10 and 11 (``clk_core``) and 12 (``clk_ring``) hold the cluster's
+own registers. Shift runs at 100 MHz with every clock at 10 ns and
+``scan_en`` and ``test_mode`` high. ``test_mode`` hands the reset inputs
+straight to the registers.
