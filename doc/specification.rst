@@ -346,10 +346,11 @@ Cluster
 Eight stamp entries cover the six packets that a partition may hold plus the
 two records in its FIFO. Each merge looks at the feeds whose FIFO holds a
 record, picks the one whose stamp queue head is the oldest (the lower feed on
-a tie), and sends its FIFO head when the link holds a credit. The stamp
-comparisons are registered, so the merge waits one cycle after any change of
-a stamp queue's head; records of one packet share a stamp, so this costs a
-cycle only at packet edges.
+a tie), and sends its FIFO head when the link holds a credit. Each stamp
+queue keeps its head in a register and the stamp comparisons are registered
+too, so the merge waits two cycles after any change of a stamp queue's head;
+records of one packet share a stamp, so this costs two cycles only at packet
+edges.
 
 The merge does not wait for a feed whose older packet has no record ready.
 A strict merge would have to, and then with every feed loaded the records of

@@ -1,8 +1,8 @@
 // Merges the records of four feeds onto one link in order of receive time.
 // Among the feeds whose FIFO holds a record, the one with the oldest stamp
-// (the lower feed on a tie) sends when the link holds a credit. The six
-// pairwise stamp comparisons are registered to meet the core period, so
-// sending pauses for the cycle after a stamp queue's head changes.
+// (the lower feed on a tie) sends when the link holds a credit. The stamp
+// queues register their heads and the six pairwise stamp comparisons are
+// registered too, so sending pauses for two cycles after a head changes.
 module mdd_merge
   import mdd_pkg::*;
 (
@@ -44,7 +44,7 @@ module mdd_merge
   logic ahead_12;
   logic ahead_13;
   logic ahead_23;
-  logic settling;
+  logic [1:0] settling;
 
   always_ff @(posedge clk) begin
     ahead_01 <= ahead(stamp_valid[0], stamp[0], stamp_valid[1], stamp[1]);
@@ -55,15 +55,16 @@ module mdd_merge
     ahead_23 <= ahead(stamp_valid[2], stamp[2], stamp_valid[3], stamp[3]);
   end
 
-  // The order registers lag the heads by a cycle, so a head change blocks
-  // the next cycle, in which they still describe the old heads.
+  // A head change reaches the queue's outputs two edges later and the order
+  // registers one edge after that, so it blocks the next two cycles, in which
+  // they still describe the old heads.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_q <= '0;
-      settling <= 1'b0;
+      settling <= '0;
     end else begin
       valid_q <= stamp_valid;
-      settling <= |stamp_change;
+      settling <= {settling[0], |stamp_change};
     end
   end
 
@@ -84,7 +85,7 @@ module mdd_merge
   logic [CREDIT_W-1:0] credits;
   logic send;
 
-  assign send = |oldest && (credits != '0) && !settling;
+  assign send = |oldest && (credits != '0) && (settling == '0);
 
   always_comb begin
     for (int f = 0; f < FEEDS; f++) begin

@@ -2,7 +2,9 @@
 // when the feed's pkt_start reaches the cluster, and a pop drops the head once
 // the packet's last record has left on its link. A push into a full queue is
 // dropped and leaves the stored stamps alone; it cannot happen while the
-// partition keeps its packet limit.
+// partition keeps its packet limit. The head leaves through registers that
+// follow the read pointer a cycle later, so a head change shows at the
+// outputs two edges after head_change and the merge waits for that.
 module mdd_stamp_queue
   import mdd_pkg::*;
 #(
@@ -29,17 +31,18 @@ module mdd_stamp_queue
   logic [PTR_W-1:0] read_ptr;
   logic [COUNT_W-1:0] count;
   logic full;
+  logic occupied;
   logic write;
   logic take;
   logic [DEPTH-1:0][63:0] entry_stamp;
 
   assign full = (count == COUNT_W'(DEPTH));
-  assign head_valid = (count != '0);
+  assign occupied = (count != '0);
   assign write = push && !full;
-  assign take = pop && head_valid;
+  assign take = pop && occupied;
 
   // The head moves on a pop, or when a push lands in an empty queue
-  assign head_change = take || (write && !head_valid);
+  assign head_change = take || (write && !occupied);
 
   // Pointers
   always_ff @(posedge clk) begin
@@ -77,6 +80,31 @@ module mdd_stamp_queue
     assign entry_stamp[i] = stamp;
   end
 
-  assign head_stamp = entry_stamp[read_ptr];
+  // Head registers
+  // They load one cycle after a head change, from the entry that the read
+  // pointer names by then. The valid follows every cycle, so it moves with
+  // the stamp.
+  logic head_change_q;
+  logic head_valid_q;
+  logic [63:0] head_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_change_q <= 1'b0;
+      head_valid_q <= 1'b0;
+    end else begin
+      head_change_q <= head_change;
+      head_valid_q <= occupied;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_change_q) begin
+      head_q <= entry_stamp[read_ptr];
+    end
+  end
+
+  assign head_stamp = head_q;
+  assign head_valid = head_valid_q;
 
 endmodule
