@@ -79,15 +79,48 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9] scan_in[12]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[9] scan_out[12]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9] scan_out[12]}]
 
+# Scan hops in functional mode
+# With scan_en low every scan flop takes its functional input, so nothing
+# that enters a partition's scan_in pin reaches a functional output or
+# register. The equivalence check of the placed partition against its RTL
+# with scan_en held at 0 (scan_out left out of both) proves this. The hops
+# of chains 0 to 7 and 9, from the scan ports through all eight partitions,
+# are therefore bounded only by the shift period in this mode. Chain 8 keeps
+# its clk_mac period, because it is the only path of that clock at the top.
+# Chains 10 to 12 run through the top's own flops, which no such check
+# covers, so they keep the core period.
+set shift_period 10000.0
+set partition_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
+set partition_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
+set_max_delay -ignore_clock_latency $shift_period -from $partition_chain_in
+set_max_delay -ignore_clock_latency $shift_period -to [get_pins {u_feed*/scan_in[0] u_feed*/scan_in[1] u_feed*/scan_in[2] u_feed*/scan_in[3] u_feed*/scan_in[4] u_feed*/scan_in[5] u_feed*/scan_in[6] u_feed*/scan_in[7] u_feed*/scan_in[9]}]
+set_max_delay -ignore_clock_latency $shift_period -through [get_pins {u_feed*/scan_out[0] u_feed*/scan_out[1] u_feed*/scan_out[2] u_feed*/scan_out[3] u_feed*/scan_out[4] u_feed*/scan_out[5] u_feed*/scan_out[6] u_feed*/scan_out[7] u_feed*/scan_out[9]}]
+set_max_delay -ignore_clock_latency $shift_period -to $partition_chain_out
+
 # Resets
-# The resets are asynchronous inputs. An assertion must reach every
-# synchronizer, in the top and in the partitions, within one core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]
-# A partition's rx_tready falls combinationally when rst_core_n or rst_mac_n
-# asserts. That path is bounded by one clk_mac period.
+# Each reset port starts at its own clock, with no delay. Unclocked, the
+# ports would leave the partitions' reset pins as unconstrained endpoints,
+# because those pins hold setup checks against a clock. The bounds below
+# ignore the launch clock.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_mac [get_ports rst_mac_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+
+# Assertion is asynchronous and only has to reach every synchronizer, in the
+# partitions and in the top, before the reset is released, which takes at
+# least two edges of the clock that it clears. The top therefore bounds its
+# share to one clk_mac period, from the reset ports to the partitions' reset
+# pins (whose views carry the partition's own bound as a setup time) and to
+# its own synchronizers and the logic behind them.
+set reset_ports [get_ports {rst_core_n rst_mac_n rst_ring_n}]
+set_max_delay -ignore_clock_latency $mac_period -from $reset_ports
+# rx_tready falls combinationally through the partition when rst_core_n or
+# rst_mac_n asserts. The timer adds the MAC's output delay of 1200 ps to this
+# bound, so the cluster's path gets 1360 ps and rx_tready is low at the MAC's
+# first edge that comes a full period after the assertion.
 set_max_delay -ignore_clock_latency $mac_period -from [get_ports {rst_core_n rst_mac_n}] -to [get_ports {rx_tready[*]}]
 # Hold is meaningless on an asynchronous input.
-set_false_path -hold -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]
+set_false_path -hold -from $reset_ports
 
 # Clock domain crossings
 # At the top only the cluster's ring node crosses, by a request and

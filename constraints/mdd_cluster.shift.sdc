@@ -60,6 +60,14 @@ set_output_delay {*}$ring_outside -max $shift_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
+# Each reset port starts at its own clock, with no delay. Unclocked, the
+# ports would leave the partitions' reset pins and the registers behind the
+# bypassed synchronizers (core_able among them) as unconstrained endpoints.
+# The bound below ignores the launch clock.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_mac [get_ports rst_mac_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+
 # With test_mode high the resets reach every register directly. They stay
 # asynchronous to the shift clocks and are bounded to one shift period.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]

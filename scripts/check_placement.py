@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a placed partition against its floorplan and scan rules."""
+"""Check a placed partition or cluster against its floorplan and scan rules."""
 
 import argparse
 import fnmatch
@@ -220,7 +220,51 @@ def macro_box(component, sizes, units):
             component["x"] + round(width * units), component["y"] + round(height * units))
 
 
+def check_macro_grid(report, rules, design, sizes):
+    grid = rules["macros"]["grid"]
+    units = design["units"]
+    tolerance = round(rules["edge_tolerance_um"] * units)
+    longest = round(grid["max_channel_um"] * units)
+    macros = {name: c for name, c in design["components"].items() if c["master"] in rules["macro_masters"]}
+    faults = []
+    expected = grid["columns"] * grid["rows"]
+    if len(macros) != expected or len(grid["order"]) != expected:
+        report.add("macros", False, f"{len(macros)} macros, the grid of {grid['columns']} x {grid['rows']} "
+                   f"needs {expected} and the rules name {len(grid['order'])}")
+        return macros
+    boxes = {name: macro_box(c, sizes, units) for name, c in macros.items()}
+    by_row = sorted(boxes, key=lambda name: (boxes[name][1], boxes[name][0]))
+    rows = [by_row[i:i + grid["columns"]] for i in range(0, expected, grid["columns"])]
+    rows = [sorted(row, key=lambda name: boxes[name][0]) for row in rows]
+    for row in rows:
+        if max(boxes[n][1] for n in row) - min(boxes[n][1] for n in row) > tolerance:
+            faults.append(f"row of {row[0]} is not level")
+    for column in zip(*rows):
+        if max(boxes[n][0] for n in column) - min(boxes[n][0] for n in column) > tolerance:
+            faults.append(f"column of {column[0]} is not aligned")
+    placed = [name for row in rows for name in row]
+    if placed != grid["order"]:
+        faults.append(f"order from the south-west is {placed}, expected {grid['order']}")
+    for name, component in macros.items():
+        if component["orient"] != grid["orientation"]:
+            faults.append(f"{name} is {component['orient']}, expected {grid['orientation']}")
+    channels = []
+    for row in rows:
+        channels += [("column", boxes[b][0] - boxes[a][2]) for a, b in zip(row, row[1:])]
+    for below, above in zip(rows, rows[1:]):
+        channels.append(("row", min(boxes[n][1] for n in above) - max(boxes[n][3] for n in below)))
+    for kind, width in channels:
+        if width <= 0 or width > longest:
+            faults.append(f"{kind} channel of {width / units:.2f} um, allowed above 0 up to {grid['max_channel_um']} um")
+    widths = sorted({f"{kind} {width / units:.2f}" for kind, width in channels})
+    report.add("macros", not faults, "; ".join(faults[:4]) or
+               f"{expected} macros in {grid['rows']} rows of {grid['columns']}, {grid['orientation']}, channels (um) {', '.join(widths)}")
+    return macros
+
+
 def check_macros(report, rules, design, sizes):
+    if "grid" in rules["macros"]:
+        return check_macro_grid(report, rules, design, sizes)
     units = design["units"]
     core = core_box(design, rules)
     tolerance = round(rules["edge_tolerance_um"] * units)
@@ -395,18 +439,33 @@ def check_scan(report, rules, design, directions):
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if len(exempt) != scan["exempt_count"]:
         faults.append(f"{len(exempt)} asynchronous synchronizer flops, expected {scan['exempt_count']}")
+    # A chain may pass through a macro, from one of its scan inputs to the
+    # scan output of the same index.
+    passing = scan.get("through_macros")
+    macros = {name for name, c in design["components"].items() if c["master"] in rules["macro_masters"]}
+    pass_in = re.compile(re.escape(passing["in"]) + r"\[(\d+)\]") if passing else None
     seen = set()
     lengths = []
+    passed_macros = []
     for chain, clock in enumerate(scan["chain_clocks"]):
         net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
         order = []
-        for _ in range(len(flops) + 1):
+        crossed = []
+        for _ in range(len(flops) + len(macros) + 1):
             reach = buffered(design, sinks, net, scan["buffers"])
             loads = [(inst, pin) for each in reach for inst, pin in sinks.get(each, [])
-                     if pin == "SI" and inst in flops]
+                     if (pin == "SI" and inst in flops) or (pass_in and inst in macros and pass_in.fullmatch(pin))]
             if len(loads) != 1:
                 break
-            inst = loads[0][0]
+            inst, pin = loads[0]
+            if inst in macros:
+                step = (inst, pass_in.fullmatch(pin).group(1))
+                if step in crossed:
+                    faults.append(f"chain {chain} loops at {inst}/{pin}")
+                    break
+                crossed.append(step)
+                net = design["pin_nets"].get((inst, f"{passing['out']}[{step[1]}]"))
+                continue
             if inst in seen:
                 faults.append(f"chain {chain} loops at {inst}")
                 break
@@ -415,8 +474,15 @@ def check_scan(report, rules, design, directions):
             net = design["pin_nets"].get((inst, "QN"))
         ends = any(f"scan_out[{chain}]" in pin_of.get(each, [])
                    for each in buffered(design, sinks, net, scan["buffers"]))
-        if not order or not ends:
+        if (not order and not crossed) or not ends:
             faults.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+            continue
+        if passing and len(crossed) != passing["per_chain"][chain]:
+            faults.append(f"chain {chain} passes {len(crossed)} macros, expected {passing['per_chain'][chain]}")
+        if passing and passing.get("same_index") and any(index != str(chain) for _, index in crossed):
+            faults.append(f"chain {chain} enters a macro on another chain's pin")
+        passed_macros.append(len(crossed))
+        if not order:
             continue
         if matches(order[-1], [scan["first_stage"]]):
             faults.append(f"chain {chain} ends on synchronizer first stage {order[-1]}")
@@ -436,8 +502,12 @@ def check_scan(report, rules, design, directions):
     fanout = len(sinks.get(enable_net, []))
     if fanout > scan["enable_max_fanout"]:
         faults.append(f"{scan['enable']} drives {fanout} pins directly, no buffer tree")
+    if not lengths and not faults:
+        faults.append("no chain holds a flop")
+    through_text = f", {sum(passed_macros)} macro passes" if passing else ""
     report.add("scan_chains", not faults, "; ".join(faults[:4]) or
-               f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} scan flops, buffered enable")
+               f"{len(passed_macros)} chains, {len(lengths)} of {min(lengths)} to {max(lengths)} flops{through_text}, "
+               f"{len(flops)} scan flops, buffered enable")
 
 
 def check_spares(report, rules, design):

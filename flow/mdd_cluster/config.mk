@@ -23,7 +23,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* D
 export CLUSTER_CHANNEL_X = 10
 export CLUSTER_CHANNEL_Y = 12
 export CLUSTER_SOUTH = 14
-export CLUSTER_BAND = 16
+export CLUSTER_BAND = 32
 export CORE_MARGIN = 1.08
 CLUSTER_SIZE = python3 $(FLOW_DIR)/mdd_cluster/cluster_size.py --lef $(PARTITION_LEF) \
   --channel-x $(CLUSTER_CHANNEL_X) --channel-y $(CLUSTER_CHANNEL_Y) \
@@ -57,6 +57,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_cluster/io.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdd_cluster/wire_rc.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/mdd_cluster/wire_rc.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/mdd_cluster/repair_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/mdd_cluster/scan_stitch.tcl
