@@ -60,6 +60,16 @@ run has reached detailed routing yet, so there is no DRC count.
      - not read
      - 3 gcell edges over the real capacity
      - die 621.9 x 629.6 um
+   * - cluster-06 (cluster-place-01, run 8)
+     - bc781e3 (partition views of partition-04)
+     - cluster
+     - placement, global route
+     - 16,710 synthesized, 26,683 placed
+     - -15.7 (global-route wires), -107.4 (placement estimate)
+     - -31.4 (global-route wires)
+     - not read
+     - 41 report entries, worst 2 tracks over
+     - die 535.7 x 559.2 um
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 

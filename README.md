@@ -18,21 +18,21 @@ GDS and the full sign-off are open (see Status).
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`); runs partition-04
-and the bench figures are from commit ce2454b and later, cluster-05 from
-f844eb3. Slack before the clock tree is with ideal clocks and placement
+and the bench figures are from commit ce2454b and later, cluster-06 from
+bc781e3. Slack before the clock tree is with ideal clocks and placement
 wires, so it is an estimate of what routing will give.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: WNS +50.5 ps after placement | partition-04 |
-| the same, cluster | WNS -888.3 ps after placement (not met) | cluster-05 |
+| the same, cluster | WNS -15.7 ps with global-route wires (-107.4 ps on the placement estimate) | cluster-06 |
 | Hold at FF, uncertainty 8 ps | not run (no clock tree) | |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,763 (size check allows 78,000) | partition-04 |
-| Cluster top cells: planned 14,000, limit 28,000 | 15,572 synthesized, 31,599 placed | cluster-05 |
+| Cluster top cells: planned 14,000, limit 28,000 | 16,710 synthesized, 26,683 placed | cluster-06 |
 | Partition 1:2 at 50% starting utilization | 125.9 x 249.6 um, 50% at floorplan, 56% placed | partition-04 |
-| Channels between partitions at most 12 um | 9.96 um (columns), 11.82 um (rows) | cluster-05 |
+| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.2 um | cluster-06 |
 | Partition layers M1 to M5, cluster to M7 | checked on the placed partition | partition-04 |
 | SLVT at most 32% of cells | 6.3% | partition-04 |
 | Insertion delay at most 595 ps, skew at most 100 ps | not run (no clock tree) | |
@@ -57,8 +57,9 @@ four-state reset check; the early sign-off of the partition.
 Open, with the reason:
 
 - Mutants: 19 of 30 caught, 26 needed. The survivors need directed tests.
-- Cluster timing after placement misses by 888 ps (functional-mode scan hops
-  across the die, the stamp compare of the merge, reset bounds).
+- Cluster timing after placement is within the 43 ps margin with
+  global-route wires (-15.7 ps) but not on the placement estimate
+  (-107.4 ps); the south row's records into the band are the worst paths.
 - Clock trees, routing, GDS, views for hand-off, IR drop, DRC and LVS, and
   the full sign-off of both levels have not been run.
 - Coverage joins CI at RTL freeze, which has not been declared.
