@@ -389,8 +389,10 @@ Register ring
 
 The ring carries frames of eight bytes, one byte a ring cycle on
 ``ring_in_data`` with ``ring_in_frame`` high for all eight. Frames may follow
-each other without a gap. Each node passes the ring through one register
-stage.
+each other without a gap. Each node passes the ring through two register
+stages, one at its input pins and one at its output pins. After a ring reset
+a node ignores bytes until ``ring_in_frame`` has been low once, so the
+master leaves at least one idle cycle before its next frame.
 
 .. list-table:: Ring frame
    :header-rows: 1

@@ -312,8 +312,8 @@ flight, which the write side counts for its limit of six packets.
 Ring node
 ~~~~~~~~~
 
-The ring node (``mdd_ring_node``) passes the ring through one register stage
-on ``clk_ring``, decrements the hop count and takes the frames addressed to
+The ring node (``mdd_ring_node``) passes the ring through two register stages
+on ``clk_ring`` (at its input and output pins), decrements the hop count and takes the frames addressed to
 it. An access crosses to ``clk_core`` by a request and acknowledge toggle
 pair with the address and data held in the ring domain. The node takes a
 frame only when no access is in progress and the core side, as seen through a

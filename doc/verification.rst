@@ -67,6 +67,11 @@ fails on the following.
   IDs, descriptor read-back including the stored bits 31:17, and in the
   errors and reset_core runs the packet, record and error-record counters of
   three feeds and the record counter of one link.
+* A replay in the workload run. No field of its template reads a key, so no
+  read log holds one, and the replay counter (``16'h0104``) of every
+  partition must read zero at the end.
+* A link that sends more records after a core reset than the credits granted
+  after that reset (see Credits around a core reset).
 * Expected records still missing when a run drains, and a run in which no
   record was checked.
 
@@ -155,8 +160,51 @@ other, but they do not show that the timing was met.
      - drain
      - Template 3: reads key 612, which template 0 writes, and writes keys 632 and 636 of the same bank, placed at random among the filler messages
 
-The first two were part of the conflicts run already, with a 32-field
-template. It now uses eight fields, which saves 24 descriptor writes.
+The first two use template 2, which has eight fields. The read-log depth
+case of the Design review (row 15) has its own template, below.
+
+Read-log depth
+~~~~~~~~~~~~~~
+
+The Design review asks for a younger message whose 31st read is a key that
+an older message writes after that read, so that only a log of 32 entries
+catches it. Delta fields cannot give this case. With a delta field in every
+position, two neighbouring messages already conflict on their first field,
+and the replay that follows hides the later read. The conflicts run
+therefore uses template 6, which has 32 copy fields on keys 704 to 735. An
+absent copy field that is recorded reads its key and a present one writes
+it, so the bench decides for each message which field writes.
+
+Field 4 is the only field recorded in slot C, field 8 the only one in slot
+B, and field 30 the last one in slot A, so a stale read of any of them shows
+in the record. Field 31 has no operator, names key 734 (the key of field
+30), is not recorded and is present in every message. It must never write,
+and the next read of key 734 shows if it does.
+
+The messages come in pairs. The older message of a pair has field 4, 8 or
+30 present, and the younger one has every field up to 30 absent. The
+younger message's 5th, 9th or 31st read is then the only key that an older
+message writes after the read. Tags advance by one for every message, so
+packets of six messages keep the younger messages on three tags, and a
+packet of one message moves them to the other three. Each feed gets six
+pair packets and the single message, so each of the three reads is tried on
+every tag of every feed. The bench cannot see whether a pair met in time.
+The mutants and the variant in Results show that they did on the tags and
+feeds that those tried.
+
+Credits around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the reset_core run the link receivers keep ``rec0_credit`` and
+``rec1_credit`` high through both core resets and at the first core edge
+after each release. The cluster samples that last pulse at the second edge,
+while its reset synchronizers still hold it in reset (Specification, section
+Clocks, resets and test), so none of these pulses may count. After the
+second reset the receivers grant the usual eight credits but return none
+for records taken until each link has sent eight, and records for more than
+eight wait on both links. A link that sends a ninth record in that time
+fails the credit check. The returned credits are then granted and the
+traffic drains.
 
 Runs
 ----
@@ -167,15 +215,15 @@ Runs
    * - Run
      - Stimulus
    * - ``test=workload``
-     - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID.
+     - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID, and at the end the replay counters of all eight partitions.
    * - ``test=conflicts``
-     - The six templates of the table above. Two packets of eight picks on every feed, where a pick of template 4 or 5 gives three messages in a row.
+     - The six templates of the table above and template 6 (Read-log depth). On every feed, the seven packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives nine packets with no core reset between them.
    * - ``test=backlog``
      - Feeds 0 and 4 each get 64 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
    * - ``test=links``
      - Link 0 withheld and released, then the long and short packets, as above. Then traffic with credit stalls on both links.
    * - ``test=reset_core``
-     - ``rst_core_n`` for five cycles with feed 0 in mid-packet and ``rx_tvalid`` held on every feed, a ring read issued at the release, then a second core reset with the feeds idle followed by a packet and a ring read right after the sweep. Counters are read at the end.
+     - ``rst_core_n`` for five cycles with feed 0 in mid-packet and ``rx_tvalid`` held on every feed, reads of a partition ID and the cluster ID issued at the release, then a second core reset with the feeds idle followed by two packets on every feed and a ring read right after the sweep. Credit lines are held high during both resets, and after the second the links get only their first eight credits until they have used them (Credits around a core reset). Counters are read at the end.
    * - ``test=reset_mac``
      - ``rst_mac_n`` for four MAC cycles with feed 0 in mid-packet under full traffic. The next packet's first beat is offered throughout.
    * - ``test=reset_ring``
@@ -183,7 +231,7 @@ Runs
    * - ``test=ring_sweep``
      - A core reset held for 28 ring cycles while a template is written by broadcast and two partition IDs are read. Traffic then uses the new template.
    * - ``test=errors``
-     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Counters are read at the end.
+     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Then on every feed a packet of six messages that each leave 30 to 60 bytes after their last field, more than the engine's 18-byte window holds. Counters are read at the end.
    * - ``test=drain``
      - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0 or are the drain case above, then a message that reads the written keys.
    * - ``test=random +seed=1``, ``+seed=2``
@@ -239,8 +287,10 @@ Not covered
 * Descriptor writes while a feed carries traffic on the same template.
 * The limit of six packets in flight is reached only when the decoders fall
   behind, and the bench does not check which beat is held back.
-* The counters are read in two runs, for three feeds and one link each time,
-  and the replay counter is not checked.
+* The packet, record and error counters are read in two runs, for three
+  feeds and one link each time. The replay counter is checked only in the
+  workload run, where it must be zero. Elsewhere the number of replays
+  depends on timing that the Interface document leaves free.
 * The workload template's recorded fields 0 to 2 share their keys among all
   messages. These keys are written and never read, so no replay can come of
   them, but the keys of messages in flight are not fully disjoint.
