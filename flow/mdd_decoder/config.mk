@@ -58,3 +58,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mdd_decoder/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+# Corners
+# Setup is repaired at SS and hold at FF too. The SRAMs have one view, which
+# is read at both corners. The stage goals of the stock flow select the clock
+# tree and later stages, so placement keeps its single SS corner.
+ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Clock tree
+# A tree of SLVT BUFx12 on clock gates split by location. The skew limit
+# leaves room for the SRAM pins, which join the tree after it is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/mdd_decoder/pre_cts.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+  -max_skew 40 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/mdd_decoder/post_cts.tcl
+# Hold is repaired to 10 ps beyond the constraints, because flat timing at the
+# cluster reads hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
