@@ -50,6 +50,16 @@ run has reached detailed routing yet, so there is no DRC count.
      - +8.5
      - 0 (324 tracks over the adjusted capacity, 72 of them in the bank rows)
      - die 125.9 x 249.6 um, 56% used
+   * - partition-05
+     - (this commit's flow scripts on partition-04's placement)
+     - decoder, 3
+     - clock tree, global route
+     - 70,763 + 953 gate copies + 6,113 hold buffers
+     - +11.0 (SS), +137.4 (FF)
+     - 0
+     - +25.1 (SS), +9.4 (FF)
+     - 0 (114 tracks over the adjusted capacity)
+     - insertion 321 ps at SS (budget 270), skew 45.5 ps
    * - cluster-05
      - f844eb3 (partition views of partition-03)
      - cluster
