@@ -26,7 +26,7 @@ wires, so it is an estimate of what routing will give.
 |---|---|---|
 | `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: WNS +50.5 ps after placement | partition-04 |
 | the same, cluster | WNS -15.7 ps with global-route wires (-107.4 ps on the placement estimate) | cluster-06 |
-| Hold at FF, uncertainty 8 ps | not run (no clock tree) | |
+| Hold at FF, uncertainty 8 ps | partition after its tree, at global route: +9.4 ps at FF, +25.1 ps at SS; cluster not run | partition-05 |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,763 (size check allows 78,000) | partition-04 |
@@ -35,7 +35,7 @@ wires, so it is an estimate of what routing will give.
 | Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.2 um | cluster-06 |
 | Partition layers M1 to M5, cluster to M7 | checked on the placed partition | partition-04 |
 | SLVT at most 32% of cells | 6.3% | partition-04 |
-| Insertion delay at most 595 ps, skew at most 100 ps | not run (no clock tree) | |
+| Insertion delay at most 595 ps, skew at most 100 ps | partition share (270 ps): 321 ps at SS, not met; skew 45.5 ps; cluster tree not built | partition-05 |
 | Static IR drop at most 2.5% (1.0% partition, 1.5% top) | not run | |
 | Sign-off (`signoff run`) at both levels | lock, design, bench pass; mutants 19 of 30 (pending); early checks pass on the partition | function run, early run |
 
@@ -60,7 +60,9 @@ Open, with the reason:
 - Cluster timing after placement is within the 43 ps margin with
   global-route wires (-15.7 ps) but not on the placement estimate
   (-107.4 ps); the south row's records into the band are the worst paths.
-- Clock trees, routing, GDS, views for hand-off, IR drop, DRC and LVS, and
+- The partition's clock tree takes 321 ps of insertion at SS against its
+  270 ps share (skew, setup and hold are met at global route). The cluster's
+  tree, detailed routing, GDS, views for hand-off, IR drop, DRC and LVS, and
   the full sign-off of both levels have not been run.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - The late change (`rev_b`, oldest-message-first bank arbiters) is not
