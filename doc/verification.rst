@@ -181,16 +181,27 @@ in the record. Field 31 has no operator, names key 734 (the key of field
 30), is not recorded and is present in every message. It must never write,
 and the next read of key 734 shows if it does.
 
-The messages come in pairs. The older message of a pair has field 4, 8 or
-30 present, and the younger one has every field up to 30 absent. The
-younger message's 5th, 9th or 31st read is then the only key that an older
-message writes after the read. Tags advance by one for every message, so
-packets of six messages keep the younger messages on three tags, and a
-packet of one message moves them to the other three. Each feed gets six
-pair packets and the single message, so each of the three reads is tried on
-every tag of every feed. The bench cannot see whether a pair met in time.
-The mutants and the variant in Results show that they did on the tags and
-feeds that those tried.
+The messages come in pairs, one pair to a packet. The older message has
+field 4, 8 or 30 present, and the younger one has every field up to 30
+absent. The younger message's 5th, 9th or 31st read is then the only key
+that an older message writes after the read. A pair conflicts only if both
+messages start within a few cycles of each other. Tag ``t`` goes to engine
+``t mod 3`` and starts once that engine's message of tag ``t-3`` has issued
+its keys. In a steady stream the message on engine 0 therefore starts about
+a whole message after the one before it on engine 2, and such a pair never
+meets. Each pair packet follows a gap of 10 MAC cycles plus the probed field
+number instead, which lets the partition finish the previous packet, so both
+messages find their engines idle. Tags advance by one for every message, so
+three pair packets put the younger message on every other tag, and a packet
+of one message moves the next three to the other tags. Each feed gets seven
+packets for each of fields 4, 8 and 30, 21 in all, so each of the three
+reads is tried on every tag of every feed. The bench cannot see whether a
+pair met in time. Mutants 5 and 106 and the copy of the RTL without slot 30
+(Results) show that they did for those tags and feeds.
+
+Note that a log of fewer than 32 entries would also replay this case if it
+kept the overflow mark of the present read log, which flags every key once a
+log is full. The case catches a log that loses its 31st key unmarked.
 
 Credits around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,7 +228,7 @@ Runs
    * - ``test=workload``
      - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID, and at the end the replay counters of all eight partitions.
    * - ``test=conflicts``
-     - The six templates of the table above and template 6 (Read-log depth). On every feed, the seven packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives nine packets with no core reset between them.
+     - The six templates of the table above and template 6 (Read-log depth). On every feed, the 21 packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives 23 packets with no core reset between them.
    * - ``test=backlog``
      - Feeds 0 and 4 each get 64 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
    * - ``test=links``
@@ -231,7 +242,7 @@ Runs
    * - ``test=ring_sweep``
      - A core reset held for 28 ring cycles while a template is written by broadcast and two partition IDs are read. Traffic then uses the new template.
    * - ``test=errors``
-     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Then on every feed a packet of six messages that each leave 30 to 60 bytes after their last field, more than the engine's 18-byte window holds. Counters are read at the end.
+     - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Then on every feed a packet of six messages that each leave 100 to 200 bytes after their last field, several times the engine's 18-byte window. Counters are read at the end.
    * - ``test=drain``
      - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0 or are the drain case above, then a message that reads the written keys.
    * - ``test=random +seed=1``, ``+seed=2``
@@ -247,14 +258,17 @@ Run time
 ~~~~~~~~
 
 All twelve runs must finish within 40 seconds of wall time one after the
-other, so the runs are kept to a few thousand core cycles. Descriptor loading
+other, and we keep them under 30, so the runs are kept to a few thousand
+core cycles. Descriptor loading
 is the largest cost. A broadcast write takes about 170 core cycles, because
 a partition that is still busy with the previous write misses the next one,
 so writes are spaced by four ring cycles. Spacing of zero to three ring
 cycles was tried (``+ring_spacing``) and made loading slower, with up to 34
 repeated frames in the workload run. The workload's 24 descriptors take
-4,183 of its core cycles. A round of counter reads costs about 750 core
-cycles, so the counters are read only in the errors and reset_core runs.
+4,183 of its core cycles, and the 54 of the conflicts run take 7,766. A
+round of counter reads costs about 750 core cycles, so the counters are read
+only in the errors and reset_core runs. The replay counters of all eight
+partitions add about 1,700 core cycles to the workload run.
 
 Figures
 -------
@@ -302,10 +316,11 @@ The twelve runs were built with the simulator (``--binary --timing``)
 against the RTL in the repository at the time of writing, which has three
 engines, and run one after the other from the project root with
 ``+period_ns=0.853333`` appended, as the sign-off bench check runs them. All
-of them passed. Three serial loops took 20.3, 22.6 and 23.9 s of wall time
-under ``time``, on a build host shared with other work. The table gives the
-first loop. The sign-off bench check passed on the same sources, before one
-``return`` was added after a failure in the links run.
+of them passed. Four serial loops took 27.6, 29.6, 29.0 and 28.8 s of wall
+time under ``time``, on a build host shared with a placement job that kept
+four threads busy. Three loops of the bench before those last edits (see
+Mutants) took 25.5, 26.3 and 25.2 s with less other work. The table gives
+the last loop. The sign-off bench check was not run on these sources.
 
 .. list-table::
    :header-rows: 1
@@ -316,83 +331,166 @@ first loop. The sign-off bench check passed on the same sources, before one
      - Seconds
      - Figures
    * - workload
-     - 5,740
+     - 7,467
      - 1,008 (0)
-     - 2.87
+     - 4.30
      - message_cycles 8.00, engines 3
    * - conflicts
-     - 4,210
-     - 228 (0)
-     - 1.95
+     - 10,576
+     - 566 (0)
+     - 5.16
      -
    * - backlog
      - 3,188
      - 128 (0)
-     - 1.47
+     - 2.05
      - backlog_cycles 21.34
    * - links
-     - 3,012
+     - 3,015
      - 189 (0)
-     - 1.34
+     - 1.65
      -
    * - reset_core
-     - 4,153
-     - 44 (0)
-     - 1.84
+     - 4,399
+     - 68 (0)
+     - 3.27
      -
    * - reset_mac
-     - 1,534
+     - 1,533
      - 146 (6)
-     - 0.90
+     - 0.80
      -
    * - reset_ring
      - 4,697
      - 39 (0)
-     - 2.39
+     - 2.62
      -
    * - ring_sweep
      - 3,336
      - 85 (0)
-     - 1.83
+     - 1.76
      -
    * - errors
-     - 3,216
-     - 167 (71)
-     - 1.68
+     - 3,591
+     - 213 (109)
+     - 2.05
      -
    * - drain
      - 3,079
      - 317 (0)
-     - 1.33
+     - 1.78
      -
    * - random, seed 1
      - 2,157
      - 110 (9)
-     - 0.93
+     - 1.35
      -
    * - random, seed 2
      - 3,153
      - 105 (13)
-     - 1.57
+     - 1.81
      -
 
 The product of message_cycles and engines is 24.0, at the goal of 24. The
-previous RTL, with four engines, gave 6.03 (24.1) with the same stimulus. The engine count is read from the partition ID register, and
-nothing else in the bench depends on it. The receive time came at most 5
-core cycles after the first beat in every run, against the bound of 16. In
-the links run the short packet's record (time 1,518) left one record ahead
-of the long packet's first record (time 1,458).
+engine count is read from the partition ID register, and nothing else in the
+bench depends on it. No partition counted a replay in the workload run. The
+receive time came at most 5 core cycles after the first beat in every run,
+against the bound of 16. In the links run the short packet's record (time
+1,521) left one record ahead of the long packet's first record (time 1,461).
 
-The errors, links, conflicts and reset_core runs were also run in the
-four-state event simulator against the same RTL and passed. The errors and
-conflicts runs gave the same records and lengths. The links run checked 190
-records against 189, and reset_core 43 against 44. The random stream is
-shared between the test and the link receivers' credit stalls, and the two
-simulators order these processes differently within a time step, so their
-stimulus drifts apart. The other runs were not run there.
+All twelve runs were also run in the four-state event simulator against the
+same RTL and passed. The workload, conflicts, backlog and errors runs
+checked the same records there. The others checked between 23% fewer and
+18% more, because the random stream is shared between the test and the link
+receivers' credit stalls, and the two simulators order these processes
+differently within a time step, so their stimulus drifts apart.
 
-To see the new checks fail, the bench was built once with the strict merge
-of the earlier RTL in place of the present one, on the four-engine RTL. The links run failed with
+Mutants
+~~~~~~~
+
+The sign-off's mutant check drew 30 mutants over all modules and 20 in
+control logic. The previous version of the bench caught 21 of the 30, where
+26 are needed, and passed the bar of the control draw. We built the bench
+against the sign-off's mutated netlist, in which one mutant at a time is
+switched on by a plusarg, and ran each survivor with the run aimed at it.
+That build, and the copy of the RTL below, used the bench before its last
+edits, which changed only the time format of the error line, comments and
+the form of one descriptor loop. The six that still survive were run through
+all twelve runs. With no mutant on, all twelve runs passed on that build,
+and the 36 mutants that the previous bench caught or hung on still fail
+their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Result
+   * - 4
+     - Bit 3 of the write side's first-beat count stuck at 0, feed 6
+     - Caught by conflicts, which no longer drains: the count wraps at eight and the write side then sees too many packets in flight.
+   * - 5
+     - Clock of read-log tag 3, slot 8 held high, feed 3
+     - Caught by conflicts (``feed 3: record mismatch``), a 9th read on tag 3.
+   * - 7
+     - Read-log key compare stuck at 1, feed 0
+     - Caught by workload (``feed 0: 40 replays without a key read``).
+   * - 13
+     - Reset of the cluster registers' access_done lost
+     - Survives, and we believe no output can differ. The register follows access_valid, which the same reset clears, so it differs only in the first cycle of a core reset, while the ring node holds core_busy at zero and does not look at it. The cluster ID read right after a core reset was added all the same.
+   * - 14
+     - Write bit of the field queue head stuck at 1, feed 1, engine 2
+     - Caught by conflicts (``feed 1: record mismatch``): field 31 of template 6, which has no operator, wrote key 734.
+   * - 15
+     - packet_done stuck at 0 at the read side, feed 4
+     - Caught by conflicts, which no longer drains: the write side stops at six packets in flight.
+   * - 22
+     - Load enable of desc_wdata stuck on, feed 6
+     - Survives, and we believe no output can differ. desc_wdata takes access_wdata, which changes only when an access starts, a cycle before access_valid. The word is used only with desc_we in the next cycle, when both forms hold the same value.
+   * - 27
+     - Address bit 0 inverted at dictionary bank 0, feed 4
+     - Survives, and we believe no output can differ. Every read, drain and sweep write of the bank passes the same inversion, so each of the 256 words still has exactly one address.
+   * - 28
+     - Reset of the cluster's link 1 credit register lost
+     - Caught by reset_core (``link 1: record without credit``): the credit pulse of the last reset cycle was counted.
+   * - 93
+     - Even ingress macro read enable stuck at 1 outside header reads, feed 1
+     - Survives. The macro then also reads while no chunk is streamed. We found no use of its data that such a read could change, but this was not proved.
+   * - 101
+     - end_received of slot 1 stuck at 1 in the discard of leftover bytes, feed 5, engine 2
+     - Caught by errors, which no longer drains: the discard of a long tail ended before the tail had arrived.
+   * - 103
+     - Prefix pass limit of six packets in its table stuck open, feed 2
+     - Survives, and we believe no output can differ. Every packet in the table is in flight, the write side lets at most six be in flight, and with six in the table none is left in the packet queue.
+   * - 105
+     - Engine 2's choice bit stuck at 1 for its second drain, feed 1
+     - Survives. It differs only when a lower engine offers a drain in the same cycle, and at most one engine offers (Specification, section Retire, commit and drain).
+   * - 106
+     - Filled bit of read-log tag 5, slot 4 inverted, feed 0
+     - Caught by conflicts (``feed 0: record mismatch``), a 5th read on tag 5.
+
+Of the drawn mutants, 27 of the 30 over all modules and 17 of the 20 in
+control logic are now caught on this build, against bars of 26 and 14. This
+count is ours and not the sign-off's, which was not run again.
+
+A copy of the RTL in which slot 30 of every read log never takes its key,
+which leaves the log as short as 30 entries without the overflow mark,
+failed the conflicts run on feed 1 (``record 27 differs``, a template 6
+message whose slot A held 0 where the model expects ``111e``). This is the
+restored read-log depth case. The unmodified RTL passed the same run.
+
+Two of the new checks have not been seen to fail: the cluster ID read in the
+first ring cycle after a core reset, and the limit of 4,000 core cycles on
+the wait for each link to use the eight credits granted after the second
+core reset of the reset_core run.
+
+Earlier fault checks
+~~~~~~~~~~~~~~~~~~~~
+
+To see the link and stamp checks fail, an earlier version of the bench was
+built once with the strict merge of the earlier RTL in place of the present
+one, on the four-engine RTL. The links run failed with
 ``short packet of feed 1 left after the long packet of feed 0``, and the
 other eleven passed (workload message_cycles 32.00 with that merge). A copy
 of the RTL whose stamp queues take the time register plus 12 failed the links

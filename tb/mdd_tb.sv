@@ -158,7 +158,7 @@ module mdd_tb;
       return;
     end
     failed = 1'b1;
-    $display("ERROR %s (test %s, %0t ps, core cycle %0d)", text, test_name, $realtime * 1000.0,
+    $display("ERROR %s (test %s, %0.3f ns, core cycle %0d)", text, test_name, $realtime,
              core_cycles);
     $display("BENCH FAIL");
     $finish;
@@ -377,6 +377,14 @@ module mdd_tb;
   int credit_outstanding[LINKS];
   int credit_stall = 0;
 
+  // Credit pulses during a core reset, which the cluster must not count
+  bit credit_flood = 1'b0;
+
+  // Credits of taken records kept back, so that a link holds only the
+  // depth granted after reset
+  bit refill_hold = 1'b0;
+  int credit_kept[LINKS];
+
   task automatic flush_core();
     for (int f = 0; f < FEEDS; f++) begin
       expected[f].delete();
@@ -394,6 +402,7 @@ module mdd_tb;
       credit_on[n] = 1'b0;
       credit_owed[n] = 0;
       credit_outstanding[n] = 0;
+      credit_kept[n] = 0;
     end
   endtask
 
@@ -419,7 +428,11 @@ module mdd_tb;
       fail($sformatf("link %0d: record without credit", n));
     end
     credit_outstanding[n]--;
-    credit_owed[n]++;
+    if (refill_hold) begin
+      credit_kept[n]++;
+    end else begin
+      credit_owed[n]++;
+    end
     link_records[n]++;
 
     // Record against the model
@@ -527,6 +540,13 @@ module mdd_tb;
         pulse = 1'b1;
         credit_owed[n]--;
         credit_outstanding[n]++;
+      end
+
+      // The last pulse is set at the first core edge after the release. The
+      // cluster samples it at the second edge, which its reset synchronizers
+      // still hold in reset.
+      if (credit_flood && started && (core_held || since_release <= 1)) begin
+        pulse = 1'b1;
       end
       if (n == 0) begin
         rec0_credit <= pulse;
@@ -843,6 +863,24 @@ module mdd_tb;
     end
   endtask
 
+  // No field of the workload reads a key, so no read log holds a key and a
+  // replay in any partition is a fault.
+  task automatic check_no_replays();
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    for (int h = 1; h <= FEEDS; h++) begin
+      hops.push_back(h);
+      addrs.push_back(16'h0104);
+    end
+    ring_read_round(hops, addrs, values);
+    foreach (values[i]) begin
+      if (values[i] !== 32'h0) begin
+        fail($sformatf("feed %0d: %0d replays without a key read", i, values[i]));
+      end
+    end
+  endtask
+
   // Waits until every packet is sent and every expected record has left
   task automatic drain(input int limit);
     int cycles;
@@ -1142,7 +1180,25 @@ module mdd_tb;
     $display("FIGURE message_cycles %0.2f", worst);
     $display("FIGURE engines %0d", engines);
     $display("message_cycles x engines = %0.1f (goal 24)", worst * engines);
+    check_no_replays();
   endtask
+
+  localparam int LOG_KEY = 704;
+  localparam int LOG_PROBES[3] = '{4, 8, 30};
+
+  // Template 6 message that writes one field, or none for -1
+  function automatic void log_message(ref byte_q_t packet, input int written);
+    byte_q_t fields;
+    logic [34:0] present;
+    present = '0;
+    if (written >= 0) begin
+      present[written] = 1'b1;
+      put_unsigned(fields, random_value(random_range(1, 64)));
+    end
+    present[31] = 1'b1;
+    put_unsigned(fields, 64'(random_range(1, 127)));
+    put_message(packet, 6, present, fields, 5);
+  endfunction
 
   task automatic test_conflicts();
     int ids[$];
@@ -1178,8 +1234,48 @@ module mdd_tb;
     define_template(5, '{descriptor(2'd1, 2'd0, 532, 2'd0, 1'b0),
                          descriptor(2'd1, 2'd0, 536, 2'd1, 1'b0),
                          descriptor(2'd2, 2'd0, 540, 2'd2, 1'b1)});
-    ids = '{0, 1, 2, 3, 4, 5};
+    // Read-log depth: 32 copy fields, recorded so that an absent one reads.
+    // Field 4 alone records into slot C, field 8 alone into B and field 30
+    // last into A, so a stale read of any of them shows in the record.
+    words = {};
+    for (int i = 0; i < 31; i++) begin
+      logic [1:0] slot;
+      slot = (i == 4) ? 2'd2 : (i == 8) ? 2'd1 : 2'd0;
+      words.push_back(descriptor(2'd1, 2'd0, LOG_KEY + i, slot, 1'b0));
+    end
+
+    // A present field without operator on the key of field 30. It must never
+    // write, which the next read of that key shows.
+    words.push_back(descriptor(2'd0, 2'd0, LOG_KEY + 30, 2'd3, 1'b1));
+    define_template(6, words);
+    ids = '{0, 1, 2, 3, 4, 5, 6};
     load_templates(ids);
+
+    // Pairs of messages on template 6: the older one writes field 4, 8 or 30
+    // and the younger one reads every field up to 30. Its 5th, 9th or 31st
+    // read is then the only key that an older message writes after the read.
+    // The gap lets the partition finish the previous packet, so that both
+    // messages of a pair find their engines idle and start together. Pairs
+    // keep the younger message on every other tag, and one single message
+    // moves it to the other three.
+    for (int f = 0; f < FEEDS; f++) begin
+      foreach (LOG_PROBES[i]) begin
+        for (int shift = 0; shift < 2; shift++) begin
+          for (int k = 0; k < 3; k++) begin
+            byte_q_t packet;
+            log_message(packet, LOG_PROBES[i]);
+            log_message(packet, -1);
+            send(f, packet, 1'b0, 10 + LOG_PROBES[i]);
+          end
+          if (shift == 0) begin
+            byte_q_t packet;
+            log_message(packet, -1);
+            send(f, packet, 1'b0, 10 + LOG_PROBES[i]);
+          end
+        end
+      end
+    end
+
     for (int f = 0; f < FEEDS; f++) begin
       for (int p = 0; p < 2; p++) begin
         byte_q_t packet;
@@ -1203,7 +1299,7 @@ module mdd_tb;
         send(f, packet);
       end
     end
-    drain(12000);
+    drain(24000);
   endtask
 
   task automatic test_backlog();
@@ -1346,29 +1442,64 @@ module mdd_tb;
 
   task automatic test_reset_core();
     ring_request request;
+    ring_request cluster_request;
+    int cycles;
     simple_templates();
     traffic(2, 8, 0, 0);
     wait_open(0, 2);
+    credit_flood = 1'b1;
     core_reset(5);
 
-    // A ring access in the first ring cycle after the release
+    // Ring accesses to a partition and to the cluster in the first ring cycle
+    // after the release
     request = ring_issue(1, 2'd2, 1'b0, 16'h0100, 32'h0);
+    cluster_request = ring_issue(0, 2'd2, 1'b0, 16'h0000, 32'h0);
     ring_wait(request);
+    ring_wait(cluster_request);
     if (request.rdata[31:16] !== 16'h4D44) begin
       fail($sformatf("partition ID after core reset reads %h", request.rdata));
     end
+    if (cluster_request.rdata !== 32'h4D43_0008) begin
+      fail($sformatf("cluster ID after core reset reads %h", cluster_request.rdata));
+    end
     drain(8000);
 
-    // Reset with the feeds idle, then a packet and a ring access right after the sweep
+    // Reset with the feeds idle, then a packet and a ring access right after
+    // the sweep. Each link gets only the credits granted after the reset
+    // until it has used them all, and more records than that wait.
     core_reset(4);
+    refill_hold = 1'b1;
     while ($realtime < quiet_to) begin
       @(posedge clk_mac);
     end
     request = ring_issue(8, 2'd2, 1'b0, 16'h0002, 32'h0);
     traffic(1, 5, 0, 0);
+    for (int f = 0; f < FEEDS; f++) begin
+      byte_q_t packet;
+      for (int m = 0; m < 3; m++) begin
+        random_message(packet, m % 2, 60);
+      end
+      send(f, packet);
+    end
     ring_wait(request);
     if (request.rdata !== descriptor_words[2]) begin
       fail($sformatf("descriptor 2 after core reset reads %h", request.rdata));
+    end
+    cycles = 0;
+    while (link_records[0] < CREDIT_DEPTH || link_records[1] < CREDIT_DEPTH) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("links sent %0d and %0d records on the credits granted after reset",
+                       link_records[0], link_records[1]));
+      end
+    end
+    repeat (200) @(posedge clk_core);
+    refill_hold = 1'b0;
+    credit_flood = 1'b0;
+    for (int n = 0; n < LINKS; n++) begin
+      credit_owed[n] += credit_kept[n];
+      credit_kept[n] = 0;
     end
     drain(6000);
     check_counters();
@@ -1492,6 +1623,26 @@ module mdd_tb;
           default: send(f, random_packet(ids, random_range(2, 8), 60, 40));
         endcase
       end
+
+      // Tails several times the engine's 18-byte window, so that the discard
+      // of leftover bytes catches up with the stream. Six messages reach
+      // every tag.
+      begin
+        byte_q_t packet;
+        for (int m = 0; m < 6; m++) begin
+          byte_q_t fields;
+          int tail;
+          for (int i = 0; i < 3; i++) begin
+            put_field(fields, templates[0][i]);
+          end
+          tail = random_range(100, 200);
+          for (int k = 0; k < tail; k++) begin
+            fields.push_back(8'(random_range(0, 255)));
+          end
+          put_message(packet, 0, 35'h7, fields, 1);
+        end
+        send(f, packet);
+      end
     end
     drain(8000);
     check_counters();
@@ -1608,6 +1759,7 @@ module mdd_tb;
       credit_on[n] = 1'b0;
       credit_owed[n] = 0;
       credit_outstanding[n] = 0;
+      credit_kept[n] = 0;
       link_records[n] = 0;
     end
 
