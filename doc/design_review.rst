@@ -94,7 +94,7 @@ lost, or a target missed, and minor where only an estimate was off.
      - The read log holds 24 keys but a 32-field message can read 32, so a late write by an older message to the 31st key read is missed.
      - serious
      - 32 log entries for each message.
-     - Bench run ``conflicts`` (32-field delta messages)
+     - Bench run ``conflicts`` (32-field copy messages whose 31st read meets a late write)
    * - 16
      - After a core reset while the feed is idle, the write side drops the next whole packet; after a MAC reset mid-packet, the source's remaining beats were taken as a new packet.
      - serious

@@ -48,7 +48,7 @@ review of the plan in `doc/design_review.rst`, the bench in
 `doc/verification.rst` and the Murphi models in `doc/models.rst`.
 
 Closed: the full RTL of both levels at three engines; the self-checking
-cluster bench (twelve runs, all passing, about 22 s) against the in-order
+cluster bench (twelve runs, all passing, 25 to 30 s) against the in-order
 reference model; both Murphi models (no fault found); the partition through
 synthesis and placement at the real clock with scan, spares and its
 placement checks; equivalence of the placed partition with the RTL; the
