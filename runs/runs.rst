@@ -4,8 +4,8 @@ Runs
 Every run that decided something, newest last. Slack is at SS in functional
 mode with the 5% derates and the specification's uncertainty; before the
 clock tree the clocks are ideal and the wires are placement estimates.
-Overflow counts routing tracks over the real capacity at global route. No
-run has reached detailed routing yet, so there is no DRC count.
+Overflow counts routing tracks over the real capacity at global route. Only
+partition-07 reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,16 @@ run has reached detailed routing yet, so there is no DRC count.
      - +25.1 (SS), +9.4 (FF)
      - 0 (114 tracks over the adjusted capacity)
      - insertion 321 ps at SS (budget 270), skew 45.5 ps
+   * - partition-07
+     - (this commit's flow scripts on partition-05's tree)
+     - decoder, 3
+     - detailed route
+     - as partition-05
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2 DRC violations at the odd ingress macro's first pin
    * - cluster-05
      - f844eb3 (partition views of partition-03)
      - cluster

@@ -33,11 +33,12 @@ wires, so it is an estimate of what routing will give.
 | Cluster top cells: planned 14,000, limit 28,000 | 16,710 synthesized, 26,683 placed | cluster-06 |
 | Partition 1:2 at 50% starting utilization | 125.9 x 249.6 um, 50% at floorplan, 56% placed | partition-04 |
 | Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.2 um | cluster-06 |
-| Partition layers M1 to M5, cluster to M7 | checked on the placed partition | partition-04 |
+| Partition layers M1 to M5, cluster to M7 | checked on both placed levels | partition-04, cluster-06 |
 | SLVT at most 32% of cells | 6.3% | partition-04 |
 | Insertion delay at most 595 ps, skew at most 100 ps | partition share (270 ps): 321 ps at SS, not met; skew 45.5 ps; cluster tree not built | partition-05 |
 | Static IR drop at most 2.5% (1.0% partition, 1.5% top) | not run | |
-| Sign-off (`signoff run`) at both levels | lock, design, bench pass; mutants 19 of 30 (pending); early checks pass on the partition | function run, early run |
+| Sign-off (`signoff run`) at both levels | lock, design, bench and mutants pass (27 of 30, 17 of 20 in control logic); early checks (constraints, exceptions, taps) pass on both levels; the rest not run | function-01, CI |
+| Routing | partition: detailed route with 2 violations at one ingress macro pin; cluster not routed | partition-07 |
 
 
 ## Status
@@ -56,14 +57,15 @@ four-state reset check; the early sign-off of the partition.
 
 Open, with the reason:
 
-- Mutants: 19 of 30 caught, 26 needed. The survivors need directed tests.
 - Cluster timing after placement is within the 43 ps margin with
   global-route wires (-15.7 ps) but not on the placement estimate
   (-107.4 ps); the south row's records into the band are the worst paths.
 - The partition's clock tree takes 321 ps of insertion at SS against its
-  270 ps share (skew, setup and hold are met at global route). The cluster's
-  tree, detailed routing, GDS, views for hand-off, IR drop, DRC and LVS, and
-  the full sign-off of both levels have not been run.
+  270 ps share (skew, setup and hold are met at global route); a designed
+  trunk did not do better. Detailed routing of the partition leaves two
+  violations at the odd ingress macro's first pin. The cluster's tree and
+  routing, GDS, views for hand-off, IR drop, DRC and LVS, and the full
+  sign-off of both levels have not been run.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - The late change (`rev_b`, oldest-message-first bank arbiters) is not
   started.
