@@ -1,0 +1,8 @@
+# The project's own checks that run on these tools, under tool-neutral names
+
+include tools/eqcheck.mk
+include tools/poppy.mk
+
+.PHONY: equivalence-mdd_decoder
+
+equivalence-mdd_decoder: eqcheck-mdd_decoder
