@@ -11,12 +11,11 @@ PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 all: test
 
 include Makefile.flow
-include tools/eqcheck.mk
-include tools/poppy.mk
+include tools/checks.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check test-check-placement test-vt-mix \
-  flow-decoder eqcheck-mdd_decoder early-decoder early-cluster
+  flow-decoder equivalence-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench and its mutants, at the cluster level, where
 # the bench stands. The partition is tested there as u_feed0 to u_feed7.
