@@ -24,9 +24,14 @@ macro's west edge, 24 nm from the first of the macro's own VSS strips on M4,
 and the wire that reaches it runs into the strip. A second run with both
 ingress macros eight rows off the core edge gave the same two violations,
 moved up with the macro, so the core edge is not the cause; the access to
-that pin is. The change was not kept. No antenna violation was found.
+that pin is. A third run blocked M4 inside the macro between its pins and its
+own obstruction, so that every pin would be reached from outside. It ended
+with six violations in the same band, on two more pins of the same macro,
+so the router still reaches these pins from inside. Neither change was kept.
+No antenna violation was found in any of the runs.
 
 Not run: timing and clock figures on the routed database, extraction, fill,
-GDS and the sign-off. The next step is an access rule for the macro's first
-pins (a routing blockage beside the VSS strip or a pin-access setting), then
-the finish stage and a full sign-off run of the partition.
+GDS and the sign-off. The next step is to find how the router chooses its access points on these
+24 nm pins (or to give it a run-time copy of the macro's LEF with the supply
+strips pulled back from the pin edge), then the finish stage and a full
+sign-off run of the partition.
