@@ -36,3 +36,8 @@ them both bars are met. The three survivors left in the first group (a
 cluster register's done flag in the first cycle of reset, descriptor write
 data taken every cycle, the inverted bank address bit) change no output by
 reasoning, which the command did not prove on a design this large.
+
+Coverage of the same bench, run alone (``--only coverage``): 1,623 of 1,623
+lines and 558 of 559 branches. The branch left is the reset synchronizer's
+test-mode bypass, which no functional run selects. Coverage has joined the
+CI set.
