@@ -17,8 +17,9 @@ include tools/checks.mk
 test: function design-decoder reset-check test-reset-check test-check-placement test-vt-mix \
   flow-decoder equivalence-mdd_decoder early-decoder early-cluster
 
-# Lock, design files, the bench, its coverage and its mutants, at the cluster level, where
-# the bench stands. The partition is tested there as u_feed0 to u_feed7.
+# Lock, design files, the bench, its coverage and its mutants, at the
+# cluster level, where the bench stands. The partition is tested there as
+# u_feed0 to u_feed7.
 function:
 	$(SIGNOFF) run signoff/mdd_cluster.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_BUILD)/function-mdd_cluster
