@@ -42,7 +42,7 @@ early-decoder: flow-decoder
 	$(SIGNOFF) run signoff/mdd_decoder.toml --early $(PLACED_DEF) --out $(CI_BUILD)/early-mdd_decoder
 
 early-cluster: flow-decoder
-	$(MAKE) views-mdd_cluster synth-mdd_cluster
+	$(MAKE) views-mdd_cluster synth-mdd_cluster PARTITION_ODB=$(DECODER_RESULTS)/3_place.odb PARTITION_ROUTED=0
 	$(SIGNOFF) run signoff/mdd_cluster.toml --early build/mdd_cluster/synth/mdd_cluster.v \
 	  --out $(CI_BUILD)/early-mdd_cluster
 

@@ -24,6 +24,17 @@ if {$::env(VIEW_LEF) == 1} {
 # would be counted into every arc of the view.
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed partition is extracted and timed on its built tree. A placed one,
+# as in the early checks, is timed on estimated wires with ideal clocks.
+if {$::env(VIEW_ROUTED) == 1} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out_dir/mdd_decoder_$corner.spef
+  read_spef $out_dir/mdd_decoder_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name mdd_decoder_$corner -cell_name mdd_decoder \
   $out_dir/mdd_decoder_$corner.lib

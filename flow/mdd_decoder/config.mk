@@ -84,3 +84,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/mdd_decoder/post_cts.tcl
 # Hold is repaired to 10 ps beyond the constraints, because flat timing at the
 # cluster reads hold inside a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/macro_pin_access.tcl
+
+# Layout stream
+# The platform's SRAM abstracts come without layout, so they stay empty cells
+# in the merged GDS.
+export GDS_ALLOW_EMPTY = fake.*

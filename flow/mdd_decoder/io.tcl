@@ -40,9 +40,20 @@ set rx_to [expr {double([lindex $ingress_edges 2] - $halo) / $dbu}]
 set_io_pin_constraint -region "bottom:$rx_from-$rx_to" \
   -pin_names [ports_matching $block {rx_*}]
 
+# Core clock at the centre of the south edge
+# The cluster's tree delivers to this point (Specification, Clock budget), and
+# the partition's tree starts from it. The pin sits on the nearest M3 track.
+set die [$block getDieArea]
+set track_pitch [expr {round(0.036 * $dbu)}]
+set track_offset [expr {round(0.009 * $dbu)}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre [expr {$track_offset + round(double($centre - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name clk_core -layer M3 -pin_size {0.018 0.037} \
+  -location [list [expr {double($centre) / $dbu}] 0.018]
+
 # Clocks, resets and test
 set_io_pin_constraint -region bottom:* \
-  -pin_names [ports_matching $block {clk_* rst_* scan_* test_mode}]
+  -pin_names [ports_matching $block {clk_mac clk_ring rst_* scan_* test_mode}]
 
 # Records and credits
 set_io_pin_constraint -region top:* \
