@@ -44,3 +44,9 @@ test-reset-check:
 	  echo "test-reset-check: FAIL, the mutant run failed without naming rec0_valid"; \
 	  exit 1; \
 	fi
+
+# Scan shift of a gate-level netlist
+# The netlists start from x with the kit's cell models and no timing. The
+# caller gives the file list, which ends with the bench of tb/scan.
+# $(SCAN_SHIFT_SIMULATE) -f FILES > LOG exits 1 when a chain fails.
+SCAN_SHIFT_SIMULATE = $(POPPY) sim --timescale 1ns/1ps -nospecify --top scan_shift_tb --seed 1
