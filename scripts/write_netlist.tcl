@@ -1,0 +1,3 @@
+# Gate-level netlist of a layout database
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
