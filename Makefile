@@ -12,10 +12,11 @@ all: test
 
 include Makefile.flow
 include tools/checks.mk
+include scripts/scan.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check test-check-placement test-vt-mix \
-  flow-decoder equivalence-mdd_decoder early-decoder early-cluster
+  flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench, its coverage and its mutants, at the
 # cluster level, where the bench stands. The partition is tested there as
