@@ -70,6 +70,7 @@ estimate_parasitics -placement
 
 # Setup and hold repair at both corners
 repair_timing_helper
+source [file join [file dirname [info script]] .. common port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 global_connect
