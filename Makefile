@@ -6,7 +6,7 @@ DECODER_BUILD ?= build/mdd_decoder
 PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
 .PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
-  model picture clean
+  model picture clean signoff layouts own-checks
 
 all: test
 
@@ -47,6 +47,38 @@ early-cluster: flow-decoder
 	$(MAKE) views-mdd_cluster synth-mdd_cluster PARTITION_ODB=$(DECODER_RESULTS)/3_place.odb PARTITION_ROUTED=0
 	$(SIGNOFF) run signoff/mdd_cluster.toml --early build/mdd_cluster/synth/mdd_cluster.v \
 	  --out $(CI_BUILD)/early-mdd_cluster
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, the sign-off of each level (the
+# partition first, since the cluster's levels check reads its run), then the
+# project's own checks on the signed-off layouts. A failing step does not
+# stop the later ones, but fails the target.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) layouts
+	@status=0; \
+	$(SIGNOFF) run signoff/mdd_decoder.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/mdd_cluster.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+layouts:
+	$(MAKE) synth-mdd_decoder place-mdd_decoder route-mdd_decoder finish-mdd_decoder
+	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder
+	$(MAKE) views-mdd_cluster
+	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster finish-mdd_cluster
+
+# What the sign-off does not measure
+own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat \
+  utilization vt-mix
+
+vt-mix:
+	python3 scripts/vt_mix.py build/mdd_decoder/final/mdd_decoder.def
+	python3 scripts/vt_mix.py build/mdd_cluster/final/mdd_cluster.def
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)

@@ -507,6 +507,8 @@ Scan and test
 -------------
 
 With ``test_mode`` high, the reset synchronizers pass their reset inputs
-straight through and every register is on a scan chain. ``scan_en`` high
+straight through, and every register but the synchronizers' own two stages
+is on a scan chain. Chain lengths and polarities are listed in the
+Specification (Clocks, resets and test). ``scan_en`` high
 shifts the chains at up to 100 MHz; every clock then runs at 10 ns.
 ``scan_out`` is low in the RTL and driven once the chains are stitched.

@@ -398,9 +398,51 @@ the test enable. They gate the large storage arrays (pending values, read
 logs, the record table and queues, stamp queues and record FIFOs). SRAMs sit
 behind ``mdd_sram_bank``, ``mdd_sram_descriptor`` and ``mdd_sram_ingress``.
 
-Every register is on a scan chain, inserted after the floorplan and stitched
-by location after global placement. Chains never cross clock domains, so no
-lockup latch is needed, and no chain ends on a synchronizer's first stage.
+Every register except the two stages of each reset synchronizer is on a
+scan chain, inserted after the floorplan and stitched by location after
+global placement. The synchronizer stages keep their asynchronous clear,
+which no scan flop has, and are passed by ``test_mode``. Chains never cross
+clock domains, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in the partition
+     - Flops at the cluster
+   * - 0 to 6
+     - ``clk_core``
+     - 2,056 each
+     - 16,448 each, through all eight partitions
+   * - 7
+     - ``clk_core``
+     - 2,050
+     - 16,400
+   * - 8
+     - ``clk_mac``
+     - 330
+     - 2,640
+   * - 9
+     - ``clk_ring``
+     - 118
+     - 944
+   * - 10 and 11
+     - ``clk_core``
+     - none
+     - 4,283 and 4,282, the cluster's own flops
+   * - 12
+     - ``clk_ring``
+     - none
+     - 86
+
+Each scan flop has only an inverting output, so a chain's polarity depends
+on its length and the inverters of its path. Chain 10 at the cluster is
+inverting (the bit shifted out is the complement of the bit shifted in) and
+every other chain at both levels is true. The counts are those of the
+stitched netlists of runs partition-08 and cluster-06; the scan shift check
+reads them from the netlist itself.
 
 Rates
 -----
@@ -482,11 +524,18 @@ Clock tree budget
 -----------------
 
 Insertion delay is at most 595 ps from the cluster's clock pin to every flop
-and macro, and skew at most 100 ps. The budget gives 270 ps from the
-cluster pin to each partition's clock pin (south edge, centre), 270 ps inside
-the partition, and balances the top's own registers to the partitions'
-sinks, which leaves 55 ps of margin. Macro clock pins are on the same tree as
-the flops. The partition's trees run on M5 and the top's on M6 and M7.
+and macro, and skew at most 100 ps, at every corner. The plan gave 270 ps
+from the cluster pin to each partition's clock pin (south edge, centre),
+270 ps inside the partition, and balanced the top's own registers to the
+partitions' sinks, which left 55 ps of margin.
+
+The partition is 250 um tall rather than the 200 um of the plan, and its
+tree needs 295 ps at SS from the pin to its farthest flop (the view's
+``max_clock_tree_path`` of ``clk_core``, run partition-08). The split is
+therefore 245 ps for the top and 295 ps for the partition at SS, with the
+same 55 ps of margin, and the sum is what the flat clock check judges.
+Macro clock pins are on the same tree as the flops. The partition's trees
+run on M4 and M5 and the top's on M6 and M7.
 
 Port budgets
 ------------

@@ -1,59 +1,104 @@
 # Buffer tree on scan_en
 # The functional SDC holds scan_en at 0 by case analysis, so repair sees a
 # constant net and never buffers it. The tree is built here by location
-# instead, at most 24 loads a buffer and as many levels as needed. The tree
-# is marked dont_touch, because timing-driven placement removes buffers first.
+# instead, and is marked dont_touch, because timing-driven placement removes
+# buffers first. Loads are split into compact groups, each behind a buffer at
+# its centre. Leaf groups take up to 24 loads within 15 um; each level above
+# takes up to 8 buffers and twice the span of the level below. The script can
+# run again after cells are added (clock gate copies): it first removes the
+# tree it built before.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set enable_buffer [$db findMaster BUFx4_ASAP7_75t_L]
-set enable_fanout 24
+set enable_net [[$block findBTerm scan_en] getNet]
 
-# One level: groups of nearby loads, each behind a new buffer at its centre.
-# Returns the new buffers' input pins.
-proc buffer_enable_level {block master loads level fanout} {
-  set keyed {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set band [expr {$y / 20000}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
-  }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-  set inputs {}
-  set group 0
-  for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-    set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
-    set name "scan_en_buffer_${level}_$group"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "scan_en_${level}_$group"]
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [$buffer findITerm A]
-    incr group
-  }
-  return $inputs
+proc enable_load_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads [$enable_net getITerms]
-set level 0
-while {[llength $loads] > $enable_fanout} {
-  set loads [buffer_enable_level $block $enable_buffer $loads $level $enable_fanout]
-  incr level
+# Groups by halving the longer side until each is small and compact
+proc enable_groups {loads size span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {([llength $loads] <= $size && max($width, $height) <= $span) || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [enable_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [enable_groups [lrange $sorted $half end] $size $span]
+}
+
+# Earlier tree
+# Its loads go back onto the port net before its buffers are removed.
+set old_buffers [lmap inst [$block getInsts] {
+  if {![string match scan_en_buffer_* [$inst getName]]} continue
+  set inst
+}]
+foreach inst $old_buffers {
+  $inst setDoNotTouch 0
+  [[$inst findITerm Y] getNet] setDoNotTouch 0
+}
+set loads {}
+foreach net [concat [list $enable_net] [lmap inst $old_buffers {[$inst findITerm Y] getNet}]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_en_buffer_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
 }
 foreach iterm $loads {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
   $iterm connect $enable_net
+}
+
+# New tree, leaves first
+set level 0
+set size 24
+set span [expr {15 * $dbu}]
+set master [$db findMaster BUFx4_ASAP7_75t_L]
+set located [lmap iterm $loads {list $iterm {*}[enable_load_location $iterm]}]
+while {1} {
+  set groups [enable_groups $located $size $span]
+  if {[llength $groups] == 1 && [llength $located] <= $size} {
+    break
+  }
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  set located $inputs
+  incr level
+  set size 8
+  set span [expr {$span * 2}]
+  set master [$db findMaster BUFx8_ASAP7_75t_L]
 }
 foreach inst [$block getInsts] {
   if {[string match scan_en_buffer_* [$inst getName]]} {
@@ -61,4 +106,4 @@ foreach inst [$block getInsts] {
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts "scan enable tree: $level levels, [llength $loads] buffers on the port"
+puts "scan enable tree: $level levels, [llength $located] buffers on the port, [llength $loads] loads"

@@ -85,48 +85,9 @@ foreach gate $gates {
 }
 puts "Clock gates: [llength $gates], copies added: $copies"
 
-# Scan enable of the copies
+# Scan enable tree again
 # The copies hang on the scan enable leaf of their original gate, which the
-# tree sized for fewer and closer loads. A leaf with more than 24 loads gets
-# a buffer for each group of loads that lie together.
-set ::gate_group_size 24
-set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set crowded {}
-foreach net [$block getNets] {
-  if {![string match scan_en* [$net getName]]} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[register_location $iterm]]
-    }
-  }
-  if {[llength $loads] > $::gate_group_size} {
-    lappend crowded $net $loads
-  }
-}
-set enable_buffers 0
-foreach {net loads} $crowded {
-  $net setDoNotTouch 0
-  foreach group [register_groups $loads] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $block $enable_buffer "scan_en_buffer_gate_$enable_buffers"]
-    set leaf [odb::dbNet_create $block "scan_en_gate_$enable_buffers"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    $leaf setDoNotTouch 1
-    incr enable_buffers
-  }
-  $net setDoNotTouch 1
-}
-puts "Scan enable leaves split: [expr {[llength $crowded] / 2}], buffers added: $enable_buffers"
+# tree was not sized for, so the tree is built again over every load.
+source [file join [file dirname [info script]] .. common scan_enable_tree.tcl]
 global_connect
 detailed_placement
