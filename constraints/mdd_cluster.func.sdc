@@ -35,12 +35,38 @@ set_load 10 [get_ports {rx_tready[*] ring_out_data[*] ring_out_frame scan_out[*]
 source /opt/signoff/sdc.tcl
 
 # Ingress (clk_mac, south)
-set mac_outside [at_mean_arrival clk_mac]
-set ingress_inputs [get_ports {rx_tvalid[*] rx_tdata[*] rx_tkeep[*] rx_tlast[*] rx_tuser[*]}]
-set_input_delay {*}$mac_outside -max 1200 $ingress_inputs
-set_input_delay {*}$mac_outside -min 0 $ingress_inputs
-set_output_delay {*}$mac_outside -max 1200 [get_ports {rx_tready[*]}]
-set_output_delay {*}$mac_outside -min 0 [get_ports {rx_tready[*]}]
+# The ingress registers sit inside the partitions, and the top has no clk_mac
+# register of its own, so at_mean_arrival finds no sink and leaves the clock
+# ideal. Once the tree is built, each feed's ports therefore count from the
+# clock at its own partition's clk_mac pin. Counted from the ideal clock, the
+# MAC's data would have to wait out the top's whole tree for hold.
+# In flat timing across both levels the partition is a hierarchical cell,
+# whose pin can be no reference, and its own registers are visible: the mean
+# arrival at those registers serves instead.
+proc partition_mac_clock {feed} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock clk_mac]
+  }
+  if {[get_property [get_cells u_feed$feed] is_hierarchical]} {
+    return [at_mean_arrival clk_mac]
+  }
+  return [list -clock clk_mac -reference_pin [get_pins u_feed$feed/clk_mac]]
+}
+foreach feed {0 1 2 3 4 5 6 7} {
+  set mac_outside [partition_mac_clock $feed]
+  set names [list "rx_tvalid\[$feed\]" "rx_tlast\[$feed\]" "rx_tuser\[$feed\]"]
+  for {set bit [expr {64 * $feed}]} {$bit < 64 * ($feed + 1)} {incr bit} {
+    lappend names "rx_tdata\[$bit\]"
+  }
+  for {set bit [expr {8 * $feed}]} {$bit < 8 * ($feed + 1)} {incr bit} {
+    lappend names "rx_tkeep\[$bit\]"
+  }
+  set ingress_inputs [get_ports $names]
+  set_input_delay {*}$mac_outside -max 1200 $ingress_inputs
+  set_input_delay {*}$mac_outside -min 0 $ingress_inputs
+  set_output_delay {*}$mac_outside -max 1200 [get_ports "rx_tready\[$feed\]"]
+  set_output_delay {*}$mac_outside -min 0 [get_ports "rx_tready\[$feed\]"]
+}
 
 # Time bus (clk_core, east)
 set core_outside [at_mean_arrival clk_core]
@@ -70,10 +96,11 @@ set_input_delay {*}$core_outside -max 300 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 300 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$mac_outside -max 1200 [get_ports {scan_in[8]}]
-set_input_delay {*}$mac_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$mac_outside -max 1200 [get_ports {scan_out[8]}]
-set_output_delay {*}$mac_outside -min 0 [get_ports {scan_out[8]}]
+# Chain 8 enters at u_feed0 and leaves at u_feed7.
+set_input_delay {*}[partition_mac_clock 0] -max 1200 [get_ports {scan_in[8]}]
+set_input_delay {*}[partition_mac_clock 0] -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}[partition_mac_clock 7] -max 1200 [get_ports {scan_out[8]}]
+set_output_delay {*}[partition_mac_clock 7] -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[9] scan_in[12]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9] scan_in[12]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[9] scan_out[12]}]

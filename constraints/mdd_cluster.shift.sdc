@@ -43,12 +43,43 @@ set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Chain 8 and the ingress (clk_mac)
-set mac_outside [at_mean_arrival clk_mac]
-set mac_inputs [get_ports {scan_in[8] rx_tvalid[*] rx_tdata[*] rx_tkeep[*] rx_tlast[*] rx_tuser[*]}]
-set_input_delay {*}$mac_outside -max $shift_budget $mac_inputs
-set_input_delay {*}$mac_outside -min 0 $mac_inputs
-set_output_delay {*}$mac_outside -max $shift_budget [get_ports {scan_out[8] rx_tready[*]}]
-set_output_delay {*}$mac_outside -min 0 [get_ports {scan_out[8] rx_tready[*]}]
+# As in functional mode, these ports count from the clock at the clk_mac pin
+# of the partition that they enter or leave once the tree is built, because
+# the top has no clk_mac register for at_mean_arrival to find.
+# In flat timing across both levels the partition is a hierarchical cell,
+# whose pin can be no reference, and its own registers are visible: the mean
+# arrival at those registers serves instead.
+proc partition_mac_clock {feed} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock clk_mac]
+  }
+  if {[get_property [get_cells u_feed$feed] is_hierarchical]} {
+    return [at_mean_arrival clk_mac]
+  }
+  return [list -clock clk_mac -reference_pin [get_pins u_feed$feed/clk_mac]]
+}
+foreach feed {0 1 2 3 4 5 6 7} {
+  set mac_outside [partition_mac_clock $feed]
+  set names [list "rx_tvalid\[$feed\]" "rx_tlast\[$feed\]" "rx_tuser\[$feed\]"]
+  for {set bit [expr {64 * $feed}]} {$bit < 64 * ($feed + 1)} {incr bit} {
+    lappend names "rx_tdata\[$bit\]"
+  }
+  for {set bit [expr {8 * $feed}]} {$bit < 8 * ($feed + 1)} {incr bit} {
+    lappend names "rx_tkeep\[$bit\]"
+  }
+  if {$feed == 0} {
+    lappend names "scan_in\[8\]"
+  }
+  set mac_inputs [get_ports $names]
+  set_input_delay {*}$mac_outside -max $shift_budget $mac_inputs
+  set_input_delay {*}$mac_outside -min 0 $mac_inputs
+  set mac_outputs [get_ports "rx_tready\[$feed\]"]
+  if {$feed == 7} {
+    lappend mac_outputs {*}[get_ports {scan_out[8]}]
+  }
+  set_output_delay {*}$mac_outside -max $shift_budget $mac_outputs
+  set_output_delay {*}$mac_outside -min 0 $mac_outputs
+}
 
 # Chains 9 and 12 and the register ring (clk_ring)
 set ring_outside [at_mean_arrival clk_ring]

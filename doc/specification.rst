@@ -560,3 +560,12 @@ partition and 1.5% to the top, because their drops add. The macros are taken
 at 4 mW per dictionary bank, 2 mW per descriptor copy and 3 mW per ingress
 macro, 30 mW per partition. LVT cells are used freely and SLVT on at most 32%
 of the cells.
+
+The chip feeds the cluster from its bump array above M7. The VDD bumps and
+the VSS bumps each stand on a 50 um pitch, and the VSS array is offset from
+the VDD array by 25 um in both directions, so the two nets alternate. Each
+bump lands under a pad of about 16 um on the M7 straps of its own net, one or
+two of them at the top's strap pitch of 10.8 um. The partitions take their
+supply from the top's M6 straps, which cross every partition and connect to
+its M5 supply pins. For the IR-drop analysis each strap under a pad counts as
+fed at three points, 6 um apart along the strap.

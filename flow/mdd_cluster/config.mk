@@ -43,10 +43,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # Routing layers
 # The partitions own M1 to M5 inside their outline. The top routes over them
-# on M6 and M7.
+# on M6 and M7, and so does the clock tree.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Pins
 export IO_PLACER_H = M4
@@ -62,3 +62,44 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/mdd_cluster/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/write_def.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+# Corners
+# Setup is repaired at SS and hold at FF too, each corner with the partition's
+# view of that corner. Placement keeps its single SS corner.
+ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_LIB_FAST)
+endif
+
+# Clock tree
+# The partitions' views give the tree inside each block as its clock pin's
+# insertion delay, and the tree builder balances the top's own registers
+# against the partitions' sinks behind those pins. The tree runs on M6 and M7,
+# of SLVT BUFx16f and BUFx24, and the clock gates are split by location first.
+export PRE_CTS_TCL = $(FLOW_DIR)/mdd_cluster/pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -max_skew 20 -max_slew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/mdd_cluster/post_cts.tcl
+# Hold is repaired to 10 ps beyond the constraints, as in the partition.
+# Setup is repaired to 15 ps beyond them, because extraction moved the worst
+# setup slack by up to 25 ps either way from the global routes.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
+
+# Global routing
+# Design repair is left out on the global routes, and the hook after global
+# routing repairs setup and hold alone (see post_grt.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/mdd_cluster/post_grt.tcl
+
+# Layout stream
+# The partition's GDS is merged in. The SRAMs inside it have no layout and
+# stay empty cells.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
