@@ -48,8 +48,10 @@ set track_pitch [expr {round(0.036 * $dbu)}]
 set track_offset [expr {round(0.009 * $dbu)}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre [expr {$track_offset + round(double($centre - $track_offset) / $track_pitch) * $track_pitch}]
-place_pin -pin_name clk_core -layer M3 -pin_size {0.018 0.037} \
-  -location [list [expr {double($centre) / $dbu}] 0.018]
+# The shape is centred on its location, so a location half its height above
+# the die edge keeps it inside the die.
+place_pin -pin_name clk_core -layer M3 -pin_size {0.018 0.038} \
+  -location [list [expr {double($centre) / $dbu}] 0.019]
 
 # Clocks, resets and test
 set_io_pin_constraint -region bottom:* \
