@@ -83,16 +83,16 @@ vt-mix:
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
 
-# Layout picture of the placed partition for the documents (needs ImageMagick)
+# Layout picture of the routed partition for the documents (needs ImageMagick)
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 PICTURE_DEF=$(PLACED_DEF) \
-	PICTURE_PNG=$(abspath build/mdd_decoder_placed_full.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 PICTURE_DEF=$(abspath $(DECODER_BUILD)/final/mdd_decoder.def) \
+	PICTURE_PNG=$(abspath build/mdd_decoder_routed_full.png) \
 	PICTURE_LEFS="$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef \
 	  $(ASAP7_LEF_DIR)/fakeram7_256x32.lef $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef" \
 	  openroad -no_splash -gui scripts/layout_picture.tcl > build/picture.log 2>&1
-	convert build/mdd_decoder_placed_full.png -resize 360x -colors 64 doc/images/mdd_decoder_placed.png
+	convert build/mdd_decoder_routed_full.png -resize 300x -colors 64 doc/images/mdd_decoder_routed.png
 
 clean:
 	rm -rf build/*

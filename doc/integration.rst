@@ -94,3 +94,17 @@ and chains 10 and 11 (``clk_core``) and 12 (``clk_ring``) hold the cluster's
 own registers. Shift runs at 100 MHz with every clock at 10 ns and
 ``scan_en`` and ``test_mode`` high. ``test_mode`` hands the reset inputs
 straight to the registers.
+Chain lengths and polarity are listed in the Specification (Clocks, resets
+and test). Chain 10 is inverting, so a pattern generator must complement
+what it expects on ``scan_out[10]``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9a106e7, the last change to ``rtl/``. The
+layout and sign-off runs since then (partition-08, cluster-route-01 and
+later) called for no RTL change: every fix was in the flow scripts, the
+constraints or the sign-off configuration. Coverage runs in CI with the
+bench (100% of lines and 99.8% of branches). A later RTL change needs a
+reason from a report, a review or a failing test, and is listed here with
+it.

@@ -4,8 +4,7 @@ Runs
 Every run that decided something, newest last. Slack is at SS in functional
 mode with the 5% derates and the specification's uncertainty; before the
 clock tree the clocks are ideal and the wires are placement estimates.
-Overflow counts routing tracks over the real capacity at global route. Only
-partition-07 reached detailed routing.
+Overflow counts routing tracks over the real capacity at global route.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +88,26 @@ partition-07 reached detailed routing.
      - -31.4 (global-route wires)
      - not read
      - 41 report entries, worst 2 tracks over
+     - die 535.7 x 559.2 um
+   * - partition-08, third layout
+     - b5019e5
+     - decoder, 3
+     - detailed route, GDS, full sign-off
+     - 70,754 synthesized, 84,822 placed (first layout)
+     - +32.8 at the finish report (first layout: +24.5 at sign-off)
+     - 0
+     - +7.4 at FF (first layout, sign-off)
+     - 0 router violations
+     - die 125.9 x 249.6 um, 59% used
+   * - cluster-route-01 (run 14)
+     - 412097d
+     - cluster
+     - detailed route, GDS, sign-off of slack and electrical
+     - see the record
+     - +53.7 at sign-off
+     - 0
+     - +4.2 at sign-off
+     - 0 over the real capacity at global route, 0 router violations
      - die 535.7 x 559.2 um
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
