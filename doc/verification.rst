@@ -305,6 +305,9 @@ Not covered
   feeds and one link each time. The replay counter is checked only in the
   workload run, where it must be zero. Elsewhere the number of replays
   depends on timing that the Interface document leaves free.
+* Whether a message that writes more than 13 keys stalled behind an older
+  one, and whether a read-log pair met in time. Mutants show it for some
+  feeds (Results, Partition draw), and the ports do not.
 * The workload template's recorded fields 0 to 2 share their keys among all
   messages. These keys are written and never read, so no replay can come of
   them, but the keys of messages in flight are not fully disjoint.
@@ -408,9 +411,9 @@ differently within a time step, so their stimulus drifts apart.
 Mutants
 ~~~~~~~
 
-The sign-off's mutant check drew 30 mutants over all modules and 20 in
-control logic. The previous version of the bench caught 21 of the 30, where
-26 are needed, and passed the bar of the control draw. We built the bench
+The cluster's sign-off drew 30 mutants over all modules and 20 in control
+logic. The previous version of the bench caught 21 of the 30, where 26 are
+needed, and passed the bar of the control draw. We built the bench
 against the sign-off's mutated netlist, in which one mutant at a time is
 switched on by a plusarg, and ran each survivor with the run aimed at it.
 That build, and the copy of the RTL below, used the bench before its last
@@ -484,6 +487,101 @@ Two of the new checks have not been seen to fail: the cluster ID read in the
 first ring cycle after a core reset, and the limit of 4,000 core cycles on
 the wait for each link to use the eight credits granted after the second
 core reset of the reset_core run.
+
+Partition draw
+~~~~~~~~~~~~~~
+
+The partition's own sign-off uses this bench too, with the partition under
+test as ``dut.u_feed0``. It draws its mutants over the partition's modules,
+and a drawn mutant is switched on in all eight copies, so any feed can show
+it. With the bench before the changes below it caught 23 of the 30 mutants
+over all modules, where 26 are needed, and 16 of the 20 in control logic
+(bar 14). We built the bench against that draw's mutated netlist and ran the
+seven survivors with the conflicts and drain runs.
+
+Three additions were made, each at the end of its run and after the run's
+existing traffic has drained, so the stimulus before them is unchanged.
+
+* Conflicts rewrites descriptor 21 of template 6 to record into slot C in
+  place of field 4, and then sends seven read-log pair packets on every feed
+  with field 21 written by the older message, as for fields 4, 8 and 30
+  (Read-log depth). A stale 22nd read now shows in the record.
+* Conflicts then sends, on every feed, two packets of three pairs in which a
+  template 6 message with every field up to 30 absent is followed by one
+  with every field present, and a single all-absent message after each
+  packet. The reader carries only its header and a one-byte field 31 but
+  needs about 32 cycles, so the writer behind it reaches 14 pending entries
+  and has to stall until it is the oldest. The bench had no message that
+  writes more than 13 keys before.
+* Drain adds template 4, a copy of key 740 recorded in slot A. Key 740 is in
+  bank 0 with key 612, and the two addresses differ only in bit 5. Three
+  rounds on every feed write 740, read 612 through templates 1 and 0, and
+  read 740 back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Result
+   * - 4
+     - Engine 2's second execution stage accepts a new field while a write
+       is held back
+     - Caught by conflicts (``feed 3: record mismatch``) in the writer
+       messages.
+   * - 5
+     - Free term of read-log tag 3, slot 21 inverted, so the 22nd key is not
+       logged
+     - Caught by conflicts (``feed 0: record mismatch``) in the field 21
+       pairs.
+   * - 14
+     - Bit 14 of ``L`` + 1 stuck at 0 where the length field has one byte
+     - Survives and cannot be caught. A one-byte length is at most 127, so
+       ``L`` + 1 never reaches bit 14 there. Lengths up to 16,383, legal or
+       without a stop bit, come in two bytes and take the other branch.
+   * - 19
+     - Bit 21 of the descriptor write data inverted at engine 1's copy
+     - Survives and cannot be caught. Bits 31:17 are stored but not used by
+       the decoding, and a descriptor read returns engine 0's copy
+       (Interface, section Register ring).
+   * - 23
+     - Address bit 5 stuck at 0 at dictionary bank 0
+     - Caught by drain (``feed 4: record mismatch``) in the key 740 rounds.
+   * - 25
+     - Engine 1's pending entries advance past the offer every cycle
+     - Caught by conflicts (``feed 7: record mismatch``) in the writer
+       messages.
+   * - 29
+     - The search for a committed entry that waits for its drain always
+       comes up empty
+     - Survives. It differs only when one reader finds a waiting and a
+       draining committed entry of one key, which the ordering unit does not
+       produce as built (Specification, section Pending-update buffer): the
+       next head commits two cycles after the last grant of the previous
+       one, when that entry has just left the match. We did not prove this.
+
+Of this draw, 27 of the 30 over all modules are caught on our build, against
+the bar of 26. In the control draw, mutant 109 (the field queue's write
+position of engine 1 inverted) is now caught as well, by conflicts in the
+writer messages, which gives 17 of 20. Every mutant of the draw that the
+previous bench caught or hung on still fails its run, and the seven
+survivors and the four survivors of the control draw were run through all
+twelve runs. The partition's sign-off, run with its bench and mutant checks
+only, agrees: both passed, and it lists 14, 19 and 29 and, in the control
+draw, 93, 97 and 99 as survivors. We also built the bench against the
+cluster draw's mutated netlist (Mutants, above) and ran every mutant again.
+There 27 of 30 and 17 of 20 are caught, as before, and the same six survive.
+The cluster's sign-off, with the same two checks only, passed both and lists
+the same six survivors.
+
+The bench cannot see that a writer message stalled or that a field 21 pair
+met in time. Mutants 4, 25 and 5 show that they did on the feeds that caught
+them, and the check depends on that timing. The additions lengthen conflicts
+from 10,576 to 12,350 core cycles and drain from 3,079 to 3,654. The twelve
+runs, built with the simulator against the repository RTL, passed one after
+the other in three loops of 29.3, 32.2 and 29.9 s of wall time, on a host
+where other jobs kept the load near or above the thread count.
 
 Earlier fault checks
 ~~~~~~~~~~~~~~~~~~~~

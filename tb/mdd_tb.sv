@@ -772,18 +772,20 @@ module mdd_tb;
   endtask
 
   // Descriptors
+  task automatic write_descriptor(input int addr, input logic [31:0] value);
+    logic [31:0] word;
+    word = value;
+    word[31:17] = random32() & 32'h7FFF;
+    descriptor_words[addr] = word;
+    for (int f = 0; f < FEEDS; f++) begin
+      model[f].write_descriptor(addr, word);
+    end
+    void'(ring_issue(0, 2'd1, 1'b1, 16'(addr), word));
+  endtask
+
   task automatic write_template(input int template_id, input logic [31:0] words[$]);
     foreach (words[i]) begin
-      logic [31:0] word;
-      int addr;
-      addr = 32 * template_id + i;
-      word = words[i];
-      word[31:17] = random32() & 32'h7FFF;
-      descriptor_words[addr] = word;
-      for (int f = 0; f < FEEDS; f++) begin
-        model[f].write_descriptor(addr, word);
-      end
-      void'(ring_issue(0, 2'd1, 1'b1, 16'(addr), word));
+      write_descriptor(32 * template_id + i, words[i]);
     end
   endtask
 
@@ -1300,6 +1302,47 @@ module mdd_tb;
       end
     end
     drain(24000);
+
+    // Read-log slot 21: field 21 takes over slot C from field 4, so that the
+    // 22nd read of a younger message shows in its record
+    templates[6][21] = descriptor(2'd1, 2'd0, LOG_KEY + 21, 2'd2, 1'b0);
+    write_descriptor(32 * 6 + 21, templates[6][21]);
+    ring_wait_all();
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int k = 0; k < 3; k++) begin
+          byte_q_t packet;
+          log_message(packet, 21);
+          log_message(packet, -1);
+          send(f, packet, 1'b0, 10 + 21);
+        end
+        if (shift == 0) begin
+          byte_q_t packet;
+          log_message(packet, -1);
+          send(f, packet, 1'b0, 10 + 21);
+        end
+      end
+    end
+
+    // A message that writes all 31 keys of template 6 behind one that reads
+    // them. The reader takes few bytes but many cycles, so the writer fills
+    // its engine's 14 pending entries and must stall until it is the oldest.
+    // The single message between the two packets moves the writers to the
+    // other engines.
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int p = 0; p < 2; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 3; m++) begin
+          log_message(packet, -1);
+          random_message(packet, 6, 100);
+        end
+        send(f, packet);
+        packet = {};
+        log_message(packet, -1);
+        send(f, packet);
+      end
+    end
+    drain(8000);
   endtask
 
   task automatic test_backlog();
@@ -1693,6 +1736,24 @@ module mdd_tb;
       end
     end
     drain(10000);
+
+    // Key 740 shares bank 0 with key 612 and differs from it only in
+    // address bit 5
+    define_template(4, '{descriptor(2'd1, 2'd0, 740, 2'd0, 1'b1)});
+    write_template(4, templates[4]);
+    ring_wait_all();
+    for (int f = 0; f < FEEDS; f++) begin
+      byte_q_t packet;
+      for (int m = 0; m < 3; m++) begin
+        random_message(packet, 4, 100);
+        repeat (3) random_message(packet, 2, 0);
+        random_message(packet, 1, 0);
+        random_message(packet, 4, 0);
+        random_message(packet, 0, 0);
+      end
+      send(f, packet);
+    end
+    drain(4000);
   endtask
 
   task automatic test_random();
