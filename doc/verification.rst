@@ -177,7 +177,8 @@ it, so the bench decides for each message which field writes.
 
 Field 4 is the only field recorded in slot C, field 8 the only one in slot
 B, and field 30 the last one in slot A, so a stale read of any of them shows
-in the record. Field 31 has no operator, names key 734 (the key of field
+in the record. (The end of the conflicts run rewrites field 21 into slot C
+for its probe packets.) Field 31 has no operator, names key 734 (the key of field
 30), is not recorded and is present in every message. It must never write,
 and the next read of key 734 shows if it does.
 
@@ -228,7 +229,7 @@ Runs
    * - ``test=workload``
      - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID, and at the end the replay counters of all eight partitions.
    * - ``test=conflicts``
-     - The six templates of the table above and template 6 (Read-log depth). On every feed, the 21 packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives 23 packets with no core reset between them.
+     - The six templates of the table above and template 6 (Read-log depth). On every feed, the 21 packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives 23 packets with no core reset between them. After they drain, descriptor 21 of template 6 is rewritten to record into slot C and each feed gets seven pair packets that probe field 21, then two packets of three pairs in which a message with fields 0 to 30 absent is followed by one with every field present, so the writer reaches 14 pending entries and waits until it is oldest.
    * - ``test=backlog``
      - Feeds 0 and 4 each get 64 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
    * - ``test=links``
@@ -244,7 +245,7 @@ Runs
    * - ``test=errors``
      - Dropped (``rx_tuser`` on the last beat), oversize (feeds 0 and 1), empty, a message cut by the packet end and the seven format-error cases, mixed with good messages. Then on every feed a packet of six messages that each leave 100 to 200 bytes after their last field, several times the engine's 18-byte window. Counters are read at the end.
    * - ``test=drain``
-     - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0 or are the drain case above, then a message that reads the written keys.
+     - Messages that write three keys of bank 0, then zero to four filler messages, most of which read eight keys of bank 0 or are the drain case above, then a message that reads the written keys. At the end, template 4 copies key 740, which lies in bank 0 with key 612 and differs from it only in address bit 5, and three rounds on each feed write 740, read 612 and read 740 back.
    * - ``test=random +seed=1``, ``+seed=2``
      - Four random templates of one to seven fields on twelve keys, random presence, values, gaps and malformed messages, empty and dropped packets, random credit stalls and one hold of a link.
 
