@@ -1,7 +1,8 @@
 # Input port buffers
 # Timing repair can rebuffer a port's net and leave the port driving logic
 # directly. Such an input gets one buffer beside its pin again, ahead of
-# everything it drove.
+# everything it drove, and every input's net from its pin to its buffers is
+# then dont_touch, so that the repair after global routing leaves it so.
 
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -18,7 +19,10 @@ foreach bterm [$block getBTerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     set iterm
   }]
-  if {![llength $logic]} continue
+  if {![llength $logic]} {
+    $net setDoNotTouch 1
+    continue
+  }
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
   set inner [odb::dbNet_create $block "port_buffer_${name}_out"]
@@ -34,6 +38,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
   incr added
 }
 puts "Input port buffers added after repair: $added"
