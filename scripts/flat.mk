@@ -84,7 +84,7 @@ flat-timing-run:
 	  $(call pnr-script,scripts/flat_timing.tcl,$(FLAT_BUILD)/flat_timing_$(MODE)_$(CORNER).log); \
 	  status=$$?; log=$(FLAT_BUILD)/flat_timing_$(MODE)_$(CORNER).log; \
 	  grep -E '^(Error|\[ERROR)' $$log; sed -n '/^Paths across a partition edge/,/^$$/p' $$log; \
-	  grep -E '^(FAIL|Setup WNS|Hold WNS|Run time)' $$log; \
+	  grep -E '^(FAIL|Setup WNS|Hold WNS|Register-to-register|Run time)' $$log; \
 	  verdict=$$(grep '^flat timing ' $$log); echo "$${verdict:-flat timing $(MODE) $(CORNER): FAIL no verdict}"; \
 	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q ': PASS '
 

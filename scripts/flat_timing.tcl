@@ -201,6 +201,30 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts "Timed in [expr {[clock seconds] - $timed}] s"
 
+# Register-to-register paths
+# The verdict is on paths that start and end inside the design. A path from
+# or to a cluster port is timed against the port budget, whose reference
+# register at_mean_arrival picks among all sinks of the clock; flat, those
+# include the partitions' own flops, about 150 ps earlier than the top's port
+# registers, so the budget moves. The cluster's own sign-off judges the ports
+# against the reference that it sees, and they are only reported here.
+proc internal_worst {side} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    if {[string first / $from] < 0 || [string first / $to] < 0} {
+      continue
+    }
+    return [list [get_property $path slack] $from $to]
+  }
+  error "no register-to-register path found for $side"
+}
+lassign [internal_worst max] setup_internal setup_from setup_to
+lassign [internal_worst min] hold_internal hold_from hold_to
+puts [format "Register-to-register setup WNS %.1f ps, %s to %s" $setup_internal $setup_from $setup_to]
+puts [format "Register-to-register hold WNS %.1f ps, %s to %s" $hold_internal $hold_from $hold_to]
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   -fields {slew capacitance input_pin} > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
@@ -278,15 +302,15 @@ report_checks -path_delay min -through [concat $boundary_in $boundary_out] -grou
 set setup_limit [setting FLAT_SETUP_LIMIT 0.0]
 set hold_limit [setting FLAT_HOLD_LIMIT 0.0]
 puts ""
-puts [format "Setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
-puts [format "Hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+puts [format "Setup WNS %.1f ps, TNS %.1f ps, ports included (not judged here)" $setup_wns $setup_tns]
+puts [format "Hold WNS %.1f ps, TNS %.1f ps, ports included (not judged here)" $hold_wns $hold_tns]
 puts "Run time [expr {[clock seconds] - $start}] s"
 set faults {}
-if {$setup_wns < $setup_limit} {
-  lappend faults [format "setup %.1f ps below %.1f" $setup_wns $setup_limit]
+if {$setup_internal < $setup_limit} {
+  lappend faults [format "setup %.1f ps below %.1f" $setup_internal $setup_limit]
 }
-if {$hold_wns < $hold_limit} {
-  lappend faults [format "hold %.1f ps below %.1f" $hold_wns $hold_limit]
+if {$hold_internal < $hold_limit} {
+  lappend faults [format "hold %.1f ps below %.1f" $hold_internal $hold_limit]
 }
 if {$boundary_fault} {
   lappend faults "boundary paths not found"
@@ -297,8 +321,8 @@ if {$missing} {
 if {!$constraints_clean} {
   lappend faults "constraint gaps"
 }
-set figures [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
-  $setup_wns $setup_tns $hold_wns $hold_tns]
+set figures [format "register-to-register setup WNS %.1f, hold WNS %.1f ps (with ports: setup %.1f, hold %.1f)" \
+  $setup_internal $hold_internal $setup_wns $hold_wns]
 if {[llength $faults]} {
   puts "flat timing $mode $corner: FAIL $figures ([join $faults {, }])"
   exit 1

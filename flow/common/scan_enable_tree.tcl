@@ -13,6 +13,19 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set enable_net [[$block findBTerm scan_en] getNet]
 
+# A buffer that the flow put on the port stays in front of the tree.
+set port_loads [lmap iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+if {[llength $port_loads] == 1} {
+  set port_buffer [[lindex $port_loads 0] getInst]
+  if {[string match BUF* [[$port_buffer getMaster] getName]] &&
+      ![string match scan_en_buffer_* [$port_buffer getName]]} {
+    set enable_net [[$port_buffer findITerm Y] getNet]
+  }
+}
+
 proc enable_load_location {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -65,16 +78,15 @@ foreach iterm $loads {
 }
 
 # New tree, leaves first
+# Levels are added until one buffer is left, so that the port or its buffer
+# drives a single input however far the loads spread.
 set level 0
 set size 24
 set span [expr {15 * $dbu}]
 set master [$db findMaster BUFx4_ASAP7_75t_L]
 set located [lmap iterm $loads {list $iterm {*}[enable_load_location $iterm]}]
-while {1} {
+while {$level == 0 || [llength $located] > 1} {
   set groups [enable_groups $located $size $span]
-  if {[llength $groups] == 1 && [llength $located] <= $size} {
-    break
-  }
   set inputs {}
   set index 0
   foreach group $groups {
@@ -106,4 +118,4 @@ foreach inst [$block getInsts] {
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts "scan enable tree: $level levels, [llength $located] buffers on the port, [llength $loads] loads"
+puts "scan enable tree: $level levels, [llength $loads] loads, rooted at [$enable_net getName]"
