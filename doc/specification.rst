@@ -530,10 +530,11 @@ from the cluster pin to each partition's clock pin (south edge, centre),
 partitions' sinks, which left 55 ps of margin.
 
 The partition is 250 um tall rather than the 200 um of the plan, and its
-tree needs 295 ps at SS from the pin to its farthest flop (the view's
-``max_clock_tree_path`` of ``clk_core``, run partition-08). The split is
-therefore 245 ps for the top and 295 ps for the partition at SS, with the
-same 55 ps of margin, and the sum is what the flat clock check judges.
+tree needs up to 310 ps at SS from the pin to its latest sink (273 to 310 ps,
+an SRAM clock pin last, run partition-08). The split is therefore 250 ps for
+the top to each partition's pin and 310 ps inside the partition at SS,
+which leaves 35 ps of margin. The sum is what the flat clock check judges,
+and the two shares are checked at each level as guides.
 Macro clock pins are on the same tree as the flops. The partition's trees
 run on M4 and M5 and the top's on M6 and M7.
 

@@ -5,14 +5,14 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 
 # Limits of the Specification, Clock tree budget
 # The whole tree is held to 595 ps from the cluster pin, and a partition
-# alone to its 270 ps share.
+# alone to its 310 ps share.
 if {$level eq "cluster"} {
   set insertion_limit [setting CLOCK_INSERTION_LIMIT 595.0]
 } else {
-  set insertion_limit [setting CLOCK_INSERTION_LIMIT 270.0]
+  set insertion_limit [setting CLOCK_INSERTION_LIMIT 310.0]
 }
 set skew_limit [setting CLOCK_SKEW_LIMIT 100.0]
-set top_budget 270.0
+set top_budget 250.0
 set judged [setting CLOCK_JUDGED clk_core]
 
 set failures {}

@@ -14,7 +14,7 @@
 
 # Limits of the Specification, Clock tree budget
 set insertion_limit 595.0
-set pin_limit 270.0
+set pin_limit 250.0
 set skew_limit 100.0
 
 set failures 0
@@ -238,7 +238,7 @@ foreach key [lsort [array names figures]] {
   } else {
     puts [format "PASS %s insertion %.1f ps" $key $latest]
   }
-  # The split of 270 ps to the pin and 270 ps inside is that of clk_core.
+  # The split of 250 ps to the pin and 310 ps inside is that of clk_core.
   # The partition's clk_mac and clk_ring trees take under 110 ps, so only the
   # whole insertion and the skew bind those clocks.
   if {[llength $pin_times] && [string match clk_core,* $key]} {
