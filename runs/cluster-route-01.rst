@@ -16,13 +16,13 @@ The views as written cannot be routed. Their obstructions on M1 to M5 start
 1 nm below the partition's south edge, under every pin, because the
 partition's ``clk_core`` pin reaches 1 nm below its die, and the router
 found no way into any of the 824 partition pins. All runs used a copy of
-the abstract whose obstructions start at the edge. The views themselves
-were not changed.
+the abstract whose obstructions start at the edge. The pin has since been
+kept inside the die (b5019e5), and run cluster-route-02 uses the views as
+written.
 
-Runs 12 to 14 ran in a copy of the repository at the last commit with this
-work's files laid over it. The shared scan enable scripts were being
-rewritten in the work tree at the time, and that version stopped the
-cluster's scan stitch at placement.
+Runs 12 to 14 used the scan enable scripts of commit f74cea9. An
+intermediate version of the rebuilt tree stopped the cluster's scan stitch
+at placement, and the version committed in aeda7d8 and later does not.
 
 Causes and fixes
 ----------------
@@ -223,11 +223,10 @@ Not run and open
 * The full sign-off, IR drop, DRC, LVS and flat timing with the partitions'
   netlists and parasitics were not run.
 * The pin buffers, the padding and the scan enable repair are hand steps
-  after the tree, and the 270 ps pin budget and the skew are met only on
+  after the tree, and the pin budget (then 270 ps) and the skew are met only on
   the extracted wires (see Results).
-* The final files were made with the shared scan enable scripts as last
-  committed. Their rewrite in the work tree stops the cluster's scan stitch
-  (``ODB-0370`` on the stitch's own enable buffers) and was not run here.
+* The final files were made with the scan enable scripts of f74cea9; the
+  tree by compact groups reaches the cluster in cluster-route-02.
 * Setup repair on the global routes varied between runs on the same inputs:
   run 7's closing step added 7,524 buffers and ended at -23 ps.
 * Repair rebuilt cones of logic at every stage, and the tree step changed
