@@ -1,11 +1,11 @@
 Partition routed to GDS, and its first full sign-off
 ====================================================
 
-The partition was taken from synthesis to GDS three times in this run, each
+The partition was taken from synthesis to GDS five times in this run, each
 time from a clean placement with the committed scripts (``make -f
 Makefile.flow place-mdd_decoder route-mdd_decoder finish-mdd_decoder``, six
 to eight threads, about eight minutes), and signed off in full after the
-first and the third.
+first and the fifth.
 
 Routing
 -------
@@ -97,7 +97,21 @@ closed every pin to the top's router.
      - b5019e5
      - 0
      - +32.8 ps
-     - see runs.rst
+     - stopped after electrical failed port_buffers on ``rst_core_n``
+       again: the repair after global routing had moved logic back onto
+       the port net, which is now held dont_touch
+   * - fourth
+     - cd5912e
+     - 0
+     - +43.1 ps
+     - stopped after electrical failed slew at the scan enable tree's top
+       level (0.57 ns): the port drove four buffers across the partition;
+       the tree now ends in one buffer
+   * - fifth
+     - 7b02fdf
+     - 0
+     - +39.2 ps
+     - SIGNOFF PASS: setup +53.3 ps, hold +6.7 ps, IR drop 0.24%, 81.2 mW
+       (runs/signoff-01.rst)
 
-Not run here: an ECO, antenna checks (ASAP7 has no antenna rules), and the
-partition mutants after new bench cases.
+Not run here: an ECO, and antenna checks (ASAP7 has no antenna rules).

@@ -89,16 +89,16 @@ Overflow counts routing tracks over the real capacity at global route.
      - not read
      - 41 report entries, worst 2 tracks over
      - die 535.7 x 559.2 um
-   * - partition-08, third layout
-     - b5019e5
+   * - partition-08, fifth layout
+     - 7b02fdf
      - decoder, 3
-     - detailed route, GDS, full sign-off
-     - 70,754 synthesized, 84,822 placed (first layout)
-     - +32.8 at the finish report (first layout: +24.5 at sign-off)
+     - GDS, full sign-off (SIGNOFF PASS)
+     - 70,754 synthesized, 86,340 placed
+     - +53.3 at sign-off
      - 0
-     - +7.4 at FF (first layout, sign-off)
+     - +6.7 at FF, sign-off
      - 0 router violations
-     - die 125.9 x 249.6 um, 59% used
+     - die 125.9 x 249.6 um, 59.9% used
    * - cluster-route-01 (run 14)
      - 412097d
      - cluster
@@ -109,6 +109,16 @@ Overflow counts routing tracks over the real capacity at global route.
      - +4.2 at sign-off
      - 0 over the real capacity at global route, 0 router violations
      - die 535.7 x 559.2 um
+   * - cluster-route-02
+     - 7b02fdf
+     - cluster
+     - GDS, sign-off in parts (signoff-01)
+     - 16,658 synthesized
+     - slack passes at sign-off; +27.5 at the finish report
+     - 0
+     - slack passes at sign-off
+     - 0 over the real capacity, 0 router violations
+     - die 535.7 x 559.2 um, 87.0% used with the partitions as macros
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 
