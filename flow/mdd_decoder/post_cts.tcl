@@ -66,6 +66,7 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(DECODER_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common output_buffers.tcl]
 estimate_parasitics -placement
 
 # Setup and hold repair at both corners
@@ -73,6 +74,7 @@ repair_timing_helper
 source [file join [file dirname [info script]] .. common port_buffers.tcl]
 detailed_placement
 check_placement -verbose
+report_output_buffers 50.0
 global_connect
 
 # Slack after repair
