@@ -70,7 +70,7 @@ layouts:
 	$(MAKE) synth-mdd_decoder place-mdd_decoder route-mdd_decoder finish-mdd_decoder
 	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder
 	$(MAKE) views-mdd_cluster
-	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster finish-mdd_cluster
+	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster eco-mdd_cluster finish-mdd_cluster
 
 # What the sign-off does not measure
 own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat \

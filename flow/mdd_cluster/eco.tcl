@@ -1,0 +1,238 @@
+# ECO of the routed mdd_cluster: slew on the top's long nets
+#
+# The routed top gets no design repair after global routing (post_grt.tcl
+# says why). Sign-off then found the slew of four partitions' ring outputs
+# over the limit at SS: each partition pin drives the top's long ring wire to
+# the first buffer on the way to the next partition. This stage reads the
+# routed database, extracts it, and puts a buffer beside the driver of each
+# net whose slew at SS, at any of its pins, comes within ECO_SLEW_MARGIN
+# percent of the limit, so that the driver sees a short wire and the buffer
+# drives the long one. The changed cells alone are placed and their nets
+# routed again; the rest of the layout stays. The stage ends with exit
+# status 1 if a slew or capacitance limit, setup or hold at either corner, or
+# a router violation is still missed after the edit.
+#
+# Where hold comes out under ECO_HOLD_MARGIN on the extracted wires, the
+# short ends are padded in the same edit.
+#
+# Environment: ECO_IN and ECO_OUT (databases), ECO_SDC, ECO_SLOW and ECO_FAST
+# (Liberty lists, the partition's view last), PLATFORM_DIR, ECO_REPORT (a
+# report file), ECO_SLEW_MARGIN (percent, default 15), ECO_HOLD_MARGIN (ps,
+# default 10) and ECO_BUFFER (the buffer cell).
+
+set margin 15.0
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set margin $::env(ECO_SLEW_MARGIN)
+}
+set buffer_cell BUFx6f_ASAP7_75t_L
+if {[info exists ::env(ECO_BUFFER)]} {
+  set buffer_cell $::env(ECO_BUFFER)
+}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set report [open $::env(ECO_REPORT) w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+set failures 0
+proc fail {text} {
+  note "FAIL $text"
+  incr ::failures
+}
+
+# Design at SS and FF, each corner with the partition's view of that corner
+define_corners slow fast
+foreach {corner variable} {slow ECO_SLOW fast ECO_FAST} {
+  foreach file $::env($variable) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc extract {} {
+  extract_parasitics -for_timing -exact -ext_model_file $::rules
+}
+
+# Slew checks at SS, as a dict of pin name -> {limit slew}, from the timer's
+# report of the worst checks; a line that cannot be read ends the run
+proc slew_checks {count} {
+  set file [file join [file dirname $::env(ECO_REPORT)] eco_slew.rpt]
+  report_check_types -max_slew -corner slow -max_count $count -digits 2 > $file
+  set checks [dict create]
+  set channel [open $file]
+  set table 0
+  while {[gets $channel line] >= 0} {
+    if {[string match ---* $line]} {
+      set table 1
+      continue
+    }
+    if {!$table || [string trim $line] eq ""} {
+      set table [expr {$table && [string trim $line] ne ""}]
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew slack]} {
+      close $channel
+      error "unread line of the slew report: $line"
+    }
+    dict set checks $pin [list $limit $slew]
+  }
+  close $channel
+  return $checks
+}
+
+# Worst slacks and limit violations, into the report; returns the number of
+# misses
+proc summary {title} {
+  note $title
+  set misses 0
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  note "  setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
+  if {$setup < 0} {incr misses}
+  if {$hold < 0} {incr misses}
+  foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
+    set count 0
+    foreach corner {slow fast} {
+      set file [file join [file dirname $::env(ECO_REPORT)] eco_${kind}_$corner.rpt]
+      report_check_types $option -corner $corner -violators > $file
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        if {[string match *(VIOLATED)* $line]} {incr count}
+      }
+      close $channel
+    }
+    note "  $kind violations: $count"
+    incr misses $count
+  }
+  return $misses
+}
+
+# Where the buffer goes: beside the driver, and outside a partition by 1.5 um
+# where the driver is a partition pin
+proc buffer_location {iterm} {
+  set dbu $::dbu
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set xl [expr {double([$box xMin]) / $dbu}]
+    set yl [expr {double([$box yMin]) / $dbu}]
+    set xh [expr {double([$box xMax]) / $dbu}]
+    set yh [expr {double([$box yMax]) / $dbu}]
+    set edges [list [list [expr {$x - $xl}] [expr {$xl - 1.5}] $y] \
+      [list [expr {$xh - $x}] [expr {$xh + 1.5}] $y] \
+      [list [expr {$y - $yl}] $x [expr {$yl - 1.5}]] \
+      [list [expr {$yh - $y}] $x [expr {$yh + 1.5}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+extract
+set before [summary "Before the ECO"]
+report_checks -path_delay min -group_path_count 10 -format end > [file join [file dirname $::env(ECO_REPORT)] eco_hold_before.rpt]
+report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > [file join [file dirname $::env(ECO_REPORT)] eco_hold_path_before.rpt]
+
+# Nets to buffer
+# A net qualifies where a pin's slew at SS comes within the margin of its
+# limit. Clock nets, nets of ports and nets held dont_touch (the scan enable
+# tree, the port buffers' nets) are left as they are and reported.
+set chosen [dict create]
+dict for {pin check} [slew_checks 2000] {
+  lassign $check limit slew
+  if {$slew < $limit * (1.0 - $margin / 100.0)} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    fail "no net at $pin"
+    continue
+  }
+  set name [get_full_name $net]
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL"} {
+    fail "net $name of $pin not in the database"
+    continue
+  }
+  if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} {
+    note "  left: $name (clock, port or dont_touch), $pin [format %.1f $slew] ps"
+    continue
+  }
+  if {![dict exists $chosen $name] || [dict get $chosen $name] < $slew} {
+    dict set chosen $name $slew
+  }
+}
+note "Nets within $margin% of the slew limit at SS: [dict size $chosen]"
+
+# The edit
+follow_edits
+set count 0
+dict for {name slew} $chosen {
+  set db_net [$block findNet $name]
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    fail "net $name has no driver"
+    continue
+  }
+  set location [buffer_location $driver]
+  set inst [insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -location $location \
+    -buffer_name eco_slew -net_name eco_slew]
+  incr count
+  note "  buffer [get_full_name $inst] on $name at {[format "%.2f %.2f" {*}$location]}, driver [[$driver getInst] getName]/[[$driver getMTerm] getName], [format %.1f $slew] ps"
+}
+
+# Hold
+# The port budgets count from a register near the mean clock arrival, and on
+# the extracted wires an input port path of the time bus can come out a few
+# ps short of hold at FF (time_now[61] by 5.3 ps on cluster-route-03), where
+# the global routes had met the flow's 10 ps margin. Where the worst hold
+# slack is under ECO_HOLD_MARGIN, hold repair pads those ends alone, without
+# moving other cells or the clock tree.
+set hold_margin 10.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set hold_before [sta::worst_slack -min]
+if {$hold_before < $hold_margin} {
+  note "Hold WNS [format %.1f $hold_before] ps is under the margin of $hold_margin ps: hold repair"
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -verbose
+  note "  cells added by hold repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+  note "  hold WNS after repair (before routing) [format %.1f [sta::worst_slack -min]] ps"
+}
+global_connect
+set result [follow_edits -detailed]
+note "Placed and routed the edit: $result"
+if {[dict exists $result violations] && [dict get $result violations] > 0} {
+  fail "router violations after the edit: [dict get $result violations]"
+}
+filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+extract
+set after [summary "After the ECO ($count slew buffers)"]
+if {$after > 0} {
+  fail "$after limit or slack misses remain"
+}
+write_db $::env(ECO_OUT)
+close $report
+if {$failures} {
+  exit 1
+}
