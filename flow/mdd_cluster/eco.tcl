@@ -4,10 +4,13 @@
 # says why). Sign-off then found the slew of four partitions' ring outputs
 # over the limit at SS: each partition pin drives the top's long ring wire to
 # the first buffer on the way to the next partition. This stage reads the
-# routed database, extracts it, and puts a buffer beside the driver of each
-# net whose slew at SS, at any of its pins, comes within ECO_SLEW_MARGIN
-# percent of the limit, so that the driver sees a short wire and the buffer
-# drives the long one. The changed cells alone are placed and their nets
+# routed database, extracts it, and buffers each net whose slew at SS, at
+# any of its pins, comes within ECO_SLEW_MARGIN percent of the limit: beside
+# the pin where a partition drives it, so that the partition sees a short
+# wire and the buffer drives the long one, and midway along the wire where a
+# top cell drives it. The margin allows for the sign-off's extraction, which
+# read a 243 um wire's far-end slew 20% higher than this stage's (324.5
+# against 269.3 ps, cluster-route-03). The changed cells alone are placed and their nets
 # routed again; the rest of the layout stays. The stage ends with exit
 # status 1 if a slew or capacitance limit, setup or hold at either corner, or
 # a router violation is still missed after the edit.
@@ -17,10 +20,10 @@
 #
 # Environment: ECO_IN and ECO_OUT (databases), ECO_SDC, ECO_SLOW and ECO_FAST
 # (Liberty lists, the partition's view last), PLATFORM_DIR, ECO_REPORT (a
-# report file), ECO_SLEW_MARGIN (percent, default 15), ECO_HOLD_MARGIN (ps,
-# default 10) and ECO_BUFFER (the buffer cell).
+# report file), ECO_SLEW_MARGIN (percent, default 25), ECO_HOLD_MARGIN (ps,
+# default 5) and ECO_BUFFER (the buffer cell).
 
-set margin 15.0
+set margin 25.0
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   set margin $::env(ECO_SLEW_MARGIN)
 }
@@ -141,6 +144,38 @@ proc buffer_location {iterm} {
   return [list $x $y]
 }
 
+# Where a top cell drives the net, the wire itself is too long for its
+# slew: the buffer goes midway between the driver and the load with the
+# worst slew (the farthest load where that is the driver's own pin), so that
+# each half carries a quarter of the wire's RC delay
+proc midway_location {driver worst_pin} {
+  set dbu $::dbu
+  lassign [$driver getAvgXY] found dx dy
+  set split [string last / $worst_pin]
+  set load ""
+  if {$split > 0} {
+    set inst [$::block findInst [string range $worst_pin 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+      set load [$inst findITerm [string range $worst_pin [expr {$split + 1}] end]]
+    }
+  }
+  if {$load eq "" || $load eq "NULL" || [$load isOutputSignal]} {
+    set load ""
+    set farthest -1
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set load $iterm
+      }
+    }
+  }
+  lassign [$load getAvgXY] found lx ly
+  return [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
+}
+
 extract
 set before [summary "Before the ECO"]
 report_checks -path_delay min -group_path_count 10 -format end > [file join [file dirname $::env(ECO_REPORT)] eco_hold_before.rpt]
@@ -169,8 +204,8 @@ dict for {pin check} [slew_checks 2000] {
     note "  left: $name (clock, port or dont_touch), $pin [format %.1f $slew] ps"
     continue
   }
-  if {![dict exists $chosen $name] || [dict get $chosen $name] < $slew} {
-    dict set chosen $name $slew
+  if {![dict exists $chosen $name] || [lindex [dict get $chosen $name] 0] < $slew} {
+    dict set chosen $name [list $slew $pin]
   }
 }
 note "Nets within $margin% of the slew limit at SS: [dict size $chosen]"
@@ -178,7 +213,8 @@ note "Nets within $margin% of the slew limit at SS: [dict size $chosen]"
 # The edit
 follow_edits
 set count 0
-dict for {name slew} $chosen {
+dict for {name entry} $chosen {
+  lassign $entry slew worst_pin
   set db_net [$block findNet $name]
   set driver ""
   foreach iterm [$db_net getITerms] {
@@ -190,11 +226,15 @@ dict for {name slew} $chosen {
     fail "net $name has no driver"
     continue
   }
-  set location [buffer_location $driver]
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    set location [buffer_location $driver]
+  } else {
+    set location [midway_location $driver $worst_pin]
+  }
   set inst [insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -location $location \
     -buffer_name eco_slew -net_name eco_slew]
   incr count
-  note "  buffer [get_full_name $inst] on $name at {[format "%.2f %.2f" {*}$location]}, driver [[$driver getInst] getName]/[[$driver getMTerm] getName], [format %.1f $slew] ps"
+  note "  buffer [get_full_name $inst] on $name at {[format "%.2f %.2f" {*}$location]}, driver [[$driver getInst] getName]/[[$driver getMTerm] getName], [format %.1f $slew] ps at $worst_pin"
 }
 
 # Hold
@@ -202,9 +242,11 @@ dict for {name slew} $chosen {
 # the extracted wires an input port path of the time bus can come out a few
 # ps short of hold at FF (time_now[61] by 5.3 ps on cluster-route-03), where
 # the global routes had met the flow's 10 ps margin. Where the worst hold
-# slack is under ECO_HOLD_MARGIN, hold repair pads those ends alone, without
-# moving other cells or the clock tree.
-set hold_margin 10.0
+# slack is under ECO_HOLD_MARGIN, hold repair pads the ends under it, and
+# those alone (-hold_missed_only), without moving other cells or the clock
+# tree. Without that option, and at 10 ps, the repair went on to pad 3,282
+# scan and record paths that met the margin.
+set hold_margin 5.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -212,7 +254,7 @@ set hold_before [sta::worst_slack -min]
 if {$hold_before < $hold_margin} {
   note "Hold WNS [format %.1f $hold_before] ps is under the margin of $hold_margin ps: hold repair"
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -verbose
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
   note "  cells added by hold repair: [expr {[llength [$block getInsts]] - $cells_before}]"
   note "  hold WNS after repair (before routing) [format %.1f [sta::worst_slack -min]] ps"
 }
