@@ -3,17 +3,17 @@ mdd_decoder,bench_backlog_cycles,21.34
 mdd_decoder,bench_cycles,7467
 mdd_decoder,bench_engines,3
 mdd_decoder,bench_message_cycles,8
-mdd_decoder,cell_area_um2,13782.6
+mdd_decoder,cell_area_um2,13814.2
 mdd_decoder,core_area_um2,30596.9
 mdd_decoder,die_area_um2,31419.1
 mdd_decoder,engine_cycles_per_message,24
 mdd_decoder,excepted_endpoints,8233
 mdd_decoder,exceptions,23
-mdd_decoder,hold_slack_ns,0.006676
+mdd_decoder,hold_slack_ns,0.007099
 mdd_decoder,max_delays_ns,13.4133
 mdd_decoder,period_ns,0.853333
-mdd_decoder,power_mw,81.2314
-mdd_decoder,setup_slack_ns,0.053348
+mdd_decoder,power_mw,81.1355
+mdd_decoder,setup_slack_ns,0.019881
 mdd_decoder,synth_cells,70754
 mdd_decoder,timed_endpoints,71816
-mdd_decoder,wire_length_um,686374
+mdd_decoder,wire_length_um,687564
