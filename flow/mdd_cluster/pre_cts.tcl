@@ -20,3 +20,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 source [file join [file dirname [info script]] .. mdd_decoder split_clock_gates.tcl]
+
+# Partition clock pins off the builder's net
+# The builder balanced the top's flops against the partitions' sinks and
+# shared the north row's branch with the band (see
+# partition_clock_trunk.tcl). The partitions' clk_core pins leave the clock
+# net here, and get a trunk of their own after the tree.
+set block [ord::get_db_block]
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk_core]
+  lappend ::partition_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Partition clk_core pins taken off the clock net: [llength $::partition_clock_pins]"
