@@ -119,6 +119,36 @@ Overflow counts routing tracks over the real capacity at global route.
      - slack passes at sign-off
      - 0 over the real capacity, 0 router violations
      - die 535.7 x 559.2 um, 87.0% used with the partitions as macros
+   * - partition-09, sixth layout
+     - a8cc43d
+     - decoder, 3
+     - GDS, full sign-off (SIGNOFF PASS)
+     - 70,754 synthesized, 86,581 placed
+     - +19.9 at sign-off
+     - 0
+     - +7.1 at FF, sign-off
+     - 0 router violations
+     - die 125.9 x 249.6 um; output buffers beside their pins
+   * - cluster-route-03
+     - 398e8ee
+     - cluster
+     - GDS after the ECO stage; full sign-off stopped in DRC (signoff-02): ir fails, 26 checks pass
+     - 16,658 synthesized, 32,999 placed
+     - +38.7 at the finish report; +48.3 at sign-off
+     - 0
+     - +6.0 in the ECO stage; +3.2 at sign-off
+     - 0 router violations (route and ECO)
+     - flat clock 665.4 ps / 100.2 ps at SS: misses 595 / 100
+   * - cluster-route-04
+     - 3a5ae1f
+     - cluster
+     - GDS after the ECO stage, full sign-off (signoff-02)
+     - 16,658 synthesized, 34,713 placed
+     - +14.4 at the finish report
+     - 0
+     - +7.8 in the ECO stage
+     - 0 router violations (route and ECO)
+     - partitions' own clock trunk; flow's clock report 527.6 ps / 38.1 ps at SS
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 
