@@ -48,4 +48,5 @@ pnr-command = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   $(3)
 
 # A stand-alone laypnr run on a script: $(call pnr-script,SCRIPT,LOG)
-pnr-script = $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+# ROUTER_STEPS names the procedures that hold laypnr's own commands.
+pnr-script = ROUTER_STEPS=$(abspath tools/router_steps.tcl) $(LAYPNR) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1

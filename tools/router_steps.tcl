@@ -1,0 +1,28 @@
+# Steps of the flow's own scripts that use laypnr's commands and options
+# rather than OpenROAD's. The scripts in flow/ source this file through
+# ROUTER_STEPS, which tools.mk sets on every stand-alone run.
+
+# Extraction of the routed wires, handed to the timer
+proc router_extract {rules {exact 0}} {
+  if {$exact} {
+    extract_parasitics -for_timing -exact -ext_model_file $rules
+  } else {
+    extract_parasitics -for_timing -ext_model_file $rules
+  }
+}
+
+# An edit of a routed design: open the session before the edit, then place
+# the changed cells, route the changed nets, run detailed routing and
+# extract; returns the dict of overflow, violations and slacks
+proc router_edit_begin {} {
+  follow_edits
+}
+proc router_edit_finish {} {
+  return [follow_edits -detailed]
+}
+
+# Hold padding of the ends under the margin alone, with no other cell moved
+# and the clock tree left as it is
+proc router_hold_pad {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -verbose
+}
