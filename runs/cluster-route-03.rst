@@ -45,12 +45,12 @@ ECO stage, by try
      - the same
      - margin 25%: one net (a 243 um wire from a BUFx24, 269.3 ps at its far
        end in the stage's extraction); buffer beside the driver; hold repair
-       at 10 ps without ``-hold_missed_only``
+       of every end to a margin of 10 ps
      - 3,282 hold buffers on scan and record paths that met hold: rejected
    * - 5 (398e8ee)
      - the same
      - the same net buffered midway along the wire (403.5, 219.5 um, in a
-       column channel); hold padding of missed ends only, margin 5 ps
+       column channel); hold padding of the ends under 5 ps alone
      - one slew buffer, three cells resized for hold; setup +38.7 ps,
        hold +6.0 ps, 0 router violations; the sign-off's slack and
        electrical checks pass (setup +48.3 ps, hold +3.2 ps)

@@ -95,7 +95,8 @@ if {[info exists ::env(CLOCK_REPORT_WIRES)]} {
   set wires $::env(CLOCK_REPORT_WIRES)
 }
 if {$wires eq "extracted"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source $::env(ROUTER_STEPS)
+  router_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -$wires
 }

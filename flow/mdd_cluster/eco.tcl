@@ -60,8 +60,9 @@ source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+source $::env(ROUTER_STEPS)
 proc extract {} {
-  extract_parasitics -for_timing -exact -ext_model_file $::rules
+  router_extract $::rules 1
 }
 
 # Slew checks at SS, as a dict of pin name -> {limit slew}, from the timer's
@@ -211,7 +212,7 @@ dict for {pin check} [slew_checks 2000] {
 note "Nets within $margin% of the slew limit at SS: [dict size $chosen]"
 
 # The edit
-follow_edits
+router_edit_begin
 set count 0
 dict for {name entry} $chosen {
   lassign $entry slew worst_pin
@@ -243,9 +244,9 @@ dict for {name entry} $chosen {
 # ps short of hold at FF (time_now[61] by 5.3 ps on cluster-route-03), where
 # the global routes had met the flow's 10 ps margin. Where the worst hold
 # slack is under ECO_HOLD_MARGIN, hold repair pads the ends under it, and
-# those alone (-hold_missed_only), without moving other cells or the clock
-# tree. Without that option, and at 10 ps, the repair went on to pad 3,282
-# scan and record paths that met the margin.
+# those alone, without moving other cells or the clock tree. Padding every
+# end to a margin of 10 ps instead went on to 3,282 buffers on scan and
+# record paths that already met hold.
 set hold_margin 5.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -254,12 +255,12 @@ set hold_before [sta::worst_slack -min]
 if {$hold_before < $hold_margin} {
   note "Hold WNS [format %.1f $hold_before] ps is under the margin of $hold_margin ps: hold repair"
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+  router_hold_pad $hold_margin
   note "  cells added by hold repair: [expr {[llength [$block getInsts]] - $cells_before}]"
   note "  hold WNS after repair (before routing) [format %.1f [sta::worst_slack -min]] ps"
 }
 global_connect
-set result [follow_edits -detailed]
+set result [router_edit_finish]
 note "Placed and routed the edit: $result"
 if {[dict exists $result violations] && [dict get $result violations] > 0} {
   fail "router violations after the edit: [dict get $result violations]"
