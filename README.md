@@ -70,7 +70,11 @@ the reset check on the sign-off runs' layouts; both levels rebuilt from an
 empty build folder in a fresh clone at 398e8ee by `make layouts` (15.5
 minutes) to the same DEF and netlist as this machine's build, byte for byte,
 and the same GDS but for its dates (the signed-off partition, and the
-cluster's cluster-route-03, before the clock trunk).
+cluster's cluster-route-03, before the clock trunk); `.ci/run` from a fresh
+clone with an empty HOME passed at f6c0eae (40 minutes). The later commits
+move the router's own commands into `tools/`, which the ECO stage's
+byte-identical rerun and the placed-design check were run on, and change
+documents and records.
 
 Open, with the reason:
 
