@@ -142,11 +142,11 @@ Overflow counts routing tracks over the real capacity at global route.
    * - cluster-route-04
      - 3a5ae1f
      - cluster
-     - GDS after the ECO stage, full sign-off (signoff-02)
-     - 16,658 synthesized, 34,713 placed
-     - +14.4 at the finish report
+     - GDS after the ECO stage, full sign-off (signoff-02): SIGNOFF OPEN, ir pending
+     - 16,661 synthesized, 34,713 placed
+     - +14.4 at the finish report; +7.9 at sign-off
      - 0
-     - +7.8 in the ECO stage
+     - +7.8 in the ECO stage; +6.2 at sign-off
      - 0 router violations (route and ECO)
      - partitions' own clock trunk; flow's clock report 527.6 ps / 38.1 ps at SS
 

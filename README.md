@@ -13,10 +13,10 @@ read a key an older one wrote later, and retires 190-bit records in order.
 
 The design is **not signed off**. The partition `mdd_decoder` (revision
 `rev_a`) is routed to GDS with hand-off views, and its full sign-off run
-ends SIGNOFF PASS. The cluster is routed to GDS on M1 to M7 and passes
-every check of its full sign-off run that has reported, except the static
-IR drop (3.49% and 4.10% against 1.5%), which `signoff/pending` lists; see
-Status for the run and what is open.
+ends SIGNOFF PASS. The cluster is routed to GDS on M1 to M7, and its full
+sign-off run ends SIGNOFF OPEN: 27 checks pass, DRC and LVS among them,
+and the static IR drop (3.49% and 4.08% against 1.5%) fails and is listed
+in `signoff/pending`; see Status.
 
 ## Targets and results
 
@@ -29,20 +29,20 @@ layout, which the ECO stage's byte-identical rerun shows) and its full
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +19.9 ps at SS; cluster: slack passes in both modes at SS, TT and FF; flat register-to-register +3.9 ps | sign-off, own checks |
-| Hold at FF, uncertainty 8 ps | partition: +7.1 ps; flat register-to-register +7.1 ps | sign-off, own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +19.9 ps at SS; cluster: +7.9 ps; flat register-to-register +3.9 ps | sign-off, own checks |
+| Hold at FF, uncertainty 8 ps | partition: +7.1 ps; cluster: +6.2 ps; flat register-to-register +7.1 ps | sign-off, own checks |
 | Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 549.7 ps and 64.3 ps at SS, 387.1 ps and 62.1 ps at FF (140,255 flops, 72 SRAMs); top part 211.6 to 239.4 ps of its 250 ps share; partition alone 311.6 ps, 1.6 ps over its 310 ps share | own checks |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,754 synthesized (the size check allows 78,000) | sign-off |
-| Cluster top cells: planned 14,000, limit 28,000 | 16,658 synthesized | sign-off |
+| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized (sign-off count on cluster-route-04) | sign-off |
 | Partition 1:2 | 125.9 x 249.6 um, 59.9% of the core in cells and macros | sign-off, own checks |
 | Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.2 um | cluster-06, cluster-route-04 |
 | Partition layers M1 to M5, cluster to M7 | routed within them at both levels, no router violation | sign-off |
 | SLVT at most 32% of cells | partition 3.5%, cluster top 10.4% | own checks |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 3.49% (VDD) and 4.10% (VSS): **missed**, listed in `signoff/pending` | sign-off |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 3.49% (VDD) and 4.08% (VSS): **missed**, listed in `signoff/pending` | sign-off |
 | Slew and capacitance limits | both levels pass at every corner (the cluster after its ECO stage) | sign-off |
-| DRC and LVS | partition: pass; cluster: LVS and routing pass, DRC as in Status | sign-off |
+| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them) | sign-off |
 | Scan: every chain shifts | 10 of 10 partition chains, 13 of 13 cluster chains | own checks |
 | Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.8%; mutants 27 of 30 and 17 of 20 (control) in both the partition's and the cluster's draws | sign-off, CI |
 
@@ -78,8 +78,8 @@ documents and records.
 
 Open, with the reason:
 
-- Cluster IR drop: the full sign-off reads 3.49% (VDD) and 4.10% (VSS) of
-  static drop on cluster-route-04 (3.49% and 4.08% on cluster-route-03),
+- Cluster IR drop: the full sign-off reads 3.49% (VDD) and 4.08% (VSS) of
+  static drop on cluster-route-04 (the same on cluster-route-03),
   worst at the partitions' centres, against
   the top's 1.5% share. The check draws each partition's 81 mW at the ends
   and the centre of its M5 supply pins, and that current crowds into the
@@ -88,8 +88,9 @@ Open, with the reason:
   0.544 um at 10.8 um, fed only under the bumps' pads) was not strengthened
   for it in this pass. The 0.97% reported before came from a partial run
   that started before the partition's own run had ended.
-- Cluster sign-off verdict: see the run record `runs/signoff-02.rst` for
-  the full run on cluster-route-04 and what it reached.
+- Cluster sign-off verdict: SIGNOFF OPEN on cluster-route-04 (27 passed,
+  ir open; 141 minutes, most of it DRC), so the cluster is not signed off
+  until the IR drop is met.
 - Clock shares: the partition's tree alone reaches 311.6 ps at SS against
   its 310 ps share (1.6 ps over), so `make own-checks` fails on that item;
   the flat sum (549.7 ps) keeps 45 ps to its 595 ps budget.
@@ -105,7 +106,7 @@ Open, with the reason:
   run from a fresh clone, and the sign-off runs and own checks on the
   layouts of this machine's build (the cluster's in `build/cluster-tree`,
   signed off with `-D cluster_build=build/cluster-tree`, built by the
-  committed flow). The cluster's DRC covers 478 windows and takes hours.
+  committed flow). The cluster's run takes about 2.5 hours, most of it DRC.
 - The late change (`rev_b`, oldest-message-first bank arbiters) is not
   started.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
