@@ -26,3 +26,17 @@ proc router_edit_finish {} {
 proc router_hold_pad {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -verbose
 }
+
+# Power of one instance for the drop analysis, in place of the computed one
+proc router_inst_power {inst_name watts} {
+  set_pdnsim_inst_power -inst $inst_name -power $watts
+}
+
+# Setup repair on a routed design: sizing and threshold swaps first, then
+# buffers and cell moves where those are not enough; the clock tree stays
+proc router_setup_size {margin} {
+  repair_timing -setup -setup_margin $margin -sequence {size vt_swap} -verbose
+}
+proc router_setup_repair {margin} {
+  repair_timing -setup -setup_margin $margin -verbose
+}
