@@ -20,10 +20,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* D
 # Floorplan
 # Two rows of four partitions over a south strip for the port buffers, with
 # the logic band along the north edge. The die follows the abstract's size.
+# The band is 36 um and the south strip 10 um: with 32 and 14 um and the
+# denser grid the routed top missed setup by 40.6 ps in the merges'
+# comparators and the ECO stage's repair left 13.0 ps, while the south strip
+# held 4% of its area in cells (cluster-route-05).
 export CLUSTER_CHANNEL_X = 10
 export CLUSTER_CHANNEL_Y = 12
-export CLUSTER_SOUTH = 14
-export CLUSTER_BAND = 32
+export CLUSTER_SOUTH = 10
+export CLUSTER_BAND = 36
 export CORE_MARGIN = 1.08
 CLUSTER_SIZE = python3 $(FLOW_DIR)/mdd_cluster/cluster_size.py --lef $(PARTITION_LEF) \
   --channel-x $(CLUSTER_CHANNEL_X) --channel-y $(CLUSTER_CHANNEL_Y) \

@@ -28,17 +28,76 @@ set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
-# A buffer placed at x, y um, driven from net in; returns its output net
-proc trunk_buffer {name master x y in} {
+# Puts inst on the row and site nearest to x, y um and fixes it there.
+# The legalizer then moves the cells around it, not the trunk: in the row
+# channel, full of the long wires' repeaters, it had moved the north row's
+# pin buffers by up to 66 um and made their pins 40 ps late.
+proc fix_on_row {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set want_x [expr {round($x * $dbu)}]
+  set want_y [expr {round($y * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$want_x < [$box xMin] || $want_x > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $want_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row under [$inst getName] at $x $y"
+  }
+  set box [$best getBBox]
+  set site_width [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set column [expr {round(double($want_x - [$box xMin]) / $site_width)}]
+  set last_column [expr {([$box xMax] - [$box xMin] - $width) / $site_width}]
+  set column [expr {max(0, min($column, $last_column))}]
+
+  # Fixed cells on that row, such as taps and the other trunk buffers
+  set taken {}
+  set row_y [$box yMin]
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED COVER} || [[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] <= $row_y && [$other_box yMax] > $row_y} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  for {set step 0} {$step < 400} {incr step} {
+    set try [expr {$column + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+    if {$try < 0 || $try > $last_column} continue
+    set left [expr {[$box xMin] + $try * $site_width}]
+    set right [expr {$left + $width}]
+    set free 1
+    foreach span $taken {
+      if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} break
+  }
+  if {!$free} {
+    error "no free site for [$inst getName] near $x $y"
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+}
+
+# A buffer fixed at x, y um, driven from net in; returns its output net
+proc trunk_buffer {name master x y in} {
+  set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_out]
   $out setSigType CLOCK
   [$inst findITerm A] connect $in
   [$inst findITerm Y] connect $out
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
+  fix_on_row $inst $x $y
   return $out
 }
 
