@@ -32,6 +32,7 @@ set buffer_cell BUFx6f_ASAP7_75t_L
 if {[info exists ::env(ECO_BUFFER)]} {
   set buffer_cell $::env(ECO_BUFFER)
 }
+set clock_buffer_cell BUFx16f_ASAP7_75t_SL
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set report [open $::env(ECO_REPORT) w]
 proc note {text} {
@@ -185,8 +186,12 @@ report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > [file jo
 
 # Nets to buffer
 # A net qualifies where a pin's slew at SS comes within the margin of its
-# limit. Clock nets, nets of ports and nets held dont_touch (the scan enable
-# tree, the port buffers' nets) are left as they are and reported.
+# limit. Nets of ports and nets held dont_touch (the scan enable tree, the
+# port buffers' nets, the partitions' clock trunk) are left as they are and
+# reported. A clock net gets a clock buffer midway: on cluster-route-05 the
+# ring clock's 160 um wire up the column channel reached 262.5 ps of slew at
+# the next tree buffer, which then took 125 ps and left the ring node's flops
+# 101 ps after the partitions' ring sinks.
 set chosen [dict create]
 dict for {pin check} [slew_checks 2000] {
   lassign $check limit slew
@@ -202,8 +207,8 @@ dict for {pin check} [slew_checks 2000] {
     fail "net $name of $pin not in the database"
     continue
   }
-  if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} {
-    note "  left: $name (clock, port or dont_touch), $pin [format %.1f $slew] ps"
+  if {[$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} {
+    note "  left: $name (port or dont_touch), $pin [format %.1f $slew] ps"
     continue
   }
   if {![dict exists $chosen $name] || [lindex [dict get $chosen $name] 0] < $slew} {
@@ -233,8 +238,17 @@ dict for {name entry} $chosen {
   } else {
     set location [midway_location $driver $worst_pin]
   }
-  set inst [insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -location $location \
-    -buffer_name eco_slew -net_name eco_slew]
+  set cell $buffer_cell
+  set prefix eco_slew
+  if {[$db_net getSigType] eq "CLOCK"} {
+    set cell $clock_buffer_cell
+    set prefix eco_clock_slew
+  }
+  set inst [insert_buffer -net [get_nets $name] -buffer_cell $cell -location $location \
+    -buffer_name $prefix -net_name $prefix]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]] setSigType CLOCK
+  }
   incr count
   note "  buffer [get_full_name $inst] on $name at {[format "%.2f %.2f" {*}$location]}, driver [[$driver getInst] getName]/[[$driver getMTerm] getName], [format %.1f $slew] ps at $worst_pin"
 }
