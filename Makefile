@@ -73,7 +73,7 @@ layouts:
 	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster eco-mdd_cluster finish-mdd_cluster
 
 # What the sign-off does not measure
-own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat \
+own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat flat-ir \
   utilization vt-mix
 
 vt-mix:

@@ -118,6 +118,40 @@ utilization:
 	  --def $(FLAT_TOP_DEF) $(if $(UTILIZATION_RANGE),--range $(UTILIZATION_RANGE)) || status=1; \
 	exit $$status
 
+# Static IR drop of the whole cluster, partitions flattened in, against the
+# specification's limit for the sum of both levels. The power tables are the
+# sign-off runs' (typical corner, 0.7 V).
+FLAT_IR_LIMIT ?= 2.5
+FLAT_IR_VOLTS ?= 0.7
+FLAT_TOP_POWER ?= $(SIGNOFF_OUT)/mdd_cluster/power/instances.tsv
+FLAT_PARTITION_POWER ?= $(SIGNOFF_OUT)/mdd_decoder/power/instances.tsv
+FLAT_IR_CONFIG ?= signoff/mdd_cluster.toml
+FLAT_IR_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: flat-ir flat-ir-inputs
+flat-ir: flat-ir-VDD flat-ir-VSS
+
+flat-ir-inputs:
+	mkdir -p $(FLAT_BUILD)/ir
+	python3 scripts/flat_ir.py --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PARTITION_DEF) \
+	  --top-power $(FLAT_TOP_POWER) --partition-power $(FLAT_PARTITION_POWER) \
+	  --partition-limits signoff/mdd_decoder.limits.toml --top-config $(FLAT_IR_CONFIG) \
+	  --setrc $(ASAP7_DIR)/setRC.tcl --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --out $(FLAT_BUILD)/ir
+
+flat-ir-VDD flat-ir-VSS: flat-ir-%: flat-ir-inputs
+	@FLAT_IR_NET=$* FLAT_IR_LIMIT=$(FLAT_IR_LIMIT) FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) \
+	FLAT_IR_INPUTS=$(abspath $(FLAT_BUILD))/ir FLAT_IR_REPORT_DIR=$(abspath $(FLAT_BUILD))/ir \
+	FLAT_IR_LEFS="$(FLAT_IR_LEFS)" \
+	  $(call pnr-script,scripts/flat_ir.tcl,$(FLAT_BUILD)/flat_ir_$*.log); \
+	  status=$$?; log=$(FLAT_BUILD)/flat_ir_$*.log; \
+	  grep -E '^(Error|\[ERROR|FAIL|loads|worst|Worstcase|Percentage)' $$log; \
+	  verdict=$$(grep '^flat IR ' $$log); echo "$${verdict:-flat IR $*: FAIL no verdict}"; \
+	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q ': PASS '
+
 # The value of a variable, for the failing cases
 flat-print-%:
 	@echo $($*)

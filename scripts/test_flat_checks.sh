@@ -86,6 +86,21 @@ fi
 run utilization_no_def fail "utilization mdd_decoder: FAIL .*missing" utilization \
   FLAT_PARTITION_DEF="$build/missing.def" "$@"
 
+# Flat IR drop
+# A tight limit must fail, and so must a power table that names a cell the
+# layout does not hold.
+run ir_tight fail "flat IR VDD: FAIL [0-9.]+% .* against 0.01%" flat-ir-VDD FLAT_IR_LIMIT=0.01 "$@"
+top_power=$(value FLAT_TOP_POWER "$@")
+if [ -f "$top_power" ]; then
+  cp "$top_power" "$build/power.tsv"
+  printf 'no_such_cell\tBUFx2_ASAP7_75t_L\t0.001\t0.0\t0.0\t0.001\n' >> "$build/power.tsv"
+  run ir_unknown_cell fail "FAIL flat IR VDD: 1 instances with power are not in the layout" flat-ir-VDD \
+    FLAT_TOP_POWER="$build/power.tsv" "$@"
+else
+  echo "WRONG ir_unknown_cell: no power table at '$top_power'"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "test-flat-checks: FAIL, $failures cases went the wrong way"
   exit 1
