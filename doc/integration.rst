@@ -29,9 +29,9 @@ of each core cycle belong to the order-book block, counted from the mean
 clock arrival at the cluster's port registers. The order-book block and the
 trigger block share one-cycle paths on ``clk_core`` with the cluster and must
 balance their trees to the same insertion delay (at most 595 ps from the
-cluster's clock pin). On the layout of run cluster-route-04 the cluster's
-``clk_core`` sinks lie 485.4 to 549.7 ps after its clock pin at SS and 325.0
-to 387.1 ps at FF (mean 514.5 and 352.9 ps), measured flat to every flop and
+cluster's clock pin). On the layout of run cluster-route-05 the cluster's
+``clk_core`` sinks lie 514.8 to 574.6 ps after its clock pin at SS and 343.6
+to 400.3 ps at FF (mean 544.7 and 373.7 ps), measured flat to every flop and
 SRAM.
 
 Start-up

@@ -149,6 +149,26 @@ Overflow counts routing tracks over the real capacity at global route.
      - +7.8 in the ECO stage; +6.2 at sign-off
      - 0 router violations (route and ECO)
      - partitions' own clock trunk; flow's clock report 527.6 ps / 38.1 ps at SS
+   * - cluster-route-05, trial of the grid on the 32 um band
+     - (work tree before e397783)
+     - cluster
+     - routed; ECO stage failed on setup (kept in ``build/cluster-grid``)
+     - 16,661 synthesized
+     - -67.9 routed; -40.6 with fixed trunk buffers; -13.0 after the ECO stage's setup repair
+     - -599.8 before the setup repair
+     - +6.7 in the ECO stage
+     - 0 router violations
+     - M6 and M7 0.608 um at 2.7 um; sign-off model of the grid 1.22% / 1.13% on the floorplan
+   * - cluster-route-05
+     - 20684fa
+     - cluster
+     - GDS after the ECO stage, full sign-off (signoff-03): SIGNOFF OPEN, ir pending
+     - 16,661 synthesized, 32,335 placed
+     - +25.2 routed, +26.5 after the ECO stage; +10.9 at sign-off
+     - 0
+     - +7.3 in the ECO stage; +6.3 at sign-off
+     - 0 router violations (route and ECO)
+     - die 535.68 x 559.44 um, 36 um band; IR 1.53% / 1.55% (top), flat 0.82% / 2.08%
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 
