@@ -17,8 +17,47 @@ proc router_extract {rules {exact 0}} {
 proc router_edit_begin {} {
   follow_edits
 }
-proc router_edit_finish {} {
-  return [follow_edits -detailed]
+proc router_edit_finish {{drc_report ""}} {
+  if {$drc_report eq ""} {
+    return [follow_edits -detailed]
+  }
+  return [follow_edits -detailed -route_args [list -output_drc $drc_report]]
+}
+
+# Detailed routing of the nets whose wires were taken out after an edit,
+# with every other wire loaded; writes the violations left to drc_report
+# and returns their count
+proc router_reroute {drc_report} {
+  detailed_route -output_drc $drc_report -verbose 1
+  return [router_violation_count $drc_report]
+}
+
+# Violations in a report of the detailed router: one entry a violation, each
+# with its bounding box
+proc router_violation_count {drc_report} {
+  set count 0
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*bbox\s*=} $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Bounding boxes (um) of the violations in a report of the detailed router
+proc router_violation_boxes {drc_report} {
+  set boxes {}
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+      $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
 }
 
 # Hold padding of the ends under the margin alone, with no other cell moved
