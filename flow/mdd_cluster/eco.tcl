@@ -217,6 +217,48 @@ dict for {pin check} [slew_checks 2000] {
 }
 note "Nets within $margin% of the slew limit at SS: [dict size $chosen]"
 
+# Signal nets with a global-route guide, or a pin, within margin um of one
+# of the boxes (um)
+proc nets_near_boxes {boxes margin} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[rect_near [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $boxes $margin]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok && [rect_near $x $y $x $y $boxes $margin]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+# Whether a rectangle (database units) comes within margin um of a box (um)
+proc rect_near {xmin ymin xmax ymax boxes margin} {
+  set dbu $::dbu
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$xmax >= ($x0 - $margin) * $dbu && $xmin <= ($x1 + $margin) * $dbu &&
+        $ymax >= ($y0 - $margin) * $dbu && $ymin <= ($y1 + $margin) * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The edit
 router_edit_begin
 set count 0
@@ -302,10 +344,43 @@ if {$hold_before < $hold_margin} {
   note "  hold WNS after repair (before routing) [format %.1f [sta::worst_slack -min]] ps"
 }
 global_connect
-set result [router_edit_finish]
+set drc_report [file rootname $::env(ECO_REPORT)]_route_drc.rpt
+set result [router_edit_finish $drc_report]
 note "Placed and routed the edit: $result"
-if {[dict exists $result violations] && [dict get $result violations] > 0} {
-  fail "router violations after the edit: [dict get $result violations]"
+if {![dict exists $result violations]} {
+  fail "the edit's routing gave no violation count"
+} elseif {[dict get $result violations] > 0} {
+  # Clean-up rounds
+  # The edit's routing can leave a knot where the new wires meet old ones
+  # under the dense M6 and M7 straps (one V6 cut spacing on the first build
+  # with straps on a 2.16 um pitch). Each round takes out the wires of every
+  # signal net with a guide or a pin within 2 um of a violation and routes
+  # them again, with all other wires loaded.
+  set violations [dict get $result violations]
+  set boxes [router_violation_boxes $drc_report]
+  if {[llength $boxes] != $violations} {
+    fail "the routing report lists [llength $boxes] violations, the router counted $violations"
+  }
+  for {set round 1} {$round <= 3 && $violations > 0 && !$failures} {incr round} {
+    set nets [nets_near_boxes $boxes 2.0]
+    note "Clean-up round $round: $violations violations, wires of [llength $nets] nets taken out"
+    if {![llength $nets]} {
+      fail "no net found near the violations"
+      break
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set violations [router_reroute $drc_report]
+    set boxes [router_violation_boxes $drc_report]
+    note "  violations after the round: $violations"
+  }
+  if {$violations > 0} {
+    fail "router violations after the edit and its clean-up: $violations"
+  }
 }
 filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
 global_connect
