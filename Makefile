@@ -6,7 +6,7 @@ DECODER_BUILD ?= build/mdd_decoder
 PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
 .PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
-  model picture clean signoff layouts own-checks
+  model picture clean signoff layouts partition-layout cluster-layout own-checks
 
 all: test
 
@@ -54,22 +54,34 @@ early-cluster: flow-decoder
 
 # Both levels from a clean checkout to GDS, the sign-off of each level (the
 # partition first, since the cluster's levels check reads its run), then the
-# project's own checks on the signed-off layouts. A failing step does not
-# stop the later ones, but fails the target.
-SIGNOFF_JOBS ?= 8
+# project's own checks on the signed-off layouts. The partition's sign-off
+# runs beside the cluster's layout, on the cores that the layout leaves. A
+# failing step does not stop the later ones, but fails the target.
+SIGNOFF_JOBS ?= 14
+PARTITION_SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) layouts
+	$(MAKE) partition-layout
 	@status=0; \
-	$(SIGNOFF) run signoff/mdd_decoder.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/mdd_cluster.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/mdd_decoder.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff-mdd_decoder.log 2>&1 & partition=$$!; \
+	$(MAKE) cluster-layout || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 build/signoff-mdd_decoder.log; \
+	$(SIGNOFF) run signoff/mdd_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-layouts:
+layouts: partition-layout
+	$(MAKE) cluster-layout
+
+partition-layout:
 	$(MAKE) synth-mdd_decoder place-mdd_decoder route-mdd_decoder finish-mdd_decoder
 	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder
 	$(MAKE) views-mdd_cluster
+
+cluster-layout:
 	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster eco-mdd_cluster finish-mdd_cluster
 
 # What the sign-off does not measure
