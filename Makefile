@@ -83,6 +83,7 @@ partition-layout:
 
 cluster-layout:
 	$(MAKE) synth-mdd_cluster place-mdd_cluster route-mdd_cluster eco-mdd_cluster finish-mdd_cluster
+	$(MAKE) signoff-parasitics-mdd_cluster eco-signoff-mdd_cluster finish-mdd_cluster
 
 # What the sign-off does not measure
 own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat flat-ir \

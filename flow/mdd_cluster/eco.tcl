@@ -21,8 +21,9 @@
 # Environment: ECO_IN and ECO_OUT (databases), ECO_SDC, ECO_SLOW and ECO_FAST
 # (Liberty lists, the partition's view last), PLATFORM_DIR, ECO_REPORT (a
 # report file), ECO_SLEW_MARGIN (percent, default 25), ECO_HOLD_MARGIN (ps,
-# default 5), ECO_SETUP_MARGIN (ps, default 10) and ECO_BUFFER (the buffer
-# cell).
+# default 5), ECO_SETUP_MARGIN (ps, default 10), ECO_BUFFER (the buffer
+# cell), and ECO_SPEF_SLOW and ECO_SPEF_FAST (a sign-off run's parasitics of
+# ECO_IN, for the round after that run; see below).
 
 set margin 25.0
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
@@ -65,6 +66,32 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ROUTER_STEPS)
 proc extract {} {
   router_extract $::rules 1
+}
+
+# Sign-off's parasitics
+# With ECO_SPEF_SLOW and ECO_SPEF_FAST, the figures before the edit come from
+# the SPEF files that a sign-off run extracted from this routed database, in
+# place of this stage's own extraction. On cluster-route-06 the two agreed in
+# each long net's total resistance and capacitance (3.52 kohm and 53.8 fF
+# against 3.52 kohm and 52.3 fF on a 262 um net from the south strip to the
+# band), but sign-off's file lumps a straight wire into one resistor with
+# its couplings at one end, which reads its far-end slew at 369.9 ps where
+# this stage's distributed network reads 224.7 ps; six such pins broke the
+# 320 ps limit at sign-off and passed here. The figures after the edit come
+# from this stage's own extraction, since the edited nets are not in the
+# files.
+proc extract_before {} {
+  if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
+    foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+      if {![file exists $::env($variable)]} {
+        error "no sign-off parasitics at $::env($variable)"
+      }
+      read_spef -corner $corner $::env($variable)
+    }
+    note "Parasitics before the edit: sign-off's $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
+  } else {
+    extract
+  }
 }
 
 # Slew checks at SS, as a dict of pin name -> {limit slew}, from the timer's
@@ -179,7 +206,7 @@ proc midway_location {driver worst_pin} {
   return [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
 }
 
-extract
+extract_before
 set before [summary "Before the ECO"]
 report_checks -path_delay min -group_path_count 10 -format end > [file join [file dirname $::env(ECO_REPORT)] eco_hold_before.rpt]
 report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > [file join [file dirname $::env(ECO_REPORT)] eco_hold_path_before.rpt]
