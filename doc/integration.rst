@@ -85,7 +85,7 @@ Power
      - 3 mW each
 
 A partition's macros take 28 mW. The partition's supply pins are its M5
-straps; the cluster straps them from M6 every 2.7 um and feeds M6 from M7.
+straps; the cluster straps them from M6 every 2.16 um and feeds M6 from M7.
 The static IR-drop limit of 2.5% per rail is shared 1.0% to the partition
 and 1.5% to the cluster. A cluster that places the partition under another
 grid must meet its M5 pins at least as densely, because the partition's

@@ -566,10 +566,10 @@ The chip feeds the cluster from its bump array above M7. The VDD bumps and
 the VSS bumps each stand on a 50 um pitch, and the VSS array is offset from
 the VDD array by 25 um in both directions, so the two nets alternate. Each
 bump lands under a pad of about 16 um on the M7 straps of its own net, about
-six of them at the top's strap pitch of 2.7 um. The partitions take their
-supply from the top's M6 straps, which cross every partition and connect to
-its M5 supply pins. For the IR-drop analysis each strap under a pad counts as
-fed at three points, 6 um apart along the strap.
+seven or eight of them at the top's strap pitch of 2.16 um. The partitions
+take their supply from the top's M6 straps, which cross every partition and
+connect to its M5 supply pins. For the IR-drop analysis each strap under a
+pad counts as fed at three points, 6 um apart along the strap.
 
 Sign-off judges each level's share on its own: the partition fed along its M5
 pins, and the top with each partition drawn as one load at its pins. The sum
