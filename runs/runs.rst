@@ -169,6 +169,26 @@ Overflow counts routing tracks over the real capacity at global route.
      - +7.3 in the ECO stage; +6.3 at sign-off
      - 0 router violations (route and ECO)
      - die 535.68 x 559.44 um, 36 um band; IR 1.53% / 1.55% (top), flat 0.82% / 2.08%
+   * - cluster-route-06, first ECO round only
+     - 475f51b (fresh clone)
+     - cluster
+     - GDS; full sign-off stopped after 35 min on 6 slew pins (369.9 ps) and setup -11.1 ps at SS
+     - 16,661 synthesized
+     - -9.4 routed, +10.4 after the ECO stage; -11.1 at sign-off
+     - 0
+     - +5.1 in the ECO stage
+     - 1 V6 violation after the main route, routed again in the ECO stage
+     - M6 and M7 0.608 um at 2.16 um
+   * - cluster-route-06
+     - 1b79135 (same clone)
+     - cluster
+     - GDS after two ECO rounds, full sign-off (signoff-04): SIGNOFF PASS, 28 checks
+     - 16,661 synthesized
+     - +9.9 on sign-off's parasitics after the second round; +9.9 at sign-off
+     - 0
+     - +7.1 in the ECO stage; +5.3 at sign-off
+     - 0 router violations left
+     - IR 0.91% / 1.26% (top); 658.1 mW
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 

@@ -3,19 +3,19 @@ mdd_cluster,bench_backlog_cycles,21.34
 mdd_cluster,bench_cycles,7467
 mdd_cluster,bench_engines,3
 mdd_cluster,bench_message_cycles,8
-mdd_cluster,cell_area_um2,6182.21
+mdd_cluster,cell_area_um2,6060.15
 mdd_cluster,core_area_um2,297320
 mdd_cluster,die_area_um2,299681
 mdd_cluster,excepted_endpoints,1134
 mdd_cluster,exceptions,21
-mdd_cluster,hold_slack_ns,0.0063
+mdd_cluster,hold_slack_ns,0.005333
 mdd_cluster,max_delays_ns,13.4133
 mdd_cluster,period_ns,0.853333
-mdd_cluster,power_mw,657.596
-mdd_cluster,setup_slack_ns,0.010897
+mdd_cluster,power_mw,658.069
+mdd_cluster,setup_slack_ns,0.009914
 mdd_cluster,synth_cells,16661
-mdd_cluster,timed_endpoints,39164
-mdd_cluster,wire_length_um,860985
+mdd_cluster,timed_endpoints,39184
+mdd_cluster,wire_length_um,867952
 mdd_decoder,bench_backlog_cycles,21.34
 mdd_decoder,bench_cycles,7467
 mdd_decoder,bench_engines,3
