@@ -29,10 +29,11 @@ of each core cycle belong to the order-book block, counted from the mean
 clock arrival at the cluster's port registers. The order-book block and the
 trigger block share one-cycle paths on ``clk_core`` with the cluster and must
 balance their trees to the same insertion delay (at most 595 ps from the
-cluster's clock pin). On the layout of run cluster-route-05 the cluster's
-``clk_core`` sinks lie 514.8 to 574.6 ps after its clock pin at SS and 343.6
-to 400.3 ps at FF (mean 544.7 and 373.7 ps), measured flat to every flop and
+cluster's clock pin). On the layout of run cluster-route-06 the cluster's
+``clk_core`` sinks lie 515.1 to 568.1 ps after its clock pin at SS and 345.4
+to 395.9 ps at FF (mean 541.5 and 370.6 ps), measured flat to every flop and
 SRAM.
+
 
 Start-up
 --------

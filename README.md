@@ -11,39 +11,45 @@ read a key an older one wrote later, and retires 190-bit records in order.
 
 ![Cluster after routing: eight partitions, the top's M6 and M7 wiring](doc/images/mdd_cluster_routed.png)
 
-The design is **not signed off**. The partition `mdd_decoder` (revision
-`rev_a`) is routed to GDS with hand-off views, and its full sign-off run
-ends SIGNOFF PASS. The cluster is routed to GDS on M1 to M7 on a rebuilt
-power grid, and its full sign-off run ends SIGNOFF OPEN with 27 checks passing; the static
-IR drop at the top (1.53% and 1.55% against its 1.5% share, from 3.49% and
-4.08%) is the one item listed in `signoff/pending`; see Status.
+Both levels are signed off by the project's sign-off command on layouts
+built from a fresh clone: the partition `mdd_decoder` (revision `rev_a`),
+routed to GDS with hand-off views, ends SIGNOFF PASS (28 checks), and the
+cluster, routed to GDS on M1 to M7 with its eight partitions, ends SIGNOFF
+PASS (28 checks) on cluster-route-06; `signoff/pending` is empty. The
+project's own checks pass but for one: the partition's own clock tree
+reaches 311.6 ps at SS against the 310 ps share that the Specification gives
+it (the flat sum passes). `make signoff` ran from the clean checkout through
+both layouts and the partition's sign-off; the cluster's part was finished
+by hand after two fixes. The late change (`rev_b`) is not started. See
+Status.
 
 ## Targets and results
 
-The partition's figures come from its sixth layout (run partition-09, flow
-of commit a8cc43d) and its full `signoff run` (`runs/signoff-02.rst`); the
-cluster's from cluster-route-05 (flow of commit 20684fa, built into
-`build/cluster-ring`) and its full `signoff run` (`runs/signoff-03.rst`);
-own-check figures from `runs/own-checks-03.rst`; the bench figures from the
-bench at d5d161a.
+The partition's figures come from its full `signoff run` on a fresh clone at
+475f51b (`runs/signoff-04.rst`; the partition's flow is unchanged since its
+sixth layout, partition-09, and all its recorded figures came out the same);
+the cluster's from cluster-route-06 (the flow of commit 1b79135, in the same
+clone; `runs/cluster-route-06.rst`) and its full `signoff run`
+(`runs/signoff-04.rst`); own-check figures from `runs/own-checks-04.rst`;
+the bench figures from the bench at d5d161a.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +19.9 ps at SS; cluster: +10.9 ps; flat register-to-register +12.6 ps | sign-off, own checks |
-| Hold at FF, uncertainty 8 ps | partition: +7.1 ps; cluster: +6.3 ps; flat register-to-register +7.1 ps | sign-off, own checks |
-| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 574.6 ps and 59.7 ps at SS, 400.3 ps and 56.8 ps at FF (140,255 flops, 72 SRAMs); top part 243.7 to 264.3 ps, over its 250 ps share; partition alone 311.6 ps, 1.6 ps over its 310 ps share | own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +19.9 ps at SS; cluster: +9.9 ps; flat register-to-register +5.6 ps | sign-off, own checks |
+| Hold at FF, uncertainty 8 ps | partition: +7.1 ps; cluster: +5.3 ps; flat register-to-register +7.1 ps | sign-off, own checks |
+| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 568.1 ps and 53.0 ps at SS, 395.9 ps and 50.4 ps at FF (140,255 flops, 72 SRAMs); top part 242.2 to 259.9 ps, over its 250 ps share (reported); partition alone 311.6 ps, 1.6 ps over its 310 ps share (**missed**) | own checks |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,754 synthesized (the size check allows 78,000) | sign-off |
-| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 32,335 placed with buffers | sign-off |
+| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,781 placed with buffers | sign-off |
 | Partition 1:2 | 125.9 x 249.6 um, 59.9% of the core in cells and macros | sign-off, own checks |
-| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.4 um | cluster-route-05 |
-| Partition layers M1 to M5, cluster to M7 | routed within them at both levels, no router violation | sign-off |
-| SLVT at most 32% of cells | partition 3.5%, cluster top 13.5% | own checks |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 1.53% (VDD) and 1.55% (VSS): **missed**, listed in `signoff/pending` | sign-off |
-| Static IR drop at most 2.5% per rail, both levels | 0.82% (VDD) and 2.08% (VSS), every cell of both levels at its place | own check (flat) |
-| Slew and capacitance limits | both levels pass at every corner (the cluster after its ECO stage) | sign-off |
-| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 1,721,143 markers of the 15 rules that stock blocks break too are not judged) | sign-off |
+| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.4 um | cluster-route-06 |
+| Partition layers M1 to M5, cluster to M7 | routed within them at both levels, no router violation left (the cluster's ECO stage routed one V6 violation of its main route again) | sign-off |
+| SLVT at most 32% of cells | partition 3.5%, cluster top 7.9% | own checks |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 0.91% (VDD) and 1.26% (VSS) | sign-off |
+| Static IR drop at most 2.5% per rail, both levels | 0.67% (VDD) and 1.61% (VSS), every cell of both levels at its place | own check (flat) |
+| Slew and capacitance limits | both levels pass at every corner (the cluster after its two ECO rounds) | sign-off |
+| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 2,400,918 markers of the 15 rules that stock blocks break too are not judged) | sign-off |
 | Scan: every chain shifts | 10 of 10 partition chains, 13 of 13 cluster chains | own checks |
 | Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.8%; mutants 27 of 30 and 17 of 20 (control) in both the partition's and the cluster's draws | sign-off, CI |
 
@@ -65,42 +71,40 @@ written in a session of its own from an SDC without the driving cells) and
 its full sign-off (SIGNOFF PASS); the cluster from RTL to GDS on the
 partition's views, with the partitions' clock pins on a trunk of their own
 whose buffers are fixed on their rows, a grid of 0.608 um M6 and M7 straps
-on a 2.7 um pitch fed at the specification's bumps, and an ECO stage on the
-routed database that buffers slew (clock nets too), repairs setup, pads
-hold and fails on any miss left; its full sign-off with every check but the
-IR drop passing (SIGNOFF OPEN, 27 passed, 107 minutes); the own checks (scan shift, flat
-timing, flat clock, flat IR drop of both levels, utilization, Vt mix) and
-the reset check on the sign-off runs' files. Earlier: both levels rebuilt
-from an empty build folder in a fresh clone at 398e8ee by `make layouts` to
-the same DEF and netlist as this machine's build, byte for byte, and
-`.ci/run` from a fresh clone with an empty HOME passed at f6c0eae; neither
-was repeated on the present flow.
+on a 2.16 um pitch fed at the specification's bumps, and an ECO stage on
+the routed database in two rounds (the first on its own extraction, the
+second on the sign-off command's parasitics of the finished layout) that
+buffers slew (clock nets too), repairs setup, pads hold, routes the nets
+around a router violation again and fails on any miss left; its full sign-off (SIGNOFF PASS, 28 checks, 121 minutes), with static IR drop at the top at 0.91% (VDD) and 1.26% (VSS);
+the own checks (scan shift, flat timing, flat clock, flat IR drop of both
+levels, utilization, Vt mix) and the reset check on the sign-off runs'
+files. `make signoff` ran from a fresh clone at 475f51b through both
+layouts and the partition's sign-off; the cluster's part was finished in
+the same clone by hand with the same commands after two fixes (the stale
+IR row of `signoff/pending`, and the ECO's second round), as
+`runs/signoff-04.rst` tells. The cluster's final DEF and netlist of the
+first round came out byte for byte the same in that clone and in a second
+build of the same commit. `.ci/run` passed from a fresh clone at e6c3a1d
+with an empty HOME (31 minutes).
 
 Open, with the reason:
 
-- Cluster IR drop at the top: the full sign-off reads 1.53% (VDD) and 1.55%
-  (VSS) against the top's 1.5% share on cluster-route-05, worst at the
-  south row's partitions. The top grid was rebuilt for it: M6 and M7
-  straps at 0.608 um, the widest that the rules allow, on a 2.7 um pitch
-  (from 0.288 um at 5.4 um and 0.544 um at 10.8 um), which took the drop
-  from 3.49% and 4.08%. The check draws each partition's 81 mW at the ends
-  and the centre of its M5 pin shapes; the project's flat run, with every
-  cell of both levels at its place, reads 0.82% (VDD) and 2.08% (VSS)
-  against the 2.5% of both levels together. Its worst VSS point lies at the
-  die's west edge, where the VSS bumps begin 50 um in, and there the top's
-  part of VSS is about 1.85%, so the share is missed in that model too. The
-  next step is the feed of the die's edges (runs/cluster-route-05.rst).
 - Clock shares: the partition's tree alone reaches 311.6 ps at SS against
   its 310 ps share (1.6 ps over), so `make own-checks` fails on that item;
-  the top's part now reaches 264.3 ps at the partitions' pins (reported
-  against its 250 ps share, not judged). The flat sum (574.6 ps) keeps
-  20.4 ps to its 595 ps limit.
-- `make signoff` has not been run end to end in one go, and `make layouts`
-  at the present flow has not been run from a fresh clone: the cluster
-  that was signed off was built into `build/cluster-ring` from the same
-  netlist by the committed flow (floorplan onwards, then the ECO stage and
-  the finish), and signed off with `-D cluster_build=build/cluster-ring`.
-  The cluster's sign-off takes about 2.5 hours, most of it DRC.
+  the top's part reaches 259.9 ps at the partitions' pins (reported
+  against its 250 ps share, not judged). The flat sum (568.1 ps) keeps
+  26.9 ps to its 595 ps limit. Closing the partition's share needs a
+  partition rebuild and both sign-offs again, which did not fit this pass.
+- The flat timing report's port paths, reported and not judged, read
+  -18.2 ps of hold at FF and -7.5 ps of setup at SS, because flat the port
+  budgets count from the mean arrival over all sinks, the partitions'
+  flops included, about 60 ps after the top's port registers; the cluster's
+  sign-off passes the same ports against its own reference
+  (`runs/own-checks-04.rst`).
+- `make signoff` has not yet run from a clean checkout to the end in one
+  go at the present flow: the run of record was finished by hand after
+  two fixes (see above). A run from a fresh clone at the present commit
+  takes about four hours on this machine.
 - Size: the partition is 2.7 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
@@ -139,12 +143,13 @@ and rumur.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: `.ci/run` calls it |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level, then the own checks (several hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level, then the own checks (about four hours on 15 cores) |
 | `make layouts` | Both levels to GDS, with the partition's views for the cluster |
 | `make own-checks` | Scan shift, reset check, flat timing, flat clock, flat IR drop, utilization and Vt mix on the signed-off layouts |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 | `make -f Makefile.flow finish-mdd_decoder` | Partition to GDS (about eight minutes on eight threads) |
-| `make -f Makefile.flow eco-mdd_cluster` | The ECO stage on the routed cluster (under a minute) |
+| `make -f Makefile.flow eco-mdd_cluster` | The ECO stage's first round on the routed cluster (under a minute) |
+| `make -f Makefile.flow signoff-parasitics-mdd_cluster eco-signoff-mdd_cluster finish-mdd_cluster` | Its second round, on the sign-off command's parasitics of the finished cluster (about ten minutes; part of `make layouts`) |
 
 `build/` is a link to a folder outside the checkout on the build machine and
 starts empty in CI.
