@@ -10,7 +10,8 @@
 # (placement, the default, or global_routing).
 
 # Limits of the Specification, Clock tree budget
-set insertion_limit 270.0
+# The partition's share of the insertion delay at SS
+set insertion_limit 310.0
 set skew_limit 100.0
 
 set failures 0

@@ -39,6 +39,21 @@ proc driver_location {net} {
   error "clock net [$net getName] has no driver"
 }
 
+# Upper tree levels
+# The builder sizes every level as BUFx12. Above the leaves the stages drive
+# long wires, and BUFx16f there takes about 25 ps off the insertion delay at
+# SS with the skew unchanged (311.6 to 286.2 ps on the partition's sign-off
+# netlist and parasitics).
+set upper_levels 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  incr upper_levels
+}
+puts "Clock buffers above the leaves as BUFx16f: $upper_levels"
+
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name port_name
