@@ -25,6 +25,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Kept modules
+# SYNTH_KEEP_MODULES are built where they stand, with nothing optimised over
+# their ports, and written flat with their path in every gate's name, so that
+# an ECO finds their cells.
+set kept_modules [expr {[info exists env(SYNTH_KEEP_MODULES)] ? $env(SYNTH_KEEP_MODULES) : ""}]
+if {[llength $kept_modules]} {
+  set_keep_hierarchy -in_place {*}$kept_modules
+}
+
 # Design
 read_rtl -top $top {*}$rtl
 link_design $top
@@ -34,7 +43,11 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 
 # Results
-write_netlist $out_dir/$top.v
+if {[llength $kept_modules]} {
+  write_netlist -flat -paths $out_dir/$top.v
+} else {
+  write_netlist $out_dir/$top.v
+}
 report_cell_usage > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_wns > $out_dir/timing.rpt

@@ -31,9 +31,9 @@ SYNTH_LEFS := \
 # register can be swapped for SDFH after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*
 
-# gatesyn: $(call synth-command,TOP,OUT_DIR,SDC,RTL_FILES)
+# gatesyn: $(call synth-command,TOP,OUT_DIR,SDC,RTL_FILES[,KEPT_MODULES])
 synth-command = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(5)" \
   $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
 # laypnr under the stock make flow: $(call pnr-command,CONFIG,WORK_DIR,TARGETS)
