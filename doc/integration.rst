@@ -29,9 +29,9 @@ of each core cycle belong to the order-book block, counted from the mean
 clock arrival at the cluster's port registers. The order-book block and the
 trigger block share one-cycle paths on ``clk_core`` with the cluster and must
 balance their trees to the same insertion delay (at most 595 ps from the
-cluster's clock pin). On the layout of run cluster-route-06 the cluster's
-``clk_core`` sinks lie 515.1 to 568.1 ps after its clock pin at SS and 345.4
-to 395.9 ps at FF (mean 541.5 and 370.6 ps), measured flat to every flop and
+cluster's clock pin). On the layout of run cluster-route-07 the cluster's
+``clk_core`` sinks lie 459.1 to 539.8 ps after its clock pin at SS and 321.6
+to 387.7 ps at FF (mean 500.2 and 352.8 ps), measured flat to every flop and
 SRAM.
 
 

@@ -530,11 +530,14 @@ from the cluster pin to each partition's clock pin (south edge, centre),
 partitions' sinks, which left 55 ps of margin.
 
 The partition is 250 um tall rather than the 200 um of the plan, and its
-tree needs up to 310 ps at SS from the pin to its latest sink (273 to 310 ps,
+tree needed up to 310 ps at SS from the pin to its latest sink (273 to 310 ps,
 an SRAM clock pin last, run partition-08). The split is therefore 250 ps for
 the top to each partition's pin and 310 ps inside the partition at SS,
 which leaves 35 ps of margin. The sum is what the flat clock check judges,
-and the two shares are checked at each level as guides.
+and the two shares are checked at each level as guides. The tree's levels
+above the leaves are BUFx16f, because they drive long wires. That brought
+the partition's own tree to 243.1 to 281.3 ps at SS (run partition-10), from
+274.4 to 311.6 ps with BUFx12 at every level.
 Macro clock pins are on the same tree as the flops. The partition's trees
 run on M4 and M5 and the top's on M6 and M7.
 

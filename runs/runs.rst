@@ -189,6 +189,26 @@ Overflow counts routing tracks over the real capacity at global route.
      - +7.1 in the ECO stage; +5.3 at sign-off
      - 0 router violations left
      - IR 0.91% / 1.26% (top); 658.1 mW
+   * - partition-10, seventh layout
+     - 9b44799 (fresh clone, signoff-05)
+     - decoder, 3
+     - GDS, full sign-off (SIGNOFF PASS)
+     - 70,732 synthesized, 85,321 placed
+     - +29.1 at sign-off
+     - 0
+     - +7.6 at FF, sign-off
+     - 0 router violations
+     - clock buffers above the leaves as BUFx16f, ``clk_core`` 281.3 ps at SS; arbiters kept whole
+   * - cluster-route-07
+     - 9b44799 (same clone)
+     - cluster
+     - GDS after two ECO rounds, full sign-off (signoff-05): SIGNOFF PASS, 28 checks
+     - 16,669 synthesized
+     - +14.8 in the ECO stage; +24.3 at sign-off
+     - 0
+     - +5.9 in the ECO stage; +6.1 at sign-off
+     - 1 V6 violation after the main route, routed again in the ECO stage; 0 left
+     - IR 0.90% / 1.23% (top); 649.0 mW
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 

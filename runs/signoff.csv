@@ -3,34 +3,34 @@ mdd_cluster,bench_backlog_cycles,21.34
 mdd_cluster,bench_cycles,7467
 mdd_cluster,bench_engines,3
 mdd_cluster,bench_message_cycles,8
-mdd_cluster,cell_area_um2,6060.15
-mdd_cluster,core_area_um2,297320
-mdd_cluster,die_area_um2,299681
+mdd_cluster,cell_area_um2,6431.44
+mdd_cluster,core_area_um2,297200
+mdd_cluster,die_area_um2,299560
 mdd_cluster,excepted_endpoints,1134
 mdd_cluster,exceptions,21
-mdd_cluster,hold_slack_ns,0.005333
+mdd_cluster,hold_slack_ns,0.006119
 mdd_cluster,max_delays_ns,13.4133
 mdd_cluster,period_ns,0.853333
-mdd_cluster,power_mw,658.069
-mdd_cluster,setup_slack_ns,0.009914
+mdd_cluster,power_mw,648.988
+mdd_cluster,setup_slack_ns,0.024283
 mdd_cluster,synth_cells,16661
-mdd_cluster,timed_endpoints,39184
-mdd_cluster,wire_length_um,867952
+mdd_cluster,timed_endpoints,39586
+mdd_cluster,wire_length_um,919834
 mdd_decoder,bench_backlog_cycles,21.34
 mdd_decoder,bench_cycles,7467
 mdd_decoder,bench_engines,3
 mdd_decoder,bench_message_cycles,8
-mdd_decoder,cell_area_um2,13814.2
-mdd_decoder,core_area_um2,30596.9
-mdd_decoder,die_area_um2,31419.1
+mdd_decoder,cell_area_um2,13640.6
+mdd_decoder,core_area_um2,30583.6
+mdd_decoder,die_area_um2,31407.1
 mdd_decoder,engine_cycles_per_message,24
 mdd_decoder,excepted_endpoints,8233
 mdd_decoder,exceptions,23
-mdd_decoder,hold_slack_ns,0.007099
+mdd_decoder,hold_slack_ns,0.007591
 mdd_decoder,max_delays_ns,13.4133
 mdd_decoder,period_ns,0.853333
-mdd_decoder,power_mw,81.1355
-mdd_decoder,setup_slack_ns,0.019881
-mdd_decoder,synth_cells,70754
-mdd_decoder,timed_endpoints,71816
-mdd_decoder,wire_length_um,687564
+mdd_decoder,power_mw,79.9333
+mdd_decoder,setup_slack_ns,0.029118
+mdd_decoder,synth_cells,70732
+mdd_decoder,timed_endpoints,71802
+mdd_decoder,wire_length_um,665103

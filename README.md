@@ -11,47 +11,43 @@ read a key an older one wrote later, and retires 190-bit records in order.
 
 ![Cluster after routing: eight partitions, the top's M6 and M7 wiring](doc/images/mdd_cluster_routed.png)
 
-Both levels are signed off by the project's sign-off command on layouts
-built from a fresh clone: the partition `mdd_decoder` (revision `rev_a`),
-routed to GDS with hand-off views, ends SIGNOFF PASS (28 checks), and the
-cluster, routed to GDS on M1 to M7 with its eight partitions, ends SIGNOFF
-PASS (28 checks) on cluster-route-06; `signoff/pending` is empty. The
-project's own checks pass but for one: the partition's own clock tree
-reaches 311.6 ps at SS against the 310 ps share that the Specification gives
-it (the flat sum passes). `make signoff` ran from the clean checkout through
-both layouts and the partition's sign-off; the cluster's part was finished
-by hand after two fixes. The late change (`rev_b`) is not started. See
-Status.
+Both levels are signed off by the project's sign-off command, and
+`make signoff` ran from a fresh clone at 9b44799 to its end in one go
+(245 minutes, exit status 0): the partition `mdd_decoder` (revision
+`rev_a`), routed to GDS with hand-off views, ends SIGNOFF PASS (28 checks,
+run partition-10), and the cluster, routed to GDS on M1 to M7 with its eight
+partitions, ends SIGNOFF PASS (28 checks, run cluster-route-07);
+`signoff/pending` is empty. The project's own checks of that run all pass.
+The late change (`rev_b`) is not started. See Status.
 
 ## Targets and results
 
-The partition's figures come from its full `signoff run` on a fresh clone at
-475f51b (`runs/signoff-04.rst`; the partition's flow is unchanged since its
-sixth layout, partition-09, and all its recorded figures came out the same);
-the cluster's from cluster-route-06 (the flow of commit 1b79135, in the same
-clone; `runs/cluster-route-06.rst`) and its full `signoff run`
-(`runs/signoff-04.rst`); own-check figures from `runs/own-checks-04.rst`;
-the bench figures from the bench at d5d161a.
+All figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone at 9b44799 (`runs/signoff-05.rst`): the partition's layout and sign-off
+from run partition-10 (`runs/partition-10.rst`), the cluster's from
+cluster-route-07 (`runs/cluster-route-07.rst`) and its sign-off in the same
+run, own-check figures from `runs/own-checks-05.rst`, the bench figures from
+the bench at d5d161a.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +19.9 ps at SS; cluster: +9.9 ps; flat register-to-register +5.6 ps | sign-off, own checks |
-| Hold at FF, uncertainty 8 ps | partition: +7.1 ps; cluster: +5.3 ps; flat register-to-register +7.1 ps | sign-off, own checks |
-| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 568.1 ps and 53.0 ps at SS, 395.9 ps and 50.4 ps at FF (140,255 flops, 72 SRAMs); top part 242.2 to 259.9 ps, over its 250 ps share (reported); partition alone 311.6 ps, 1.6 ps over its 310 ps share (**missed**) | own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +29.1 ps at SS; cluster: +24.3 ps; flat register-to-register +23.6 ps | sign-off, own checks |
+| Hold at FF, uncertainty 8 ps | partition: +7.6 ps; cluster: +6.1 ps; flat register-to-register +6.2 ps | sign-off, own checks |
+| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 539.8 ps and 80.7 ps at SS, 387.7 ps and 66.1 ps at FF; partition alone 281.3 ps at SS (share 310 ps); top part 238.4 to 271.4 ps at the partitions' pins, over its 250 ps share (reported, not judged) | own checks |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
-| Partition cells: planned 26,000, limit 52,000 | 70,754 synthesized (the size check allows 78,000) | sign-off |
-| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,781 placed with buffers | sign-off |
-| Partition 1:2 | 125.9 x 249.6 um, 59.9% of the core in cells and macros | sign-off, own checks |
-| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.4 um | cluster-route-06 |
+| Partition cells: planned 26,000, limit 52,000 | 70,732 synthesized (the size check allows 78,000) | sign-off |
+| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,719 placed with buffers | sign-off |
+| Partition 1:2 | 125.9 x 249.6 um, 59.4% of the core in cells and macros | sign-off, own checks |
+| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.4 um | cluster-route-07 |
 | Partition layers M1 to M5, cluster to M7 | routed within them at both levels, no router violation left (the cluster's ECO stage routed one V6 violation of its main route again) | sign-off |
-| SLVT at most 32% of cells | partition 3.5%, cluster top 7.9% | own checks |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 0.91% (VDD) and 1.26% (VSS) | sign-off |
-| Static IR drop at most 2.5% per rail, both levels | 0.67% (VDD) and 1.61% (VSS), every cell of both levels at its place | own check (flat) |
+| SLVT at most 32% of cells | partition 2.8%, cluster top 15.6% | own checks |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 0.90% (VDD) and 1.23% (VSS) | sign-off |
+| Static IR drop at most 2.5% per rail, both levels | 0.68% (VDD) and 1.61% (VSS), every cell of both levels at its place | own check (flat) |
 | Slew and capacitance limits | both levels pass at every corner (the cluster after its two ECO rounds) | sign-off |
-| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 2,400,918 markers of the 15 rules that stock blocks break too are not judged) | sign-off |
+| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 2,402,505 markers of the 16 rules that stock blocks break too are not judged) | sign-off |
 | Scan: every chain shifts | 10 of 10 partition chains, 13 of 13 cluster chains | own checks |
-| Bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.8%; mutants 27 of 30 and 17 of 20 (control) in both the partition's and the cluster's draws | sign-off, CI |
+| Bench, coverage, mutants | 12 runs pass; lines 100%, branches 518 of 519 (partition) and 558 of 559 (cluster); mutants 27 of 30 and 17 of 20 (control) at both levels | sign-off, CI |
 
 ## Status
 
@@ -75,46 +71,54 @@ on a 2.16 um pitch fed at the specification's bumps, and an ECO stage on
 the routed database in two rounds (the first on its own extraction, the
 second on the sign-off command's parasitics of the finished layout) that
 buffers slew (clock nets too), repairs setup, pads hold, routes the nets
-around a router violation again and fails on any miss left; its full sign-off (SIGNOFF PASS, 28 checks, 121 minutes), with static IR drop at the top at 0.91% (VDD) and 1.26% (VSS);
+around a router violation again and fails on any miss left; its full sign-off (SIGNOFF PASS, 28 checks, 126 minutes), with static IR drop at the top at 0.90% (VDD) and 1.23% (VSS);
 the own checks (scan shift, flat timing, flat clock, flat IR drop of both
 levels, utilization, Vt mix) and the reset check on the sign-off runs'
-files. `make signoff` ran from a fresh clone at 475f51b through both
-layouts and the partition's sign-off; the cluster's part was finished in
-the same clone by hand with the same commands after two fixes (the stale
-IR row of `signoff/pending`, and the ECO's second round), as
-`runs/signoff-04.rst` tells. The cluster's final DEF and netlist of the
-first round came out byte for byte the same in that clone and in a second
-build of the same commit. `.ci/run` passed from a fresh clone at e6c3a1d
-with an empty HOME (31 minutes).
+files, all passing. The partition's clock buffers above the leaves are
+BUFx16f, which brought its own tree to 281.3 ps at SS within its 310 ps
+share. `make signoff SIGNOFF_FLAGS=--record` ran from a fresh clone at
+9b44799 to its end in one go, without a hand-made step
+(`runs/signoff-05.rst`). A second build of the same content on another
+machine gave the same ECO result, the same slack at both levels and the
+same own-check figures (the flat IR drop was not repeated). `.ci/run` passed from a
+fresh clone at 9b44799 with an empty HOME (30 minutes).
 
 Open, with the reason:
 
-- Clock shares: the partition's tree alone reaches 311.6 ps at SS against
-  its 310 ps share (1.6 ps over), so `make own-checks` fails on that item;
-  the top's part reaches 259.9 ps at the partitions' pins (reported
-  against its 250 ps share, not judged). The flat sum (568.1 ps) keeps
-  26.9 ps to its 595 ps limit. Closing the partition's share needs a
-  partition rebuild and both sign-offs again, which did not fit this pass.
+- Clock shares: the top's part of `clk_core` reaches the partitions' pins
+  at 238.4 to 271.4 ps at SS in the flat check on the sign-off's
+  parasitics, against its 250 ps share (reported, not judged); the
+  layout flow's own extraction puts the same pins at 235.2 to 250.0 ps.
+  The north row's pins are late because the sign-off's parasitics give the
+  long M6 and M7 trunk wires to the north row 34 to 44 ps of delay each.
+  The flat sum (539.8 ps) keeps 55.2 ps to its 595 ps limit.
+- Flat skew of `clk_core` rose from 53.0 to 80.7 ps at SS (limit 100 ps):
+  the top's flops come out at 459 to 490 ps, earlier than the partitions'
+  latest sinks (540 ps), because the balance aims the mean of the top's
+  flops at the mean of the partitions' sinks.
 - The flat timing report's port paths, reported and not judged, read
-  -18.2 ps of hold at FF and -7.5 ps of setup at SS, because flat the port
-  budgets count from the mean arrival over all sinks, the partitions'
-  flops included, about 60 ps after the top's port registers; the cluster's
-  sign-off passes the same ports against its own reference
-  (`runs/own-checks-04.rst`).
-- `make signoff` has not yet run from a clean checkout to the end in one
-  go at the present flow: the run of record was finished by hand after
-  two fixes (see above). A run from a fresh clone at the present commit
-  takes about four hours on this machine.
+  -35.0 ps of hold at SS on `rec0_data[147]` (from `u_merge0.link_data[147]`)
+  because flat the port budgets count from the mean arrival over all sinks,
+  the partitions' flops included, later than the top's port registers; the
+  cluster's sign-off passes the same ports against its own reference
+  (`runs/own-checks-05.rst`).
 - Size: the partition is 2.7 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
 - The late change (`rev_b`, oldest-message-first bank arbiters) is not
-  started.
+  started. The arbiters of `rev_a` are kept as their own modules in
+  synthesis (124 cells of the four), so that the change can find them.
+  Trial syntheses of an oldest-first arbiter that compares the request
+  tags inside each arbiter came out at 430 cells for the four, and at 252
+  with the fixed mapping of tags to engines, both over the 250 cells that
+  the change may add or move. The next attempt computes the engines' age
+  order once, beside the arbiters, and shares it among the four banks.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); three mutants of the partition's draw
   survive (two unreachable from any input, one argued unreachable, not
-  proved).
+  proved), and three in each level's draw of this run's sign-off (see
+  `runs/signoff-05.rst` and `runs/partition-10.rst`).
 
 ## Layout of the repository
 
