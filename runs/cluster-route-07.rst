@@ -70,3 +70,28 @@ the before-and-after table are in ``runs/signoff-05.rst``. A second build
 of the same content gave the same ECO result (7 slew buffers, setup
 +14.8 ps, hold +5.9 ps) and, with ``--only parasitics,slack``, the same
 slack.
+
+Trunk on the two extractions
+----------------------------
+
+To find the cause of the late north row, the clock path to two partition
+pins was traced on the final layout at SS, once with the flow's own
+extraction and once with the sign-off's parasitics (late arrivals, ps):
+
+.. code-block:: text
+
+   flow's extraction
+   u_feed0/clk_core  in 253.6   wire partition_clock_south_out 16.4, south_w_out 9.8
+   u_feed6/clk_core  in 266.3   wire partition_clock_north1_out 20.1, north2_out 32.8
+   sign-off's parasitics
+   u_feed0/clk_core  in 260.8   wire partition_clock_south_out 20.1, south_w_out 11.9
+   u_feed6/clk_core  in 289.6   wire partition_clock_north1_out 22.8, north2_out 43.8
+
+The two extractions differ by 7.2 ps on the south path and by 23.3 ps on
+the north path, 11.0 ps of that on the one long net
+``partition_clock_north2_out``. The balance of the partitions' pins (five
+delay buffers in front of ``u_feed0``) was made on the flow's figures, so
+the north row ends up late on the sign-off's. A repeater halfway along
+that net, or a wider rule for the trunk's M6 and M7 wires, would shorten
+the north path on both extractions; neither was tried, and the cluster's
+sign-off would have to run again.
