@@ -81,7 +81,8 @@ share. `make signoff SIGNOFF_FLAGS=--record` ran from a fresh clone at
 (`runs/signoff-05.rst`). A second build of the same content on another
 machine gave the same ECO result, the same slack at both levels and the
 same own-check figures (the flat IR drop was not repeated). `.ci/run` passed from a
-fresh clone at 9b44799 with an empty HOME (30 minutes).
+fresh clone at 9b44799 with an empty HOME (30 minutes), and again at
+3bdcb5e on another machine (15 minutes).
 
 Open, with the reason:
 
