@@ -77,3 +77,7 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+[[goal]]
+figure = "die_area_um2"                # near-square: two rows of four partitions, channels of at most 12 um (299,560 um2 at RTL freeze)
+max = 300000

@@ -43,3 +43,7 @@ macro_mw.fakeregfile_128x64 = 3.0    # ingress buffer
 figure = "engine_cycles_per_message"   # one field per engine per cycle: 24 for 24-field messages
 value = "bench_message_cycles * bench_engines"
 max = 24.0
+
+[[goal]]
+figure = "die_area_um2"                # 1:2 outline at 50% utilization of cells and macros at the floorplan (31,407 um2 at RTL freeze)
+max = 31500
