@@ -14,6 +14,7 @@ include Makefile.flow
 include tools/checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
+include eco/eco.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check test-check-placement test-vt-mix \
