@@ -197,6 +197,86 @@ rotating priority in ``rev_a``: the engine after the last one granted comes
 first. In ``rev_b`` the oldest requesting message wins. Which engine wins
 changes only the timing, never a record.
 
+Oldest-first arbitration (``rev_b``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In ``rev_b`` a request never loses its bank to a younger message. A request's
+age is the distance of its tag from the head tag, ``(tag - head_tag) mod 6``,
+which is 0 for the head and at most 5. Engines always
+hold different tags, so the ages of a cycle's requests are all different and
+exactly one requester is the oldest. A replayed message keeps its tag, and
+the messages behind it are flushed and dispatched again with theirs, so after
+a replay it is still older than every message that follows it. When the head
+retires, its tag becomes the youngest, and the next message dispatched with
+it is indeed the youngest in flight. Tags that are not in flight rank behind
+every tag that is, so a request of a message flushed in this cycle never
+beats one that survives the flush.
+
+Drains keep the bank ahead of every read, as in ``rev_a``. This agrees with
+oldest first, because a committed value belongs to the head or to a message
+that has already retired, and so it is at least as old as any reader. It
+also keeps the rule that the crossbar grants every drain of a cycle or none.
+A read held back by a drain is tried again in the next cycle, as after a
+lost grant.
+
+We work out the order once for the partition, in ``mdd_age_order`` beside
+the arbiters, and the four arbiters share it. Engine ``e`` holds only tags
+``e`` and ``e + E``, so the ``E`` oldest tags are one in each engine. We call
+these the first round and the rest the second round. A request is in the
+second round when exactly one of the following holds: its tag is ``e + E``,
+or the head lies in ``e + 1`` to ``e + E`` (then tag ``e + E`` comes before
+tag ``e``). Within a round the engines follow each other from engine
+``head_tag mod E`` on. The module puts out one bit for each pair of engines,
+set when the lower engine's request is the older. Each arbiter then grants
+the requester that no older requester beats, or nobody when the bank is
+blocked. The arbiters have no register, so ``rev_b`` drops the rotating
+pointers of ``rev_a`` and adds no register.
+
+For example, with the head at tag 4, engine 1 requesting for tag 4, engine
+2 for tag 5 and engine 0 for tag 0, the ages are 0, 1 and 2. All three
+requests are in the first round, which starts at engine 1, so a bank that
+all three want serves engines 1, 2 and 0 in that order, one a cycle.
+
+The statement of work expected five age flops. They are not needed, because
+the head tag is already a register of the ordering unit and the order is a
+function of it and of the request tags alone.
+
+.. list-table:: Arbiter cells after synthesis of the partition (kept modules)
+   :header-rows: 1
+
+   * - Stepping
+     - Four arbiters
+     - ``mdd_age_order``
+     - Total
+     - Registers
+   * - ``rev_a``
+     - 68
+     - none
+     - 68
+     - 8
+   * - ``rev_b``
+     - 41
+     - 19
+     - 60
+     - 0
+
+Both rows come from synthesis of the whole partition with the project's
+settings, two threads, ``make synth-mdd_decoder`` for ``rev_a`` and ``make
+synth-rev_b`` for ``rev_b``, counted in the flat netlist by
+``scripts/kept_cells.py``. We tried two other forms of ``mdd_age_order``
+first. Working out each age as a difference modulo 6 of the full tags gave
+54 cells (95 in all), and the same after rebuilding each tag from its one
+telling bit gave 42 (82 in all), because synthesis cannot use that the head
+never reaches 6 or 7. Splitting the order into rounds, as above, leaves
+only small functions of the head and gave 19.
+
+Which request wins changes only the timing. Every read that passes a write
+of an older message is caught by the read logs and replayed, and records
+retire and drains are written in tag order, whichever engine the bank
+serves. The protocol models let the arbiter grant any requester, which
+covers both steppings (Protocol models, Pipeline model). The replay count
+and the cycles at which records leave can differ between the steppings.
+
 Pending-update buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
