@@ -137,6 +137,47 @@ the same key; the later one sees the earlier one's value.
 The dictionary holds 1,024 keys of 64 bits and is zero after a core reset.
 Key ``k`` lives in bank ``k[1:0]`` at address ``k[9:2]``.
 
+Requests at a dictionary bank
+-----------------------------
+
+Each of the four banks serves one access a core cycle. In one cycle a bank
+can be wanted by a read from each of the three engines and by the drain of a
+committed value. During the sweep after a core reset the bank takes neither.
+After it, a drain always takes the bank first, and otherwise one read is
+served. In ``rev_a`` the engines take turns in rotating priority, starting
+after the engine served last. A read that is not served is tried again in
+the next cycle.
+
+Oldest message first (``rev_b``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``rev_b`` the read of the message that arrived first is served. Among the
+messages in flight, the oldest has age 0 and a message's age is its tag's
+distance from the head tag, ``(tag - head_tag) mod 6``.
+
+.. list-table:: Requests that meet at one bank in ``rev_b``
+   :header-rows: 1
+
+   * - Requests in the cycle
+     - Served
+   * - A drain and any reads
+     - The drain
+   * - Reads of several messages
+     - The read of the oldest message
+   * - A read of a replayed message and reads of messages that arrived after it
+     - The replayed message, which keeps its age through the replay
+   * - A read of a message flushed in this cycle and a read of one that is not
+     - The read of the message that is not flushed
+
+Outcomes of the two steppings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the same input, both steppings give the same records, in the same order
+on each feed, the same dictionary and the same values in registers
+``16'h0101`` to ``16'h0103``. The replay count (``16'h0104``), the cycle in
+which each record leaves, and with it the order in which records of
+different feeds share a link, can differ.
+
 Descriptors and templates
 -------------------------
 
