@@ -72,6 +72,7 @@
     "top": "mdd_tb",
     "files": [
       "tb/mdd_ref_pkg.sv",
+      "tb/mdd_monitor_pkg.sv",
       "tb/mdd_tb.sv"
     ],
     "inc": [],

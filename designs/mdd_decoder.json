@@ -72,6 +72,7 @@
       "rtl/mdd_record_fifo.sv",
       "rtl/mdd_stamp_queue.sv",
       "tb/mdd_ref_pkg.sv",
+      "tb/mdd_monitor_pkg.sv",
       "tb/mdd_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,35 @@
+// Tallies of the crossbar monitor, read by the testbench at the end of a run
+package mdd_monitor_pkg;
+
+  // Monitors bound, and whether they check oldest-first arbitration
+  int monitors = 0;
+  bit oldest_first = 1'b0;
+
+  // Replays seen at the crossbars
+  int replays = 0;
+
+  // Reads of replayed messages, and each cycle they waited
+  int replayed_reads = 0;
+  int first_grants = 0;
+  int contended = 0;
+  int contended_younger = 0;
+  int lost_older = 0;
+  int lost_younger = 0;
+  int drain_blocked = 0;
+  int longest_wait = 0;
+
+  // Arbitration faults, and the first one in words
+  int order_faults = 0;
+  string first_fault = "";
+
+  function automatic string summary();
+    return $sformatf({"replayed reads %0d (first-try grants %0d), lost to another engine %0d ",
+                      "(to a younger message %0d, to an older one %0d), blocked by a drain %0d, ",
+                      "contended %0d (by a younger message %0d), longest wait %0d cycles, ",
+                      "replays %0d"},
+                     replayed_reads, first_grants, lost_older + lost_younger, lost_younger,
+                     lost_older, drain_blocked, contended, contended_younger, longest_wait,
+                     replays);
+  endfunction
+
+endpackage
