@@ -1756,6 +1756,73 @@ module mdd_tb;
     drain(4000);
   endtask
 
+  localparam int REPLAY_KEY = 832;
+
+  // Template 0 message; its absent fields read their keys
+  function automatic void replay_message(ref byte_q_t packet, input logic [7:0] present);
+    byte_q_t fields;
+    for (int i = 0; i < 8; i++) begin
+      if (present[i]) begin
+        put_unsigned(fields, random_value(random_range(1, 64)));
+      end
+    end
+    put_message(packet, 0, 35'(present), fields, 2);
+  endfunction
+
+  task automatic test_replay_contention();
+    int ids[$];
+    logic [31:0] words[$];
+
+    // Eight copies on keys of bank 0. Field 0 reads key 832 and field 7
+    // writes it when present, so the second message of a packet reads 832
+    // long before the first one writes it and is replayed.
+    words.push_back(descriptor(2'd1, 2'd0, REPLAY_KEY, 2'd0, 1'b0));
+    for (int i = 1; i < 7; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, REPLAY_KEY + 4 * i, 2'd2, 1'b0));
+    end
+    words.push_back(descriptor(2'd1, 2'd0, REPLAY_KEY, 2'd1, 1'b1));
+    define_template(0, words);
+    define_template(1, '{descriptor(2'd0, 2'd0, 0, 2'd3, 1'b1)});
+    ids = '{0, 1};
+    load_templates(ids);
+
+    // Writer, replayed reader and a younger reader in each packet. After the
+    // flush the two readers issue again one cycle apart, all at bank 0. In
+    // the first packet of a pair the replayed message writes key 836 itself,
+    // which drains into bank 0 while its later reads wait. A message of
+    // template 1, which touches no key, moves the next pair to the next
+    // engine.
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int shift = 0; shift < 3; shift++) begin
+        for (int p = 0; p < 2; p++) begin
+          byte_q_t packet;
+          replay_message(packet, 8'h80 | 8'(random32() & 32'h7E));
+          replay_message(packet, (p == 0) ? 8'h02 : 8'h00);
+          replay_message(packet, 8'h00);
+          send(f, packet, 1'b0, 30);
+        end
+        begin
+          byte_q_t packet;
+          byte_q_t fields;
+          put_unsigned(fields, 64'(random_range(0, 127)));
+          put_message(packet, 1, 35'h1, fields, 1);
+          send(f, packet, 1'b0, 10);
+        end
+      end
+    end
+    drain(8000);
+
+    if (mdd_monitor_pkg::monitors != FEEDS) begin
+      fail($sformatf("%0d crossbar monitors bound, %0d needed", mdd_monitor_pkg::monitors, FEEDS));
+    end
+    $display("replay contention: %s", mdd_monitor_pkg::summary());
+    $display("bank arbitration %s", mdd_monitor_pkg::oldest_first ?
+             "checked as oldest first" : "not checked (rotating priority)");
+    if (mdd_monitor_pkg::contended_younger == 0) begin
+      fail("no replayed read met a younger message at its bank");
+    end
+  endtask
+
   task automatic test_random();
     int ids[$];
     int total;
@@ -1842,6 +1909,7 @@ module mdd_tb;
       "ring_sweep": test_ring_sweep();
       "errors": test_errors();
       "drain": test_drain();
+      "replay_contention": test_replay_contention();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1854,7 +1922,7 @@ module mdd_tb;
     $display("FIGURE cycles %0d", core_cycles);
 
     // The simulator may run on to here after a failure's $finish
-    if (!failed) begin
+    if (!failed && mdd_monitor_pkg::order_faults == 0) begin
       $display("BENCH PASS");
     end
     $finish;
