@@ -50,3 +50,56 @@ test-reset-check:
 # caller gives the file list, which ends with the bench of tb/scan.
 # $(SCAN_SHIFT_SIMULATE) -f FILES > LOG exits 1 when a chain fails.
 SCAN_SHIFT_SIMULATE = $(POPPY) sim --timescale 1ns/1ps -nospecify --top scan_shift_tb --seed 1
+
+# Replay contention run of the cluster bench, with the crossbar monitor
+# bound into every partition. REPLAY_STEPPING=rev_b turns on the monitor's
+# oldest-first check; the folders can point at rev_b's patched copies.
+REPLAY_BUILD ?= build/replay_contention
+REPLAY_RTL_DIR ?= rtl
+REPLAY_TB_DIR ?= tb
+REPLAY_STEPPING ?= rev_a
+REPLAY_SEED ?= 1
+REPLAY_RTL = $(REPLAY_RTL_DIR)/mdd_pkg.sv \
+  $(filter-out $(REPLAY_RTL_DIR)/mdd_pkg.sv,$(sort $(wildcard $(REPLAY_RTL_DIR)/mdd_*.sv)))
+REPLAY_BENCH = $(sort $(wildcard $(REPLAY_TB_DIR)/macros/*.v)) \
+  $(addprefix $(REPLAY_TB_DIR)/,mdd_ref_pkg.sv mdd_monitor_pkg.sv mdd_tb.sv mdd_xbar_monitor.sv)
+REPLAY_DEFINES = $(if $(filter rev_b,$(REPLAY_STEPPING)),-D MDD_REV_B)
+
+# $(call replay-run,FOLDER,DEFINES) leaves the simulator's status in FOLDER/status
+replay-run = mkdir -p $(1) && \
+  printf '%s\n' --timescale 1ns/1ps $(abspath $(REPLAY_RTL) $(REPLAY_BENCH)) > $(1)/files.f && \
+  { $(POPPY) sim -f $(1)/files.f $(2) --top mdd_tb --seed $(REPLAY_SEED) --threads 2 --build-threads 2 \
+      +test=replay_contention +period_ns=0.853333 > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
+
+.PHONY: replay-contention test-oldest-first-check
+
+replay-contention:
+	@$(call replay-run,$(REPLAY_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES))
+	@log=$(REPLAY_BUILD)/$(REPLAY_STEPPING)/sim.log; \
+	grep -E '^replay contention:|^bank arbitration|lost bank|^FIGURE cycles' $$log; \
+	if [ "$$(cat $(REPLAY_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ] && \
+	   [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	   grep -q '^replay contention: replayed reads' $$log; then \
+	  echo "replay-contention ($(REPLAY_STEPPING)): PASS"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "replay-contention ($(REPLAY_STEPPING)): FAIL, see $$log"; \
+	  exit 1; \
+	fi
+
+# Bad input: rev_a's rotating arbiters under the oldest-first check. The
+# run has to fail on the monitor's check and on nothing else.
+test-oldest-first-check:
+	@$(call replay-run,$(REPLAY_BUILD)/oldest_first_on_rev_a,-D MDD_REV_B)
+	@log=$(REPLAY_BUILD)/oldest_first_on_rev_a/sim.log; \
+	if [ "$$(cat $(REPLAY_BUILD)/oldest_first_on_rev_a/status)" = 0 ]; then \
+	  echo "test-oldest-first-check: FAIL, rev_a's arbiters passed the oldest-first check"; \
+	  exit 1; \
+	elif grep -q 'BENCH FAIL' $$log && grep -q '^ERROR .*u_xbar.u_monitor: bank [0-3] granted .* with the oldest tag' $$log; then \
+	  grep -m 1 '^ERROR' $$log; \
+	  echo "test-oldest-first-check: PASS, the check failed on rev_a as it should"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "test-oldest-first-check: FAIL, the run failed without the monitor's message"; \
+	  exit 1; \
+	fi
