@@ -22,14 +22,17 @@ package mdd_monitor_pkg;
   int order_faults = 0;
   string first_fault = "";
 
+  // One format string to a call: a concatenation of literals is not a
+  // string to every simulator
   function automatic string summary();
-    return $sformatf({"replayed reads %0d (first-try grants %0d), lost to another engine %0d ",
-                      "(to a younger message %0d, to an older one %0d), blocked by a drain %0d, ",
-                      "contended %0d (by a younger message %0d), longest wait %0d cycles, ",
-                      "replays %0d"},
-                     replayed_reads, first_grants, lost_older + lost_younger, lost_younger,
-                     lost_older, drain_blocked, contended, contended_younger, longest_wait,
-                     replays);
+    string text;
+    text = $sformatf("replayed reads %0d (first-try grants %0d), ", replayed_reads, first_grants);
+    text = {text, $sformatf("lost to another engine %0d (to a younger message %0d, to an older one %0d), ",
+                            lost_older + lost_younger, lost_younger, lost_older)};
+    text = {text, $sformatf("blocked by a drain %0d, ", drain_blocked)};
+    text = {text, $sformatf("contended %0d (by a younger message %0d), ", contended, contended_younger)};
+    text = {text, $sformatf("longest wait %0d cycles, replays %0d", longest_wait, replays)};
+    return text;
   endfunction
 
 endpackage
