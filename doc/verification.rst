@@ -10,6 +10,8 @@ every record whatever the timing inside the partition. The bench runs in the
 simulator with the SRAM models of ``tb/macros`` and a model of the clock-gate
 cell. It uses plain SystemVerilog (classes and queues, no DPI, no file
 output), so the same sources also build in a four-state event simulator.
+One run, replay_contention, also binds a monitor to every partition's
+crossbar (Bank arbitration, below).
 
 Bench
 -----
@@ -218,6 +220,100 @@ eight wait on both links. A link that sends a ninth record in that time
 fails the credit check. The returned credits are then granted and the
 traffic drains.
 
+Bank arbitration
+----------------
+
+The two steppings differ only in how a bank's arbiter picks among the
+engines that request it (Specification, section Bank arbitration). In
+``rev_a`` the priority rotates, so a message that was replayed can lose its
+bank to a younger message when it issues its reads again. In ``rev_b`` the
+oldest requesting message wins. The replay_contention run sets up that case
+on every feed, and a monitor on each crossbar counts what happens to the
+replayed message's reads.
+
+Template 0 has eight copy fields on keys of bank 0, all recorded, so that an
+absent field reads its key. Field 0 names key 832 (slot A), fields 1 to 6
+keys 836 to 856 (slot C) and field 7 key 832 again (slot B). Each packet
+holds three messages:
+
+1. A writer with field 7 and a random choice of fields 1 to 6 present, which
+   writes key 832 at its last field.
+2. A reader with every field absent. It reads 832 at its first field, long
+   before the writer writes it, and is replayed.
+3. A second reader, also with every field absent.
+
+After the flush the two readers issue their reads again one cycle apart, all
+at bank 0, so the replayed message meets the younger one at its bank in most
+cycles. In the first packet of each pair the replayed reader has field 1
+present. Its write of key 836 then drains into bank 0 while its own later
+reads wait, and the second reader, which read 836 before that write, is
+replayed as well. Each feed gets three rounds of two such packets, each
+after a gap of 30 MAC cycles so that it finds its engines idle. A packet
+with one message of template 1 (one field without operator, which touches no
+key) follows each round and moves the next round to the next engine.
+
+The ports cannot show which engine a bank granted, so ``mdd_xbar_monitor``
+is bound to the ports of every partition's ``mdd_xbar``. It sees each
+engine's request, key and tag, the grants, the drains, the flush mask and
+the head tag. The age of a tag is (tag - head) mod 6, and a smaller age is
+older. The oldest tag of a flush is the replayed message, and it stays
+marked until the head passes it. Requests whose tag is being flushed are
+left out. For every read of a marked message the monitor counts each cycle
+until the grant as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cycle counted
+   * - lost to another engine
+     - Another engine's request at the same bank was granted. Losses to a younger and to an older message are counted apart.
+   * - blocked by a drain
+     - A committed value drained to the bank, which takes it ahead of every read.
+   * - contended
+     - Another engine requested the same bank, whatever the outcome. This counts granted cycles too.
+
+At the end the run prints these counts on one line that starts with
+``replay contention:``, the first loss in each partition with both tags, and
+whether the oldest-first check was on. It fails when no replayed read met a
+younger message at its bank, because it would then have missed its case, and
+when a number of monitors other than zero or eight is bound. Every record is
+checked against the model as in the other runs.
+
+Oldest-first check
+~~~~~~~~~~~~~~~~~~
+
+Compiled with the define ``MDD_REV_B``, the monitor also checks every bank
+in every cycle. Among the requests there whose tag is not being flushed, the
+oldest message's request must be granted unless a drain takes the bank. The
+first bank that breaks this ends the run with ``BENCH FAIL`` and an
+assertion error that name the partition, the grant and the oldest tag. The
+check covers every request, not only those of replayed messages, so it holds
+``rev_b`` to its rule for the whole run. Leaving out flushed requests does
+not weaken it, because every tag younger than a replayed message is flushed
+with it, and so an unflushed request is always older than a flushed one.
+The bench sources are the same for both steppings. Rev_b's sign-off
+configuration and make targets set the define (``REPLAY_STEPPING=rev_b``
+for the make targets).
+
+Where the run stands
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench may not reach inside the design and holds twelve runs
+at most, so replay_contention is a second bench of the same top in the
+cluster's sign-off configuration, with the monitor's file added. The
+sign-off runs such a bench in its coverage and mutant checks only, not in
+its bench check and not at a release. The mutant check runs it on a netlist
+of the whole cluster written flat, in which no ``mdd_xbar`` is left to bind
+to. The run then prints ``no crossbar monitor bound: bank arbitration not
+judged`` and checks the records alone. The project's own target
+(``make replay-contention``, also in CI) runs the bench on the RTL and fails
+unless the monitor's summary line is printed. ``make
+test-oldest-first-check`` runs it with the check on against ``rev_a`` and
+passes only if the monitor fails the run. The design file's bench also
+compiles the monitor's package (``tb/mdd_monitor_pkg.sv``), from which the
+bench reads the counts, but not the monitor.
+
 Runs
 ----
 
@@ -254,6 +350,9 @@ this order: ``+test=workload``, ``+test=conflicts``, ``+test=backlog``,
 ``+test=links``, ``+test=reset_core``, ``+test=reset_mac``,
 ``+test=reset_ring``, ``+test=ring_sweep``, ``+test=errors``,
 ``+test=drain``, ``+test=random +seed=1`` and ``+test=random +seed=2``.
+The thirteenth run, ``+test=replay_contention``, is the stimulus of Bank
+arbitration and stands in the cluster's sign-off configuration as a bench
+of its own.
 
 Run time
 ~~~~~~~~
@@ -270,6 +369,8 @@ repeated frames in the workload run. The workload's 24 descriptors take
 round of counter reads costs about 750 core cycles, so the counters are read
 only in the errors and reset_core runs. The replay counters of all eight
 partitions add about 1,700 core cycles to the workload run.
+The replay_contention run takes 2,625 core cycles, 1,443 of them for its
+nine descriptors, and about 2 s in either simulator.
 
 Figures
 -------
@@ -309,6 +410,14 @@ Not covered
 * Whether a message that writes more than 13 keys stalled behind an older
   one, and whether a read-log pair met in time. Mutants show it for some
   feeds (Results, Partition draw), and the ports do not.
+* Which engine a bank grants, outside the replay_contention run. The monitor
+  is bound only there, so the oldest-first check judges that run's
+  arbitration alone, and the sign-off's mutant check runs it without the
+  monitor.
+* The monitor counts one replay for every cycle in which the crossbar's
+  flush mask is set, which is one cycle a flush in ``rev_a``. A stepping that
+  held the mask longer would show more replays, but the other counts and the
+  oldest-first check do not depend on it.
 * The workload template's recorded fields 0 to 2 share their keys among all
   messages. These keys are written and never read, so no replay can come of
   them, but the keys of messages in flight are not fully disjoint.
@@ -408,6 +517,60 @@ checked the same records there. The others checked between 23% fewer and
 18% more, because the random stream is shared between the test and the link
 receivers' credit stalls, and the two simulators order these processes
 differently within a time step, so their stimulus drifts apart.
+
+Replay contention
+~~~~~~~~~~~~~~~~~
+
+The replay_contention run passed on ``rev_a`` in both simulators with the
+same counts: through ``make replay-contention`` (four-state, 168 records,
+2,625 core cycles) and in the sign-off's coverage check. The table gives the
+counts over all eight partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``rev_a``
+   * - Replays (flushes) seen at the crossbars
+     - 80, in 48 packets
+   * - Reads of replayed messages
+     - 584
+   * - Granted at their first request
+     - 344
+   * - Cycles lost to a younger message
+     - 216
+   * - Cycles lost to an older message
+     - 24
+   * - Cycles blocked by a drain
+     - 32
+   * - Cycles with another request at the bank
+     - 464 (408 of a younger message)
+   * - Longest wait of one read
+     - 2 cycles
+
+Every partition printed the same first loss::
+
+    mdd_tb.dut.u_feed0.u_xbar.u_monitor: replayed tag 1 (age 0) lost bank 0 to engine 2, tag 2 (age 1)
+
+The writer had already retired, so the replayed message was the oldest in
+flight and still lost its bank to the next tag, which ``rev_b`` forbids.
+
+With ``MDD_REV_B`` on the ``rev_a`` RTL (``make test-oldest-first-check``)
+the run failed in the first packet, where the writer itself lost to the
+reader that was about to be replayed::
+
+    ERROR mdd_tb.dut.u_feed3.u_xbar.u_monitor: bank 0 granted 010, not engine 0 with the oldest tag 0 (head 0)
+
+The ``rev_b`` RTL did not exist when the check was written. To see that the
+check passes a correct arbiter, a copy of the RTL outside the repository,
+with an oldest-first arbiter written only for this purpose, ran
+replay_contention, conflicts, drain, backlog, workload and both random runs
+with the monitor bound and the check on. All passed. In replay_contention
+all 360 reads of replayed messages were granted at their first request, and
+no drain met one of them, so the drain exception of the check was exercised
+only in the drain run there. A copy of the monitor without that exception
+failed the drain run (``bank 0 granted 000, not engine 1 with the oldest tag
+1``) on the same RTL.
 
 Mutants
 ~~~~~~~
