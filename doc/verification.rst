@@ -561,6 +561,17 @@ reader that was about to be replayed::
 
     ERROR mdd_tb.dut.u_feed3.u_xbar.u_monitor: bank 0 granted 010, not engine 0 with the oldest tag 0 (head 0)
 
+The cluster's sign-off, run at 88eeda2 with the checks of ``make function``
+(lock, design, bench, coverage and mutants) on two cores, passed all five in
+54 minutes. The twelve runs passed (conflicts in 12,350 and drain in 3,654
+core cycles, the others as in the table above), lines and branches stayed at 100% and 99.8% by the design's bench alone, and
+the mutant check listed the same six survivors (27 of 30 and 17 of 20
+caught). Its coverage check printed
+the counts of the table above for replay_contention, and its mutant check,
+on the flat netlist, printed that bank arbitration was not judged and
+passed on the records. The partition's sign-off passed its lock, design and
+bench checks on the same sources.
+
 The ``rev_b`` RTL did not exist when the check was written. To see that the
 check passes a correct arbiter, a copy of the RTL outside the repository,
 with an oldest-first arbiter written only for this purpose, ran

@@ -47,7 +47,7 @@ the bench at d5d161a.
 | Slew and capacitance limits | both levels pass at every corner (the cluster after its two ECO rounds) | sign-off |
 | DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 2,402,505 markers of the 16 rules that stock blocks break too are not judged) | sign-off |
 | Scan: every chain shifts | 10 of 10 partition chains, 13 of 13 cluster chains | own checks |
-| Bench, coverage, mutants | 12 runs pass; lines 100%, branches 518 of 519 (partition) and 558 of 559 (cluster); mutants 27 of 30 and 17 of 20 (control) at both levels | sign-off, CI |
+| Bench, coverage, mutants | 12 runs pass, and the replay contention run with its crossbar monitor (rev_a: 216 cycles lost to a younger message); lines 100%, branches 518 of 519 (partition) and 558 of 559 (cluster); mutants 27 of 30 and 17 of 20 (control) at both levels | sign-off, CI |
 
 ## Status
 
