@@ -13,7 +13,10 @@
 # hub for the south row beside it and two up the centre column channel to
 # the row channel for the north row, from each hub a BUFx24 in each outer
 # column channel that feeds the two partitions on either side, and a BUFx16f
-# beside each pin. The south pins are then padded to the north ones, one BUFx4f at a
+# beside each south pin. The north pins hang on their feed net directly: with
+# a BUFx16f beside them too they reached 248.3 ps at SS on the sign-off's
+# parasitics, too close to the 250 ps share, and the buffer and its wire were
+# 23 ps of that. The south pins are then padded to the north ones, one BUFx4f at a
 # time, until all lie within 14 ps at SS on the placement estimate. Last,
 # whichever side is early is padded at its root, so that the mean arrival at
 # the partitions' pins plus the mean of the tree inside them meets the mean
@@ -208,11 +211,29 @@ set feeds [list \
   [list [lrange $south 2 3] [trunk_buffer partition_clock_south_e $buffer_master $right_x $strip_y $south_hub]] \
   [list [lrange $north 0 1] [trunk_buffer partition_clock_north_w $buffer_master $left_x [expr {$row_channel_y - 2.0}] $north_hub]] \
   [list [lrange $north 2 3] [trunk_buffer partition_clock_north_e $buffer_master $right_x [expr {$row_channel_y - 2.0}] $north_hub]]]
+# Trunk wires
+# The row channel carries the long wires of the top, and on cluster-route-07
+# the north row's horizontal trunk net took 38 fF of coupling there against
+# 16 fF for the same wire in the south strip, which made it 11 ps slower on
+# the sign-off's parasitics than on the flow's extraction, whose estimate
+# has no coupling. Three times the spacing on M6 and M7 keeps the neighbours
+# away. The router tapered a double width back to the default on every M6
+# and M7 segment, so the width stays as it is.
+create_ndr -name partition_trunk -spacing {M6:M7 *3}
+foreach net [list $root_net $south_hub $north_mid $north_hub] {
+  assign_ndr -ndr partition_trunk -net [$net getName]
+}
+
 foreach feed $feeds {
   lassign $feed records net
+  assign_ndr -ndr partition_trunk -net [$net getName]
   foreach record $records {
     set name [lindex $record 0]
     set iterm [[$block findInst $name] findITerm clk_core]
+    if {[lsearch -exact -index 0 $north $name] >= 0} {
+      $iterm connect $net
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     set out [trunk_buffer ${name}_clock $pin_master [expr {double($x) / $dbu}] \
       [expr {double($y) / $dbu - 2.5}] $net]
