@@ -123,6 +123,15 @@ proc slew_checks {count} {
 
 # Worst slacks and limit violations, into the report; returns the number of
 # misses
+# Hold after the edit is judged on this stage's own extraction. In the round
+# on the sign-off's parasitics that extraction read the worst hold path
+# 7.6 ps lower than the sign-off did (0.2 against 7.8 ps, cluster-route-08
+# trials), so that round passes ECO_AFTER_HOLD_LIMIT of -5 ps and leaves the
+# verdict to the sign-off.
+set after_hold_limit 0.0
+if {[info exists ::env(ECO_AFTER_HOLD_LIMIT)]} {
+  set after_hold_limit $::env(ECO_AFTER_HOLD_LIMIT)
+}
 proc summary {title} {
   note $title
   set misses 0
@@ -130,7 +139,13 @@ proc summary {title} {
   set hold [sta::worst_slack -min]
   note "  setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps"
   if {$setup < 0} {incr misses}
-  if {$hold < 0} {incr misses}
+  if {$hold < $::after_hold_limit} {incr misses}
+  if {$hold < 0} {
+    with_output_to_variable paths {
+      report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+    }
+    puts $::report $paths
+  }
   foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
     set count 0
     foreach corner {slow fast} {
@@ -320,6 +335,218 @@ dict for {name entry} $chosen {
   }
   incr count
   note "  buffer [get_full_name $inst] on $name at {[format "%.2f %.2f" {*}$location]}, driver [[$driver getInst] getName]/[[$driver getMTerm] getName], [format %.1f $slew] ps at $worst_pin"
+}
+
+# Top flops to the partitions' sinks
+# The clock trunk balances the top's flops against the partitions' sinks on
+# the placement estimate. On cluster-route-07 the sign-off's parasitics then
+# put the top's flops at 459 to 490 ps and the partitions' sinks at a mean of
+# 500 ps at SS, so that a neighbour balanced to the cluster saw the record
+# links 35 ps early. Here the mean arrival at every eighth of the top's flops is measured on
+# this round's parasitics against the mean arrival at the partitions' pins
+# plus the middle of the tree inside them (from the slow view), and a delay
+# buffer goes ahead of the top tree's root until the two lie within
+# ECO_CLOCK_TOLERANCE ps. Each new buffer sits beside the last one, so its
+# wires are too short to need parasitics. The partitions' trunk is left as it
+# is, since its pins carry their own 250 ps share.
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+    error "no rising clk_core arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc view_inner_mean {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk_core")} $text]
+  if {$start < 0} {
+    error "no clk_core pin in $view"
+  }
+  set values {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([^"]+)"} $text all row]} {
+      error "no ${kind}_clock_tree_path at clk_core in $view"
+    }
+    set row [split [string map {" " ""} $row] ,]
+    lappend values [lindex $row [expr {[llength $row] / 2}]]
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+proc clock_gap {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [slow_arrival [$inst getName]/clk_core]
+    }
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
+  set flops [lmap pin $::balance_flops {slow_arrival $pin}]
+  set flop_mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
+  set pin_span [format "%.1f to %.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+  list [expr {$flop_mean - $pin_mean - $::balance_inner}] $flop_mean $pin_mean $pin_span
+}
+
+set balance_tolerance 6.0
+if {[info exists ::env(ECO_CLOCK_TOLERANCE)]} {
+  set balance_tolerance $::env(ECO_CLOCK_TOLERANCE)
+}
+set balance_inner [view_inner_mean [lindex $::env(ECO_SLOW) end]]
+set balance_flops {}
+set index 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[[$inst getMaster] isBlock] || ![sta::is_clock $pin]} continue
+  if {[incr index] % 8} continue
+  if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+  lappend balance_flops [get_full_name $pin]
+}
+if {![llength $balance_flops]} {
+  fail "no top flop on clk_core"
+}
+
+# The top tree's root net: behind the chain of root delays, if any
+set root_net [[$block findBTerm clk_core] getNet]
+while {1} {
+  set next ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match top_clock_root_delay* [[$iterm getInst] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$next eq ""} break
+  set root_net $next
+}
+set root_loads [lmap iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [string match partition_clock* [[$iterm getInst] getName]]} continue
+  set iterm
+}]
+if {[llength $root_loads] != 1} {
+  fail "the top tree's root net [$root_net getName] has [llength $root_loads] loads, one expected"
+}
+
+set delay_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+
+# Partition pins to the latest one
+# The trunk pads the early row on the placement estimate, which has no
+# coupling. On this round's parasitics each pin more than ECO_PIN_TOLERANCE
+# ps before the latest gets a delay buffer ahead of it, of the cell that
+# brings it nearest the latest without passing it, or none where every cell
+# passes it. Padding a pin past the latest sets the others chasing it, as
+# the first trial of this step did, and would take the latest pin towards
+# the top's 250 ps share.
+set pin_tolerance 8.0
+if {[info exists ::env(ECO_PIN_TOLERANCE)]} {
+  set pin_tolerance $::env(ECO_PIN_TOLERANCE)
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getName]
+  }
+}
+proc remove_delay_buffer {db_inst} {
+  set in_net [[$db_inst findITerm A] getNet]
+  set out_net [[$db_inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[[$iterm getInst] getName] eq [$db_inst getName]} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $db_inst
+  odb::dbNet_destroy $out_net
+}
+set pin_buffers 0
+set arrivals [lmap name $partitions {slow_arrival $name/clk_core}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+note [format "Partition pins %.1f to %.1f ps before the pin balance" [tcl::mathfunc::min {*}$arrivals] $latest]
+for {set round 0} {$round < 6 && !$failures} {incr round} {
+  set early [lmap name $partitions at $arrivals {
+    if {$at >= $latest - $pin_tolerance} continue
+    list $name $at
+  }]
+  if {![llength $early]} break
+  set added 0
+  foreach entry $early {
+    lassign $entry name at
+    set pin [[$block findInst $name] findITerm clk_core]
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]]
+    set inst [insert_buffer -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins $name/clk_core] \
+      -buffer_cell [lindex $delay_cells 0] -location $location \
+      -buffer_name eco_clock_pin -net_name eco_clock_pin]
+    set db_inst [$block findInst [get_full_name $inst]]
+    [[$db_inst findITerm Y] getNet] setSigType CLOCK
+    set best [list none [expr {$latest - $at}]]
+    foreach cell $delay_cells {
+      $db_inst swapMaster [[ord::get_db] findMaster $cell]
+      set miss [expr {$latest - [slow_arrival $name/clk_core]}]
+      if {$miss >= 0.0 && $miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    if {[lindex $best 0] eq "none"} {
+      remove_delay_buffer $db_inst
+      note [format "  none ahead of %s/clk_core: %.1f ps before the latest, and every cell passes it" \
+        $name [lindex $best 1]]
+      continue
+    }
+    $db_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    incr pin_buffers
+    incr added
+    note [format "  %s ahead of %s/clk_core: %.1f ps from the latest" [lindex $best 0] $name [lindex $best 1]]
+  }
+  set arrivals [lmap name $partitions {slow_arrival $name/clk_core}]
+  note [format "Partition pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  if {!$added} break
+}
+if {$pin_buffers} {
+  note "Delay buffers ahead of the partition pins: $pin_buffers"
+}
+
+lassign [clock_gap] gap flop_mean pin_mean pin_span
+note [format "Clock balance before: top flops %.1f ps (%d), partition pins %s (mean %.1f) + inner %.1f ps, gap %.1f ps" \
+  $flop_mean [llength $balance_flops] $pin_span $pin_mean $balance_inner $gap]
+set balance_count 0
+while {!$failures && $gap < -$balance_tolerance && $balance_count < 6} {
+  incr balance_count
+  set load [lindex $root_loads 0]
+  lassign [$load getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
+  set net [get_nets [[$load getNet] getName]]
+  set inst [insert_buffer -net $net -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    -buffer_cell [lindex $delay_cells 0] -location $location \
+    -buffer_name eco_clock_balance -net_name eco_clock_balance]
+  set db_inst [$block findInst [get_full_name $inst]]
+  [[$db_inst findITerm Y] getNet] setSigType CLOCK
+  set best [list none $gap]
+  foreach cell $delay_cells {
+    $db_inst swapMaster [[ord::get_db] findMaster $cell]
+    set trial [lindex [clock_gap] 0]
+    note [format "  %s as %s: gap %.1f ps" [$db_inst getName] $cell $trial]
+    if {abs($trial) < abs([lindex $best 1])} {
+      set best [list $cell $trial]
+    }
+  }
+  if {[lindex $best 0] eq "none"} {
+    remove_delay_buffer $db_inst
+    note [format "  none kept: every cell leaves the gap wider than %.1f ps" $gap]
+    break
+  }
+  $db_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  lassign [clock_gap] gap flop_mean pin_mean pin_span
+  note [format "  kept %s: top flops %.1f ps, gap %.1f ps" [lindex $best 0] $flop_mean $gap]
+}
+if {abs($gap) > 2.0 * $balance_tolerance} {
+  fail [format "top flops %.1f ps from the partitions' sinks after %d delay buffers" $gap $balance_count]
 }
 
 # Setup
