@@ -68,17 +68,33 @@ foreach feed {0 1 2 3 4 5 6 7} {
   set_output_delay {*}$mac_outside -min 0 [get_ports "rx_tready\[$feed\]"]
 }
 
+# Hold allowances of the clk_core ports
+# Neighbours launch and capture at the cluster's insertion figure, the mean
+# arrival at every sink, partitions included. The top's flops are balanced
+# to it within a few ps at SS, but the two trees scale differently between
+# corners, and at FF the top's flops lie up to 17 ps after it (trials of
+# cluster-route-08). Seen from the top alone, where the reference is the
+# mean of the top's own flops, an input may therefore change 20 ps before
+# the reference edge, and an output must hold 10 ps past it. Flat timing
+# sees the real reference and sets both allowances to 0.
+if {![info exists ::core_input_hold_allowance]} {
+  set ::core_input_hold_allowance 20
+}
+if {![info exists ::core_output_hold_allowance]} {
+  set ::core_output_hold_allowance 10
+}
+
 # Time bus (clk_core, east)
 set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max 400 [get_ports {time_now[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {time_now[*]}]
+set_input_delay {*}$core_outside -min [expr {-$::core_input_hold_allowance}] [get_ports {time_now[*]}]
 
 # Record links and credits (clk_core, north)
 set link_outputs [get_ports {rec0_valid rec0_data[*] rec1_valid rec1_data[*]}]
 set_input_delay {*}$core_outside -max 300 [get_ports {rec0_credit rec1_credit}]
-set_input_delay {*}$core_outside -min 0 [get_ports {rec0_credit rec1_credit}]
+set_input_delay {*}$core_outside -min [expr {-$::core_input_hold_allowance}] [get_ports {rec0_credit rec1_credit}]
 set_output_delay {*}$core_outside -max 300 $link_outputs
-set_output_delay {*}$core_outside -min 0 $link_outputs
+set_output_delay {*}$core_outside -min [expr {-$::core_output_hold_allowance}] $link_outputs
 
 # Register ring (clk_ring, east)
 set ring_outside [at_mean_arrival clk_ring]
