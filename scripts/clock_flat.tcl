@@ -5,14 +5,16 @@ source [file join [file dirname [info script]] flat_timing.tcl]
 
 # Limits of the Specification, Clock tree budget
 # The whole tree is held to 595 ps from the cluster pin, and a partition
-# alone to its 310 ps share.
+# alone to its 310 ps share. At the cluster level the top's part up to each
+# partition pin is held to its 250 ps share and the part inside to 310 ps.
 if {$level eq "cluster"} {
   set insertion_limit [setting CLOCK_INSERTION_LIMIT 595.0]
 } else {
   set insertion_limit [setting CLOCK_INSERTION_LIMIT 310.0]
 }
 set skew_limit [setting CLOCK_SKEW_LIMIT 100.0]
-set top_budget 250.0
+set top_budget [setting CLOCK_TOP_SHARE 250.0]
+set inner_budget [setting CLOCK_INNER_SHARE 310.0]
 set judged [setting CLOCK_JUDGED clk_core]
 
 set failures {}
@@ -164,18 +166,31 @@ if {$level eq "cluster"} {
       set high [tcl::mathfunc::max {*}$inner]
       puts [format "%-10s %8.1f %7d %9.1f %9.1f %7.1f" $partition $at [llength $inner] $low $high \
         [expr {$high - $low}]]
+      if {$clock in $judged && $high > $inner_budget} {
+        fail [format "%s inner part of %s %.1f ps over the %.0f ps share" $clock $partition $high $inner_budget]
+      }
     }
+    set inside [lsearch -all -inline -not -index 5 $rows($clock) ""]
     set own [lsearch -all -inline -index 5 $rows($clock) ""]
     if {[llength $own]} {
       lassign [summary $own] count macros first last mean
       puts [format "%-10s %8s %7d %9.1f %9.1f %7.1f   (arrival from the cluster pin)" top - $count \
         [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}]]
     }
+    if {[llength $own] && [llength $inside]} {
+      set own_mean [lindex [summary $own] 4]
+      set inside_mean [lindex [summary $inside] 4]
+      puts [format "balance: top's flops %.1f ps, partitions' sinks %.1f ps (means), difference %.1f ps" \
+        $own_mean $inside_mean [expr {$own_mean - $inside_mean}]]
+    }
     if {[llength $pins]} {
       set latest [tcl::mathfunc::max {*}$pins]
       set note [expr {$latest > $top_budget ? "over" : "within"}]
       puts [format "top part: %.1f to %.1f ps at the partition pins, %s the %.0f ps share" \
         [tcl::mathfunc::min {*}$pins] $latest $note $top_budget]
+      if {$clock in $judged && $latest > $top_budget} {
+        fail [format "%s top part %.1f ps over the %.0f ps share" $clock $latest $top_budget]
+      }
     }
   }
 }

@@ -47,6 +47,8 @@ FLAT_SETUP_LIMIT ?= 0
 FLAT_HOLD_LIMIT ?= 0
 CLOCK_INSERTION_LIMIT ?=
 CLOCK_SKEW_LIMIT ?=
+CLOCK_TOP_SHARE ?=
+CLOCK_INNER_SHARE ?=
 UTILIZATION_RANGE ?=
 
 .PHONY: flat-dev-inputs flat-timing clock-flat utilization test-flat-checks
@@ -102,6 +104,7 @@ $(CLOCK_FLAT_TARGETS): clock-flat-%:
 clock-flat-run:
 	@$(call flat-env,$(CORNER),func) FLAT_LEVEL=$(LEVEL) FLAT_REPORT_DIR=$(abspath $(FLAT_BUILD))/clock_$(LEVEL)_$(CORNER) \
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_TOP_SHARE=$(CLOCK_TOP_SHARE) CLOCK_INNER_SHARE=$(CLOCK_INNER_SHARE) \
 	  $(call pnr-script,scripts/clock_flat.tcl,$(FLAT_BUILD)/clock_flat_$(LEVEL)_$(CORNER).log); \
 	  status=$$?; log=$(FLAT_BUILD)/clock_flat_$(LEVEL)_$(CORNER).log; \
 	  grep -E '^(Error|\[ERROR)' $$log; sed -n '/^Clock insertion and skew/,$$p' $$log | grep -v '^clock flat '; \

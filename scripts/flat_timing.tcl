@@ -100,6 +100,10 @@ if {$level eq "cluster"} {
 # from the partition's SDC as written, with its period variables.
 set ::clock_tree_built 1
 if {$level eq "cluster"} {
+  # Flat, the port budgets count from the mean over every sink, so the
+  # top's hold allowances for its ports fall away.
+  set ::core_input_hold_allowance 0
+  set ::core_output_hold_allowance 0
   read_sdc [need_file FLAT_SDC]
   set inner [open [need_file FLAT_PARTITION_SDC]]
   set taken 0
@@ -201,13 +205,23 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts "Timed in [expr {[clock seconds] - $timed}] s"
 
-# Register-to-register paths
-# The verdict is on paths that start and end inside the design. A path from
-# or to a cluster port is timed against the port budget, whose reference
-# register at_mean_arrival picks among all sinks of the clock; flat, those
-# include the partitions' own flops, about 150 ps earlier than the top's port
-# registers, so the budget moves. The cluster's own sign-off judges the ports
-# against the reference that it sees, and they are only reported here.
+# Register-to-register paths and port paths
+# A path from or to a cluster port is timed against the port budget, whose
+# reference register at_mean_arrival picks among all sinks of the clock,
+# here the partitions' flops among them. The top's flops are balanced to the
+# partitions' mean sink arrival, so the reference is the cluster's one
+# insertion figure that neighbours balance to, and port paths are judged
+# with the rest.
+set reference [at_mean_arrival clk_core]
+set reference_index [lsearch -exact $reference -reference_pin]
+if {$reference_index < 0} {
+  puts "FAIL no reference register for the clk_core port budgets"
+  exit 1
+}
+set reference_pin [lindex $reference [expr {$reference_index + 1}]]
+puts [format "Port reference: %s, clk_core at %.1f ps (mean over all sinks)" \
+  [get_full_name $reference_pin] [mean_clock_arrival clk_core]]
+
 proc internal_worst {side} {
   foreach path [find_timing_paths -path_delay $side -group_path_count 2000 \
       -endpoint_path_count 1 -sort_by_slack] {
@@ -302,8 +316,8 @@ report_checks -path_delay min -through [concat $boundary_in $boundary_out] -grou
 set setup_limit [setting FLAT_SETUP_LIMIT 0.0]
 set hold_limit [setting FLAT_HOLD_LIMIT 0.0]
 puts ""
-puts [format "Setup WNS %.1f ps, TNS %.1f ps, ports included (not judged here)" $setup_wns $setup_tns]
-puts [format "Hold WNS %.1f ps, TNS %.1f ps, ports included (not judged here)" $hold_wns $hold_tns]
+puts [format "Setup WNS %.1f ps, TNS %.1f ps, ports included" $setup_wns $setup_tns]
+puts [format "Hold WNS %.1f ps, TNS %.1f ps, ports included" $hold_wns $hold_tns]
 puts "Run time [expr {[clock seconds] - $start}] s"
 set faults {}
 if {$setup_internal < $setup_limit} {
@@ -311,6 +325,12 @@ if {$setup_internal < $setup_limit} {
 }
 if {$hold_internal < $hold_limit} {
   lappend faults [format "hold %.1f ps below %.1f" $hold_internal $hold_limit]
+}
+if {$setup_wns < $setup_limit} {
+  lappend faults [format "port setup %.1f ps below %.1f" $setup_wns $setup_limit]
+}
+if {$hold_wns < $hold_limit} {
+  lappend faults [format "port hold %.1f ps below %.1f" $hold_wns $hold_limit]
 }
 if {$boundary_fault} {
   lappend faults "boundary paths not found"
@@ -321,7 +341,7 @@ if {$missing} {
 if {!$constraints_clean} {
   lappend faults "constraint gaps"
 }
-set figures [format "register-to-register setup WNS %.1f, hold WNS %.1f ps (with ports: setup %.1f, hold %.1f)" \
+set figures [format "register-to-register setup WNS %.1f, hold WNS %.1f ps, with ports setup %.1f, hold %.1f" \
   $setup_internal $hold_internal $setup_wns $hold_wns]
 if {[llength $faults]} {
   puts "flat timing $mode $corner: FAIL $figures ([join $faults {, }])"

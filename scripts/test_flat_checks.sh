@@ -53,6 +53,14 @@ echo "set_case_analysis 0 [get_ports clk_ring]" >> "$build/sdc/mdd_cluster.func.
 run timing_constant_clock fail "FAIL constraints: check_setup found gaps" flat-timing-func-SS \
   FLAT_SETUP_LIMIT=-1e9 FLAT_HOLD_LIMIT=-1e9 "$@" FLAT_SDC_DIR="$build/sdc"
 
+# Port paths alone
+# An external hold requirement of 200 ps on the record link outputs fails
+# their hold, while the register-to-register paths stay as they are.
+cp "$sdc_dir"/mdd_cluster.func.sdc "$build/sdc/mdd_cluster.func.sdc"
+echo 'set_output_delay {*}[at_mean_arrival clk_core] -min -200 [get_ports {rec0_data[*]}]' >> "$build/sdc/mdd_cluster.func.sdc"
+run timing_port_hold fail "FAIL .*port hold -?[0-9.]+ ps below -100.0" flat-timing-func-FF \
+  FLAT_SETUP_LIMIT=-1e9 FLAT_HOLD_LIMIT=-100 "$@" FLAT_SDC_DIR="$build/sdc"
+
 # Clock figures
 # The partition alone has a tree and passes with wide limits. The cluster
 # case only has to name the tightened limit.
@@ -63,6 +71,10 @@ run clock_partition_skew fail "FAIL clk_core skew [0-9.]+ ps over 1 ps" clock-fl
   CLOCK_INSERTION_LIMIT=1e9 CLOCK_SKEW_LIMIT=1 "$@"
 run clock_cluster_insertion fail "FAIL clk_core insertion [0-9.]+ ps over 1 ps" clock-flat-cluster-SS \
   CLOCK_INSERTION_LIMIT=1 "$@"
+run clock_cluster_top_share fail "FAIL clk_core top part [0-9.]+ ps over the 100 ps share" clock-flat-cluster-SS \
+  CLOCK_TOP_SHARE=100 "$@"
+run clock_cluster_inner_share fail "FAIL clk_core inner part of u_feed[0-7] [0-9.]+ ps over the 100 ps share" \
+  clock-flat-cluster-SS CLOCK_INNER_SHARE=100 "$@"
 run clock_no_netlist fail "FAIL FLAT_PARTITION_NETLIST: no file" clock-flat-partition-SS \
   FLAT_PARTITION_NETLIST="$build/missing.v" "$@"
 
