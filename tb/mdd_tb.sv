@@ -385,6 +385,11 @@ module mdd_tb;
   bit refill_hold = 1'b0;
   int credit_kept[LINKS];
 
+  // One-off pulses that a test adds. The cluster counts a pulse only from
+  // the second core edge after the release of rst_core_n.
+  bit credit_extra[LINKS];
+  int credit_counted[LINKS];
+
   task automatic flush_core();
     for (int f = 0; f < FEEDS; f++) begin
       expected[f].delete();
@@ -547,6 +552,14 @@ module mdd_tb;
       // still hold in reset.
       if (credit_flood && started && (core_held || since_release <= 1)) begin
         pulse = 1'b1;
+      end
+      if (credit_extra[n] && !pulse) begin
+        pulse = 1'b1;
+        credit_extra[n] = 1'b0;
+        if (!core_held && since_release >= 2) begin
+          credit_outstanding[n]++;
+          credit_counted[n]++;
+        end
       end
       if (n == 0) begin
         rec0_credit <= pulse;
@@ -1871,6 +1884,152 @@ module mdd_tb;
     drain(10000);
   endtask
 
+  // Credits after a core reset
+
+  // Partition core reset synchronizers moved against the cluster's own.
+  // The nets are forced, so that each follows its synchronizer again when
+  // released. Forcing reaches inside the cluster, so it is built only into
+  // the copy of the bench that runs reset_credit (MDD_TB_FORCE_RESETS).
+`ifdef MDD_TB_FORCE_RESETS
+  task automatic force_partition_resets(input int skew);
+    if (skew < 0) begin
+      force dut.u_feed0.core_reset_n = 1'b1;
+      force dut.u_feed1.core_reset_n = 1'b1;
+      force dut.u_feed2.core_reset_n = 1'b1;
+      force dut.u_feed3.core_reset_n = 1'b1;
+      force dut.u_feed4.core_reset_n = 1'b1;
+      force dut.u_feed5.core_reset_n = 1'b1;
+      force dut.u_feed6.core_reset_n = 1'b1;
+      force dut.u_feed7.core_reset_n = 1'b1;
+    end else begin
+      force dut.u_feed0.core_reset_n = 1'b0;
+      force dut.u_feed1.core_reset_n = 1'b0;
+      force dut.u_feed2.core_reset_n = 1'b0;
+      force dut.u_feed3.core_reset_n = 1'b0;
+      force dut.u_feed4.core_reset_n = 1'b0;
+      force dut.u_feed5.core_reset_n = 1'b0;
+      force dut.u_feed6.core_reset_n = 1'b0;
+      force dut.u_feed7.core_reset_n = 1'b0;
+    end
+  endtask
+
+  task automatic release_partition_resets();
+    release dut.u_feed0.core_reset_n;
+    release dut.u_feed1.core_reset_n;
+    release dut.u_feed2.core_reset_n;
+    release dut.u_feed3.core_reset_n;
+    release dut.u_feed4.core_reset_n;
+    release dut.u_feed5.core_reset_n;
+    release dut.u_feed6.core_reset_n;
+    release dut.u_feed7.core_reset_n;
+  endtask
+`else
+  task automatic force_partition_resets(input int skew);
+    fail("reset_credit needs the bench built with MDD_TB_FORCE_RESETS");
+  endtask
+
+  task automatic release_partition_resets();
+  endtask
+`endif
+
+  // Six core resets under traffic, released at six points of the core
+  // cycle. The partitions leave reset with the cluster, one cycle before it
+  // or one cycle after it. One extra credit pulse on each link comes in the
+  // first cycle after the partitions' reset ends and one in the sweep.
+  localparam int RESET_SKEWS[6] = '{0, -1, 1, 0, 1, -1};
+
+  task automatic test_reset_credit();
+    simple_templates();
+    foreach (RESET_SKEWS[phase]) begin
+      int skew;
+      int granted[LINKS];
+      int cycles;
+      skew = RESET_SKEWS[phase];
+      traffic(2, 6, 0, 0);
+      repeat (random_range(80, 240)) @(posedge clk_core);
+
+      // A link register that holds a record still shows it at the first edge
+      // after the assertion, so the reset goes into a cycle where neither
+      // link sends.
+      do begin
+        @(posedge clk_core);
+        #0.05;
+      end while (rec0_valid !== 1'b0 || rec1_valid !== 1'b0);
+      #(core_period * random_range(1, 8) / 10.0);
+      rst_core_n = 1'b0;
+      core_resets++;
+      repeat (random_range(3, 6)) @(posedge clk_core);
+      #(core_period * (real'(phase) + 0.5) / 6.0);
+      rst_core_n = 1'b1;
+      refill_hold = 1'b1;
+      for (int n = 0; n < LINKS; n++) begin
+        credit_counted[n] = 0;
+      end
+
+      // The cluster's synchronizer releases at the second core edge
+      if (skew < 0) begin
+        credit_extra = '{1'b1, 1'b1};
+      end
+      @(posedge clk_core);
+      #0.05;
+      if (skew != 0) begin
+        force_partition_resets(skew);
+      end else begin
+        credit_extra = '{1'b1, 1'b1};
+      end
+      @(posedge clk_core);
+      #0.05;
+      if (skew < 0) begin
+        release_partition_resets();
+      end else if (skew > 0) begin
+        credit_extra = '{1'b1, 1'b1};
+      end
+      @(posedge clk_core);
+      #0.05;
+      if (skew > 0) begin
+        release_partition_resets();
+      end
+      repeat (100) @(posedge clk_core);
+      credit_extra = '{1'b1, 1'b1};
+
+      // Each link sends exactly the credits counted after the reset, and more
+      // records than that wait
+      while ($realtime < quiet_to) begin
+        @(posedge clk_core);
+      end
+      for (int f = 0; f < FEEDS; f++) begin
+        byte_q_t packet;
+        for (int m = 0; m < 4; m++) begin
+          random_message(packet, m % 2, 60);
+        end
+        send(f, packet);
+      end
+      for (int n = 0; n < LINKS; n++) begin
+        granted[n] = CREDIT_DEPTH + credit_counted[n];
+      end
+      cycles = 0;
+      while (link_records[0] < granted[0] || link_records[1] < granted[1]) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > 4000) begin
+          fail($sformatf("reset %0d: links sent %0d and %0d records on %0d and %0d credits",
+                         phase, link_records[0], link_records[1], granted[0], granted[1]));
+        end
+      end
+      repeat (200) @(posedge clk_core);
+      $display("reset %0d, partitions %s: links took %0d and %0d credits after the release",
+               phase, skew < 0 ? "a cycle early" : skew > 0 ? "a cycle late" : "with the cluster",
+               granted[0], granted[1]);
+      refill_hold = 1'b0;
+      for (int n = 0; n < LINKS; n++) begin
+        credit_owed[n] += credit_kept[n];
+        credit_kept[n] = 0;
+      end
+      drain(6000);
+    end
+    check_counters();
+  endtask
+
   // Watchdog
   initial begin
     #(40_000.0);
@@ -1918,6 +2077,7 @@ module mdd_tb;
       "drain": test_drain();
       "replay_contention": test_replay_contention();
       "random": test_random();
+      "reset_credit": test_reset_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
