@@ -1884,6 +1884,125 @@ module mdd_tb;
     drain(10000);
   endtask
 
+  // Write-heavy rate
+
+  // Beats offered and taken on each feed while ready_watch is set
+  bit ready_watch = 1'b0;
+  int beats_offered[FEEDS];
+  int beats_ready[FEEDS];
+
+  always @(posedge clk_mac) begin
+    if (ready_watch) begin
+      for (int f = 0; f < FEEDS; f++) begin
+        if (rx_tvalid[f] === 1'b1) begin
+          beats_offered[f]++;
+          if (rx_tready[f] === 1'b1) begin
+            beats_ready[f]++;
+          end
+        end
+      end
+    end
+  end
+
+  localparam int RATE_KEY = 64;
+  localparam int RATE_FEEDS[2] = '{0, 4};
+  localparam int RATE_WRITES[3] = '{8, 16, 24};
+
+  // Every field is a copy on its own key, the keys spread over the four
+  // banks. Fields 0 to 2 are recorded and always present, so no field reads.
+  task automatic test_write_rate();
+    logic [31:0] words[$];
+    int ids[$];
+    for (int i = 0; i < 24; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, RATE_KEY + i, (i < 3) ? 2'(i) : 2'd3, i == 23));
+    end
+    define_template(0, words);
+    ids = '{0};
+    fork
+      load_templates(ids);
+      check_identity(1);
+    join
+
+    foreach (RATE_WRITES[w]) begin
+      real worst;
+      real ready_share;
+      real ingress_cycles;
+      longint start;
+      foreach (RATE_FEEDS[k]) begin
+        message_times[RATE_FEEDS[k]].delete();
+        beats_offered[RATE_FEEDS[k]] = 0;
+        beats_ready[RATE_FEEDS[k]] = 0;
+      end
+      record_times = 1'b1;
+      ready_watch = 1'b1;
+      start = core_cycles;
+
+      // 96 messages in 12 packets, one-byte values, sent back to back
+      foreach (RATE_FEEDS[k]) begin
+        int message;
+        message = 0;
+        for (int p = 0; p < 12; p++) begin
+          byte_q_t packet;
+          for (int m = 0; m < 8; m++) begin
+            byte_q_t fields;
+            logic [34:0] present;
+            int first;
+            present = 35'h7;
+            first = (message * 5) % 21;
+            for (int j = 0; j < RATE_WRITES[w] - 3; j++) begin
+              present[3 + (first + j) % 21] = 1'b1;
+            end
+            for (int i = 0; i < 24; i++) begin
+              if (present[i]) begin
+                put_unsigned(fields, 64'(random_range(0, 127)));
+              end
+            end
+            put_message(packet, 0, present, fields, 4);
+            message++;
+          end
+          send(RATE_FEEDS[k], packet);
+        end
+      end
+      drain(6000);
+      record_times = 1'b0;
+      ready_watch = 1'b0;
+
+      worst = 0.0;
+      ready_share = 1.0;
+      foreach (RATE_FEEDS[k]) begin
+        real interval;
+        real share;
+        int f;
+        f = RATE_FEEDS[k];
+        interval = steady_interval(f, 40);
+        if (interval < 0.0) begin
+          fail($sformatf("feed %0d: fewer than 40 records to measure", f));
+          return;
+        end
+        share = real'(beats_ready[f]) / real'(beats_offered[f]);
+        $display("write rate feed %0d: %0d writes, %0.2f cycles a record, %0d of %0d beats ready",
+                 f, RATE_WRITES[w], interval, beats_ready[f], beats_offered[f]);
+        if (interval > worst) begin
+          worst = interval;
+        end
+        if (share < ready_share) begin
+          ready_share = share;
+        end
+      end
+
+      // 6 header bytes and one byte a written field, 8 bytes a MAC cycle. A
+      // source at line rate would see rx_tready high for the ingress time
+      // over the record spacing, which the 12-packet burst does not reach
+      // because the buffer takes most of it.
+      ingress_cycles = real'(6 + RATE_WRITES[w]) * MAC_PERIOD / 8.0 / core_period;
+      $display("write rate: %0d writes, %0.2f cycles a message (goal %0.2f, ingress %0.2f)",
+               RATE_WRITES[w], worst, 24.0 / real'(engines), ingress_cycles);
+      $display("write rate: rx_tready %0.1f%% of burst beats, %0.1f%% at line rate, %0d cycles",
+               100.0 * ready_share, 100.0 * (ingress_cycles < worst ? ingress_cycles / worst : 1.0),
+               core_cycles - start);
+    end
+  endtask
+
   // Credits after a core reset
 
   // Partition core reset synchronizers moved against the cluster's own.
@@ -2077,6 +2196,7 @@ module mdd_tb;
       "drain": test_drain();
       "replay_contention": test_replay_contention();
       "random": test_random();
+      "write_rate": test_write_rate();
       "reset_credit": test_reset_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
