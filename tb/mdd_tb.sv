@@ -2003,6 +2003,65 @@ module mdd_tb;
     end
   endtask
 
+  // Retire into a full record queue
+
+  task automatic test_record_stall();
+    byte_q_t packet;
+    int cycles;
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    simple_templates();
+
+    // Link 0 spends its eight credits on feed 1 and gets no more
+    withhold[0] = 1'b1;
+    for (int m = 0; m < CREDIT_DEPTH; m++) begin
+      random_message(packet, m % 2, 60);
+    end
+    send(1, packet);
+    cycles = 0;
+    while (link_records[0] < CREDIT_DEPTH) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 3000) begin
+        fail($sformatf("link 0 sent %0d records on its first credits", link_records[0]));
+      end
+    end
+
+    // 20 messages on feed 0 while link 0 holds no credit. The record FIFO,
+    // the record queue and all six tags fill up behind the held link.
+    packet = {};
+    for (int m = 0; m < 20; m++) begin
+      random_message(packet, m % 2, 60);
+    end
+    send(0, packet);
+    repeat (2000) @(posedge clk_core);
+    if (records_seen[0] != 0 || link_records[0] != CREDIT_DEPTH) begin
+      fail($sformatf("link 0 sent %0d records while it held no credit",
+                     link_records[0] - CREDIT_DEPTH));
+    end
+    withhold[0] = 1'b0;
+    drain(4000);
+    if (records_seen[0] != 20 || packets_seen[0] != 1) begin
+      fail($sformatf("feed 0 gave %0d records in %0d packets, expected 20 in one", records_seen[0],
+                     packets_seen[0]));
+    end
+
+    // Record and packet counters of feed 0, record counter of link 0
+    hops = '{1, 1, 0};
+    addrs = '{16'h0102, 16'h0101, 16'h0001};
+    ring_read_round(hops, addrs, values);
+    $display("record stall: feed 0 counts %0d records in %0d packets, link 0 %0d records",
+             values[0], values[1], values[2]);
+    if (values[0] !== 32'd20 || values[1] !== 32'd1) begin
+      fail($sformatf("feed 0: record counter reads %0d and packet counter %0d, expected 20 and 1",
+                     values[0], values[1]));
+    end
+    if (values[2] !== 32'(link_records[0])) begin
+      fail($sformatf("link 0: record count reads %0d, expected %0d", values[2], link_records[0]));
+    end
+  endtask
+
   // Credits after a core reset
 
   // Partition core reset synchronizers moved against the cluster's own.
@@ -2197,6 +2256,7 @@ module mdd_tb;
       "replay_contention": test_replay_contention();
       "random": test_random();
       "write_rate": test_write_rate();
+      "record_stall": test_record_stall();
       "reset_credit": test_reset_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
