@@ -2062,6 +2062,147 @@ module mdd_tb;
     end
   endtask
 
+  // Flush tail behind an executing head
+
+  localparam int TAIL_KEY = 832;
+  localparam int TAIL_READ_KEY = 901;
+  localparam int TAIL_OTHER_KEY = 902;
+  localparam int TAIL_STEPS = 4;
+
+  // Template 0 writes ten keys of bank 0 in fields 0 to 9 and the last
+  // seven again in fields 13 to 19. Fields 10 to 12 record the first three
+  // keys, so that absent they read what fields 0 to 2 wrote and hold
+  // execution while key issue runs on. Template 1 names the read key in all
+  // ten fields, so that one present field writes it at a chosen position,
+  // and only field 0 reads it. Templates 3 to 5 read back keys 3 to 9.
+  task automatic tail_templates();
+    logic [31:0] words[$];
+    int ids[$];
+    for (int i = 0; i < 20; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, TAIL_KEY + 4 * ((i < 10) ? i : i - 10),
+                                 (i >= 10 && i < 13) ? 2'(i - 10) : 2'd3, i == 19));
+    end
+    define_template(0, words);
+    words = {};
+    for (int i = 0; i < 10; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, TAIL_READ_KEY, (i == 0) ? 2'd0 : 2'd3, i == 9));
+    end
+    define_template(1, words);
+    define_template(2, '{descriptor(2'd1, 2'd0, TAIL_OTHER_KEY, 2'd0, 1'b1)});
+    for (int t = 0; t < 3; t++) begin
+      words = {};
+      for (int i = 0; i < 3 && 3 + 3 * t + i < 10; i++) begin
+        words.push_back(descriptor(2'd1, 2'd0, TAIL_KEY + 4 * (3 + 3 * t + i), 2'(i),
+                                   i == 2 || 3 + 3 * t + i == 9));
+      end
+      define_template(3 + t, words);
+    end
+    ids = '{0, 1, 2, 3, 4, 5};
+    load_templates(ids);
+  endtask
+
+  // A message with the given fields present and values of the given size
+  function automatic void tail_message(ref byte_q_t packet, input int template_id,
+                                       input logic [34:0] present, input int value_bytes);
+    byte_q_t fields;
+    for (int i = 0; i < 20; i++) begin
+      if (present[i]) begin
+        put_unsigned(fields, random_value(7 * value_bytes) | (64'd1 << (7 * value_bytes - 7)));
+      end
+    end
+    put_message(packet, template_id, present, fields, 4);
+  endfunction
+
+  // Six messages, so that the first always takes tag 0. Tag 0 (engine 0)
+  // writes template 0's keys, tag 1 writes the read key at the given field,
+  // tag 2 reads nothing, and tags 3 and 4 read the key in their field 0.
+  // Tag 3 issues on engine 0 while tag 0 executes.
+  function automatic byte_q_t tail_packet(input int position, input int pattern,
+                                          input int value_bytes);
+    byte_q_t packet;
+    tail_message(packet, 0, (pattern == 1) ? 35'hA2155 : 35'hFE3FF, value_bytes);
+    tail_message(packet, 1, 35'h1 << position, 1);
+    tail_message(packet, 2, 35'h1, 1);
+    tail_message(packet, 1, 35'h0, 1);
+    tail_message(packet, 1, 35'h0, 1);
+    tail_message(packet, 2, 35'h1, 1);
+    return packet;
+  endfunction
+
+  // Six messages that read back every key the scenario writes
+  function automatic byte_q_t tail_readback();
+    byte_q_t packet;
+    for (int t = 3; t <= 5; t++) begin
+      tail_message(packet, t, 35'h0, 1);
+    end
+    tail_message(packet, 0, 35'h0, 1);
+    tail_message(packet, 1, 35'h0, 1);
+    tail_message(packet, 2, 35'h0, 1);
+    return packet;
+  endfunction
+
+  // Tag 4 (engine 1) runs while tag 5 (engine 2) writes template 0's keys
+  // behind it. Their drains share bank 0, so the next tag 0 can execute and
+  // write before it commits.
+  function automatic byte_q_t tail_backlog();
+    byte_q_t packet;
+    for (int m = 0; m < 4; m++) begin
+      tail_message(packet, 2, 35'h1, 1);
+    end
+    tail_message(packet, 1, 35'h3FF, 1);
+    tail_message(packet, 0, 35'hFE3FF, 1);
+    return packet;
+  endfunction
+
+  task automatic test_flush_tail();
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    int replays;
+    tail_templates();
+
+    // Each feed takes its own write positions. Two-byte values of tag 0 put
+    // the flush into a cycle in which tag 0 writes, three-byte values into
+    // one in which it does not. The last two scenarios follow a backlog of
+    // bank 0 drains, and in the last one tag 0 writes every other field.
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int step = 0; step < TAIL_STEPS; step++) begin
+        int position;
+        position = 1 + (f + step) % 9;
+        case (step)
+          0: send(f, tail_packet(position, 0, 2), 1'b0, 40);
+          1: send(f, tail_packet(position, 0, 3), 1'b0, 40);
+          2: begin
+            send(f, tail_backlog(), 1'b0, 40);
+            send(f, tail_packet(position, 0, 2));
+          end
+          default: begin
+            send(f, tail_backlog(), 1'b0, 40);
+            send(f, tail_packet(position, 1, 1));
+          end
+        endcase
+        send(f, tail_readback(), 1'b0, 40);
+      end
+    end
+    drain(8000);
+
+    // The replay counters show that the scenarios flushed
+    for (int h = 1; h <= FEEDS; h++) begin
+      hops.push_back(h);
+      addrs.push_back(16'h0104);
+    end
+    ring_read_round(hops, addrs, values);
+    replays = 0;
+    foreach (values[i]) begin
+      replays += int'(values[i]);
+      if (values[i] == 32'h0) begin
+        fail($sformatf("feed %0d: no scenario replayed", i));
+      end
+    end
+    $display("flush tail: %0d replays in %0d scenarios over the feeds", replays,
+             FEEDS * TAIL_STEPS);
+  endtask
+
   // Credits after a core reset
 
   // Partition core reset synchronizers moved against the cluster's own.
@@ -2257,6 +2398,7 @@ module mdd_tb;
       "random": test_random();
       "write_rate": test_write_rate();
       "record_stall": test_record_stall();
+      "flush_tail": test_flush_tail();
       "reset_credit": test_reset_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
