@@ -101,5 +101,52 @@ test-oldest-first-check:
 	else \
 	  grep -m 10 -E 'ERROR|Error|error' $$log; \
 	  echo "test-oldest-first-check: FAIL, the run failed without the monitor's message"; \
+
+# reset_credit in Poppy with the partitions' core reset synchronizers forced
+# a cycle early and a cycle late. The sign-off builds the bench without the
+# forcing, because its mutant build is flat.
+RESET_SKEW_BUILD ?= build/reset_skew
+RESET_SKEW_BENCH := $(sort $(wildcard tb/macros/*.v)) tb/mdd_ref_pkg.sv tb/mdd_tb.sv
+
+# $(call reset-skew-run,FOLDER,RTL_FILES)
+# Passes only with exit 0, BENCH PASS as the last line and both skews applied.
+reset-skew-run = mkdir -p $(1) && \
+  printf '%s\n' --timescale 1ns/1ps $(abspath $(RESET_SKEW_BENCH) $(2)) > $(1)/files.f && \
+  $(POPPY) sim -f $(1)/files.f -DMDD_TB_FORCE_RESETS --top mdd_tb --seed 1 --build-threads 2 \
+    +test=reset_credit +period_ns=0.853333 > $(1)/sim.log 2>&1 && \
+  tail -n 1 $(1)/sim.log | grep -q '^BENCH PASS' && \
+  grep -q 'partitions a cycle early' $(1)/sim.log && grep -q 'partitions a cycle late' $(1)/sim.log
+
+.PHONY: reset-skew test-reset-skew
+
+reset-skew:
+	@start=$$(date +%s); \
+	if { $(call reset-skew-run,$(RESET_SKEW_BUILD),$(RESET_CHECK_RTL)); }; then \
+	  grep '^reset [0-9]' $(RESET_SKEW_BUILD)/sim.log; \
+	  echo "reset-skew: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -m 20 -E 'ERROR|BENCH|^reset [0-9]' $(RESET_SKEW_BUILD)/sim.log; \
+	  echo "reset-skew: FAIL, see $(RESET_SKEW_BUILD)/sim.log"; \
+	  exit 1; \
+	fi
+
+# Bad input: a copy of the cluster whose link credit registers take the
+# credit pins during reset. The early release must then fail on a record
+# sent without credit.
+RESET_SKEW_MUTANT_BUILD := $(RESET_SKEW_BUILD)/mutant
+RESET_SKEW_MUTANT_RTL = $(filter-out rtl/mdd_cluster.sv,$(RESET_CHECK_RTL)) $(RESET_SKEW_MUTANT_BUILD)/mdd_cluster.sv
+
+test-reset-skew:
+	mkdir -p $(RESET_SKEW_MUTANT_BUILD)
+	sed "s/link\([01]\)_credit <= 1'b0;/link\1_credit <= rec\1_credit;/" rtl/mdd_cluster.sv \
+	  > $(RESET_SKEW_MUTANT_BUILD)/mdd_cluster.sv
+	! cmp -s rtl/mdd_cluster.sv $(RESET_SKEW_MUTANT_BUILD)/mdd_cluster.sv
+	@if { $(call reset-skew-run,$(RESET_SKEW_MUTANT_BUILD),$(RESET_SKEW_MUTANT_RTL)); }; then \
+	  echo "test-reset-skew: FAIL, the run passed a cluster that counts credits in reset"; \
+	  exit 1; \
+	elif grep -q 'record without credit' $(RESET_SKEW_MUTANT_BUILD)/sim.log; then \
+	  echo "test-reset-skew: PASS, the run failed on the mutant as it should"; \
+	else \
+	  echo "test-reset-skew: FAIL, the mutant run failed without a record sent without credit"; \
 	  exit 1; \
 	fi
