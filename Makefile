@@ -18,7 +18,8 @@ include eco/eco.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check replay-contention test-oldest-first-check \
-  test-check-placement test-vt-mix flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
+  reset-skew test-reset-skew test-check-placement test-vt-mix \
+  flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench, its coverage and its mutants, at the
 # cluster level, where the bench stands. The partition is tested there as
