@@ -8,6 +8,12 @@ the RTL was written. A second set of cases, found by reading the plan and the
 requirements, came later (rows 14 to 18). Work that changes the architecture
 is reviewed the same way and added here.
 
+Rows 19 to 23 come from a review of the ordering unit that was made from the
+statement of work, the Specification and the Interface alone, after the RTL
+was written. Each got a directed bench run on ``rev_a`` as it stands, and
+the Fix column gives what that run found (Verification, section Ordering
+unit runs).
+
 Severity is serious where a record, a stamp or a transfer would be wrong or
 lost, or a target missed, and minor where only an estimate was off.
 
@@ -110,3 +116,28 @@ lost, or a target missed, and minor where only an estimate was off.
      - serious
      - Settled the other way: the merge orders the records that are ready at the top, times rise within each feed, and the Interface states that the order-book block must not assume rising times across feeds. A strict merge would hold each link to one feed's rate when every feed is loaded (18.25 cycles a message against 12.0 in the same workload).
      - Bench run ``links`` (per-feed order, independent links); workload figures
+   * - 19
+     - A template of 24 present copy fields on 24 keys over the four banks (one-byte values, 30-byte messages), sent back to back. The statement of work promises 24/E cycles a message, 8 at three engines, but pending entries drain two a cycle from the committing engine only and each engine holds 14, so a message that writes more than 12 keys waits until it is the oldest. The review expected about 20 cycles a message.
+     - serious
+     - None in ``rev_a``. Measured on two feeds: 8.00 cycles a message with 8 written fields (the goal), 12.23 with 16 and 18.00 with 24, against 8.25 and 11.25 that the ingress alone allows at those message lengths. A one-off sweep of the same run gave 8.00 up to 13 writes and 8.15 at 14. The rate is therefore not met at the 16- and 24-write points, nor from 14 writes on, and the Specification's 8 cycles hold only for templates of up to 13 written fields. Whether the goal is narrowed or the design changed is open.
+     - Bench run ``write_rate`` (records checked, rate reported and not judged)
+   * - 20
+     - Tag 0, the head on engine 0, executes and has written pending entries 0 to 9 of engine 0. Tag 3, also on engine 0, has issued its reads but written nothing, and tag 1 writes a key that tag 3 read, so tags 3 to 5 are flushed. A flush that moves engine 0's tail back to where it stood at tag 3's dispatch drops tag 0's later entries, also when tag 0 writes in the flush cycle.
+     - serious
+     - None needed. Each entry carries its tag's slot, a flush drops only uncommitted entries of flushed tags and moves the tail back by their count, and the write of a live tag in the flush cycle is kept. The run passes: 32 scenarios, 32 replays, every written key read back right. A copy of the buffer with the review's tail rule fails it (the traffic stops).
+     - Bench run ``flush_tail``
+   * - 21
+     - A core reset in mid-traffic whose release reaches a partition's synchronizer a cycle before or after the cluster's, with a link credit pulse in the first cycle after the partition's reset ends and another during the sweep. Credits granted into a domain still in reset are lost, or counted where they should not be, and a feed stalls or a link sends without credit.
+     - serious
+     - None needed. The record FIFOs grant their credits only once ``core_able`` is high, a cycle after the cluster's release, and the link credit registers count from the cluster's own release. The run passes at six release points: each link takes exactly the credits the receiver counted (9 when the partitions leave reset early, whose first pulse falls in the cluster's reset, 10 otherwise), and every later record arrives in order.
+     - Bench run ``reset_credit``
+   * - 22
+     - Link credits are withheld for 2,000 cycles during a 20-message packet on one feed, so the head retires into a full record queue. A retire that does not wait for room overwrites or repeats a record.
+     - serious
+     - None needed. A retire waits for room in the record queue. The run passes: all 20 records arrive in order, and the partition's record counter reads 20 and its packet counter 1.
+     - Bench run ``record_stall``
+   * - 23
+     - Link records leave out of receive-time order across the feeds of a link, because the merge does not wait for a feed that has no record ready.
+     - serious
+     - The documented link order (Interface, section Link order), as row 18: times rise within each feed only, and the order-book block must not assume rising times across feeds.
+     - None yet. No run measures how late a record leaves against receive-time order. The ``links`` run checks per-feed order and that a short packet overtakes an older long one.
