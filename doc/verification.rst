@@ -2,7 +2,8 @@ Verification
 ============
 
 The cluster is verified by one self-checking testbench (``mdd_tb``) that
-drives ``mdd_cluster`` at its ports only, and by a reference model
+drives ``mdd_cluster`` at its ports (one forced build aside, see Ordering
+unit runs), and by a reference model
 (``mdd_ref_pkg``) written from the Interface document. The model decodes
 each feed's packets one message at a time, in arrival order, against its own
 dictionary, which is the behaviour that the Interface document requires of
@@ -352,7 +353,7 @@ this order: ``+test=workload``, ``+test=conflicts``, ``+test=backlog``,
 ``+test=drain``, ``+test=random +seed=1`` and ``+test=random +seed=2``.
 The thirteenth run, ``+test=replay_contention``, is the stimulus of Bank
 arbitration and stands in the cluster's sign-off configuration as a bench
-of its own.
+of its own. Four more runs stand in the sign-off configuration (Ordering unit runs).
 
 Run time
 ~~~~~~~~
@@ -421,6 +422,237 @@ Not covered
 * The workload template's recorded fields 0 to 2 share their keys among all
   messages. These keys are written and never read, so no replay can come of
   them, but the keys of messages in flight are not fully disjoint.
+* A record on a link at the first core edge after ``rst_core_n`` falls
+  (Ordering unit runs, Open points).
+
+Ordering unit runs
+------------------
+
+Four directed runs answer rows 19 to 22 of the Design review, a review of
+the ordering unit made from the statement of work, the Specification and
+the Interface. The design file already lists the twelve runs that a bench
+may hold, so the sign-off configuration of the cluster builds the same
+bench a second time for them (``[[extra_bench]]``). The coverage and mutant
+checks run that build as well, but the bench check runs only the twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``test=write_rate``
+     - One template of 24 copy fields on keys 64 to 87, which spread over
+       the four banks. Fields 0 to 2 are recorded and always present, so no
+       field reads. Feeds 0 and 4 each get 96 messages in 12 packets, back
+       to back with one-byte values and credits always granted, first with
+       8 present fields (14-byte messages), then 16 (22 bytes), then 24 (30
+       bytes).
+     - Records. For each step it prints the record spacing over the middle
+       half of each feed's records (the larger of the two feeds), the share
+       of offered beat cycles in which ``rx_tready`` was high, and the share
+       that a source at line rate would see. No figure decides the run.
+   * - ``test=flush_tail``
+     - Six templates. Template 0 writes ten keys of bank 0 in fields 0 to 9
+       and seven of them again in fields 13 to 19. Its fields 10 to 12 record
+       the first three keys, so that absent they read what fields 0 to 2
+       wrote, and execution waits for them while key issue runs on. Template
+       1 names key 901 (bank 1) in all ten fields and reads it only in field
+       0. Template 2 writes key 902, and templates 3 to 5 read back keys 3 to
+       9 of template 0. Every scenario packet holds six messages, so that the
+       first takes tag 0: tag 0 writes template 0, tag 1 writes key 901 in
+       field 1 to 9, tag 2 writes key 902, and tags 3 and 4 read key 901.
+       Each feed runs four scenarios, with tag 0's values two bytes long,
+       three bytes long, two bytes long after a backlog packet, and one byte
+       long with every other field present after a backlog packet. In the
+       backlog packet tag 5 writes template 0's keys behind tag 4, so their
+       drains to bank 0 are still under way when the next tag 0 starts.
+       Every scenario is followed by a packet that reads back all twelve
+       keys.
+     - Records, the read-back of every key among them. The replay counter
+       of every partition must be above zero at the end.
+   * - ``test=reset_credit``
+     - Six core resets under traffic on every feed, released at six points
+       of the core cycle ((k + 0.5)/6 of it). Each reset is asserted in a
+       cycle in which neither link sends (see Open points below). After the
+       release, one extra credit pulse on each link comes in the first cycle
+       after the partitions' reset ends, and another one 100 cycles into the
+       sweep. A packet of four messages then goes to every feed behind what
+       is left of the earlier traffic, and the links get only the credits
+       granted after the reset until they have used them, as in
+       reset_core.
+     - A link that sends more records than the credits counted fails the
+       credit check, and one that sends fewer within 4,000 cycles fails too.
+       The receiver counts a pulse only from the second core edge after the
+       release of ``rst_core_n``, where the cluster's own synchronizer has
+       let go. Records, order and drain as everywhere. Counters at the end.
+   * - ``test=record_stall``
+     - Link 0 spends its eight credits on a packet of feed 1 and then gets
+       none for 2,000 cycles, during which feed 0 receives one packet of 20
+       messages. The credits are then returned.
+     - No record of feed 0 may leave during the hold. All 20 records arrive
+       in order, and the partition's record counter (``16'h0102``) reads 20,
+       its packet counter 1 and link 0's counter 28.
+
+Forced reset synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row 21 needs a partition whose core reset ends a cycle before or after the
+cluster's, which no port can cause, because every synchronizer takes the
+same ``rst_core_n``. With ``MDD_TB_FORCE_RESETS`` defined, reset_credit
+forces the output net of the core reset synchronizer in all eight
+partitions (``dut.u_feedN.core_reset_n``): to 1 from the first core edge
+after the release to the second (a cycle early), or to 0 from the first to
+the third (a cycle late). Resets 1 and 5 release early, 2 and 4 late, and 0
+and 3 with the cluster. Forcing reaches inside the design, and the sign-off's
+mutant check builds the bench on a flat netlist in which these nets do not
+exist, so the sign-off's build runs reset_credit without the define. The
+partitions then follow their own synchronizers in all six resets, and the
+run still checks the six release points and the extra pulses. The forced
+run is an own check, ``make reset-skew`` in CI, with ``make
+test-reset-skew`` as its failing case (the simulator's notes in ``tools/``).
+
+Results
+~~~~~~~
+
+The runs were made on ``rev_a`` as it stands in the repository, in the
+four-state event simulator with seed 1 and ``+period_ns=0.853333``, and all
+four pass. reset_credit is given as the forced build. The unforced build
+also passes, with the same credit counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 58
+
+   * - Run
+     - Core cycles
+     - Records (with ``error``)
+     - Figures
+   * - write_rate
+     - 8,673
+     - 576 (0)
+     - See the table below.
+   * - flush_tail
+     - 8,907
+     - 480 (0)
+     - 32 replays in 32 scenarios, at least one in every partition
+   * - reset_credit
+     - 6,835
+     - 525 (0)
+     - Both links took 9 credits after the early releases, whose first pulse
+       falls into the cluster's reset, and 10 after the others
+   * - record_stall
+     - 4,739
+     - 28 (0)
+     - No record during the hold. Counters read 20 records and 1 packet for
+       feed 0 and 28 records for link 0.
+
+.. list-table:: write_rate on feeds 0 and 4 (both gave the same figures)
+   :header-rows: 1
+
+   * - Written fields
+     - Message bytes
+     - Cycles a message
+     - Ingress alone
+     - ``rx_tready`` high, burst
+     - ``rx_tready`` high, line rate
+   * - 8
+     - 14
+     - 8.00
+     - 5.25
+     - 90.8%
+     - 65.6%
+   * - 16
+     - 22
+     - 12.23
+     - 8.25
+     - 95.3%
+     - 67.5%
+   * - 24
+     - 30
+     - 18.00
+     - 11.25
+     - 91.6%
+     - 62.5%
+
+The goal is 24/3 = 8 cycles a message, or the ingress time where that is
+longer. It is met at 8 written fields and missed at 16 (12.23 against 8.25)
+and at 24 (18.00 against 11.25), so the rate falls short of the statement of
+work for write-heavy templates, though by less than the review's estimate of
+about 20 cycles. A one-off run of an edited copy of the bench, with 10 to 14
+and 20 written fields, gave 8.00 cycles a message up to 13 writes, 8.15 at
+14 and 15.50 at 20, so the rate starts to fall at 14 written fields. We did
+not trace the cause. The likely limit is the engine's 14 pending entries,
+of which a younger message may fill 12 before it stalls until it is the
+oldest (Specification, section Pending-update buffer). The ``rx_tready`` share over the burst is high because the
+buffer takes most of the 12 packets. The line-rate share is the ingress time
+over the measured spacing, which a source that never stops would see.
+
+The bench cannot see from the ports whether a flush_tail scenario met the
+timing of row 20. A one-off run with a probe module bound into every
+ordering unit (not part of the bench) logged each flush: 24 of the 32 were
+flushes of tag 3 while tag 0 was the head and still executing, 16 of them
+in a cycle in which tag 0 wrote a pending entry and 8 in one in which it did
+not. The other 8, all in the last scenario, flushed tag 4 while engine 0
+held five uncommitted entries of tag 0. No scenario flushed tag 3 while tag
+0 was uncommitted.
+
+Each run was also seen to fail on a bad input, every time on a copy of the
+RTL in the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - Copy of the RTL
+     - Result
+   * - flush_tail
+     - The flush moves engine 0's tail back to where it stood at the
+       dispatch of the oldest flushed tag of that engine and drops every
+       entry behind it, which is the rule the review warned about
+     - Fails, ``traffic did not drain in 8000 core cycles``, with 36 records
+       outstanding on every feed. With the same rule in all three engines it
+       fails earlier on feed 0, record 3: tag 3's read of key 901 gives 0
+       where tag 1 wrote 3b.
+   * - reset_credit
+     - The cluster's link credit registers take ``rec0_credit`` and
+       ``rec1_credit`` during reset
+     - Fails at the first early release, ``link 0: record without credit``
+       at core cycle 2,480
+   * - record_stall
+     - The record queue reports room when it is full
+     - Fails, ``feed 0: record mismatch`` at core cycle 3,356
+   * - write_rate
+     - None tried. Its records pass the same checks as the workload run.
+     -
+
+Open points
+~~~~~~~~~~~
+
+* A record can be on a link at the first core edge after ``rst_core_n``
+  falls. A first version of reset_credit asserted the reset at a random
+  point of the cycle and failed with ``link 1: record before the sweep
+  ended``: the reset fell at 1,153.351 ns, and at the core edge of 1,153.437
+  ns ``rec1_valid`` still held the record launched at the edge before,
+  because the valid register has a synchronous reset. The Checks above treat
+  a record from the assertion on as a fault, while the Interface says only
+  that no record is sent until the sweep ends. reset_credit now asserts the
+  reset in a cycle in which neither link sends, so no run covers this case.
+  Whether that record counts has to be settled in the Interface, or the link
+  valid registers cleared at the assertion.
+* The write_rate figures decide nothing, so the run passes whatever the
+  rate. Row 19 of the Design review keeps the shortfall.
+* In each reset of reset_credit all eight partitions take the same skew,
+  and the MAC-domain copy of the core reset is not moved. The sign-off's
+  build does not force at all.
+* In record_stall the bench cannot see that the record queue was full. By
+  the depths, feed 0's record FIFO takes two records, the record queue four
+  and the six tags six more, so 12 of the 20 messages can be decoded while
+  the link is held.
+* No run measures how far records leave from receive-time order across the
+  feeds of a link (row 23 of the Design review).
 
 Results
 -------

@@ -35,6 +35,7 @@ the bench at d5d161a.
 | Hold at FF, uncertainty 8 ps | partition: +7.6 ps; cluster: +6.1 ps; flat register-to-register +6.2 ps | sign-off, own checks |
 | Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 539.8 ps and 80.7 ps at SS, 387.7 ps and 66.1 ps at FF; partition alone 281.3 ps at SS (share 310 ps); top part 238.4 to 271.4 ps at the partitions' pins, over its 250 ps share (reported, not judged) | own checks |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
+| The same with write-heavy templates (24 copy fields, 8, 16 or 24 of them present) | 8.00, 12.23 and 18.00 cycles a message: met at 8 writes, not met from 14 writes on | bench `write_rate` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,732 synthesized (the size check allows 78,000) | sign-off |
 | Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,719 placed with buffers | sign-off |
@@ -115,6 +116,15 @@ Open, with the reason:
   with the fixed mapping of tags to engines, both over the 250 cells that
   the change may add or move. The next attempt computes the engines' age
   order once, beside the arbiters, and shares it among the four banks.
+- Write-heavy templates miss the rate goal (Design review, row 19): with
+  one-byte values a partition retires a message every 12.23 cycles at 16
+  written fields and 18.00 at 24, against 8 and the ingress bound (8.25 and
+  11.25). The goal holds up to 13 written fields. Whether the goal is
+  narrowed or the design changed is not decided.
+- A record launched in the cycle before `rst_core_n` falls is still on its
+  link at the first core edge after it, which the bench counts as a record
+  in reset and the Interface does not settle; no run covers it now
+  (Verification, Ordering unit runs).
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); three mutants of the partition's draw
   survive (two unreachable from any input, one argued unreachable, not
