@@ -25,15 +25,39 @@ Neighbours and edges
      - ``time_now``, ``ring_in_*``, ``ring_out_*``
 
 The record links and credits are budgeted for an abutting neighbour: 300 ps
-of each core cycle belong to the order-book block, counted from the mean
-clock arrival at the cluster's port registers. The order-book block and the
-trigger block share one-cycle paths on ``clk_core`` with the cluster and must
-balance their trees to the same insertion delay (at most 595 ps from the
-cluster's clock pin). On the layout of run cluster-route-07 the cluster's
-``clk_core`` sinks lie 459.1 to 539.8 ps after its clock pin at SS and 321.6
-to 387.7 ps at FF (mean 500.2 and 352.8 ps), measured flat to every flop and
-SRAM.
+of each core cycle belong to the order-book block. The order-book block and
+the trigger block share one-cycle paths on ``clk_core`` with the cluster and
+must balance their trees to the cluster's insertion figure, the mean clock
+arrival over all of the cluster's sinks after its clock pin:
 
+.. list-table:: ``clk_core`` at the cluster's sinks (run cluster-route-08, flat, sign-off parasitics)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion figure (mean)
+     - Earliest
+     - Latest
+     - Skew
+   * - SS
+     - 472.6 ps
+     - 452.3 ps
+     - 499.7 ps
+     - 47.4 ps
+   * - TT
+     - 380.0 ps
+     - 357.4 ps
+     - 404.2 ps
+     - 46.8 ps
+   * - FF
+     - 331.4 ps
+     - 306.7 ps
+     - 355.2 ps
+     - 48.5 ps
+
+The top's port registers sit with its other flops, 3.3 ps after the figure at
+SS and 15.3 ps after it at FF, and the cluster's own constraints allow for
+that (Specification, Port budgets). The flat timing check judges the port
+paths against the figure itself, at every corner.
 
 Start-up
 --------

@@ -621,6 +621,23 @@ the partition's own tree to 243.1 to 281.3 ps at SS (run partition-10), from
 Macro clock pins are on the same tree as the flops. The partition's trees
 run on M4 and M5 and the top's on M6 and M7.
 
+At the top, the partitions' pins have a trunk of their own: BUFx24 repeaters
+from the clock port up the centre column channel to the row channel, one
+BUFx24 feed in each outer column channel for each row, a BUFx16f beside each
+south pin and delay buffers ahead of the south pins. The trunk wires get
+three times the minimum spacing on M6 and M7, because the row channel's
+other long wires had added 22 fF of coupling to the north feed and made it
+11 ps slower on the sign-off's parasitics than on the flow's estimate. The
+north pins hang on their feed directly. The layout's ECO stage then pads
+early pins and balances the mean arrival at the top's flops to the
+partitions' mean sink arrival on the sign-off's parasitics. That mean is the
+cluster's insertion figure, 472.6 ps at SS, 380.0 ps at TT and 331.4 ps at FF
+(run cluster-route-08). The partitions' pins come at 218.6 to 226.3 ps at SS.
+
+The two trees scale differently between corners, so the top's flops lie
+3.3 ps after the cluster's figure at SS but 15.3 ps after it at FF. The
+top's port budgets therefore carry hold allowances (Port budgets).
+
 Port budgets
 ------------
 
@@ -633,6 +650,14 @@ inside. The top's external budgets are the specification's: 300 ps for the
 record links and credits, 400 ps for the time bus, 1.2 ns for the ingress and
 4 ns for the ring, counted from the mean clock arrival at the port registers.
 The flat timing run across both levels checks the sum.
+
+Neighbours launch and capture at the cluster's insertion figure, the mean
+arrival over every sink. The top's own constraints count from the mean of
+the top's flops, which lies up to 17 ps later at FF, so the ``clk_core``
+inputs (time bus and credits) must hold for 20 ps before the reference edge
+and the record link outputs for 10 ps after it. In the flat run the
+reference is the real one and both allowances are zero, and the port paths
+are judged there too.
 
 Power
 -----
