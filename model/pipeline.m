@@ -1,21 +1,37 @@
--- Ordering unit and operand pipeline of the decoder partition, one core cycle per step
+-- Ordering unit, crossbar and operand pipeline of the decoder partition, one core cycle per step
 
 const
   ENGINES: 2;
-  KEYS: 2;
-  MESSAGES: 4;
+  TAGS: 2 * ENGINES;
+  MESSAGES: 5;
   FIELDS: 2;
-  SLOTS: 3;
-  VALUES: MESSAGES * FIELDS + 1;
+  KEYS: 2;
+  BANKS: 2;
+  ENTRIES: 3;
+  LOG_DEPTH: 1;
   PROGRAMS: 8;
+  SWAPS: 2;
+  VALUES: MESSAGES * FIELDS + 1;
+
+  -- A rule left out on purpose, for the runs that must fail (0: none)
+  BROKEN: 0;
 
 type
   engine_t: 0..ENGINES - 1;
-  key_t: 0..KEYS - 1;
-  message_t: 0..MESSAGES - 1;
+  tag_t: 0..TAGS - 1;
+  tag_count_t: 0..TAGS;
+  sequence_t: 0..MESSAGES - 1;
+  sequence_count_t: 0..MESSAGES;
   field_t: 0..FIELDS - 1;
-  slot_t: 0..SLOTS - 1;
+  field_count_t: 0..FIELDS;
+  key_t: 0..KEYS - 1;
+  bank_t: 0..BANKS - 1;
+  slot_t: 0..ENTRIES - 1;
+  slot_count_t: 0..ENTRIES;
+  log_slot_t: 0..LOG_DEPTH - 1;
   value_t: 0..VALUES - 1;
+  window_t: 0..2;
+  advance_t: 0..2;
 
   kind_t: enum { READ, WRITE, UPDATE };
 
@@ -24,108 +40,164 @@ type
     key: key_t;
   end;
 
-  stage_t: enum { WAITING, ACTIVE, RETIRED };
-
-  message_state_t: record
-    stage: stage_t;
-    next_issue: 0..FIELDS;
-    next_execute: 0..FIELDS;
+  -- Engine side of a tag
+  message_t: record
+    valid: boolean;
+    next_issue: field_count_t;
+    next_pop: field_count_t;
     operand_ready: array [field_t] of boolean;
     operand: array [field_t] of value_t;
-    logged: array [key_t] of boolean;
-    committed: boolean;
-    handed: boolean;
-    done_timer: 0..3;
   end;
 
-  entry_state_t: enum { FREE, LIVE, DRAINING };
+  read_log_t: record
+    used: 0..LOG_DEPTH;
+    key: array [log_slot_t] of key_t;
+    overflow: boolean;
+  end;
+
+  -- Ordering unit side of a tag; sequence is the checker's own count
+  tag_state_t: record
+    in_flight: boolean;
+    done: boolean;
+    log: read_log_t;
+    sequence: sequence_t;
+  end;
 
   entry_t: record
-    state: entry_state_t;
+    pending: boolean;
+    matchable: boolean;
+    settled: boolean;
+    window: window_t;
+    upper: boolean;
     key: key_t;
     value: value_t;
-    owner: message_t;
-    committed: boolean;
-    window: 0..2;
   end;
 
-  request_t: record
+  buffer_t: record
+    entry: array [slot_t] of entry_t;
+    head_slot: slot_t;
+    offer_slot: slot_t;
+    tail_slot: slot_t;
+    used: slot_count_t;
+    leaving: array [0..1] of advance_t;
+  end;
+
+  stage_t: record
     valid: boolean;
-    message: message_t;
+    tag: tag_t;
     field: field_t;
   end;
 
-  access_t: enum { IDLE, READ_ACCESS, DRAIN_ACCESS };
-
-  -- Bank input register (cycle 1 to 2)
-  bank_input_t: record
-    access: access_t;
-    engine: engine_t;
-    message: message_t;
-    field: field_t;
-    key: key_t;
-    value: value_t;
-  end;
-
-  -- Bank output and registered match (cycle 2 to 3)
+  -- Crossbar match register (c2)
   match_t: record
     valid: boolean;
-    message: message_t;
+    tag: tag_t;
     field: field_t;
-    bank_value: value_t;
-    hit: boolean;
-    entry_engine: engine_t;
-    entry_slot: slot_t;
+    key: key_t;
   end;
 
-  -- Selected value on its way to the operand register (cycles 3 to 5)
-  operand_t: record
+  -- Forward select register (c3)
+  select_t: record
     valid: boolean;
-    message: message_t;
+    tag: tag_t;
     field: field_t;
+    hit: boolean;
+    engine: engine_t;
+    slot: slot_t;
+    bank_value: value_t;
+  end;
+
+  -- Return crossbar (c4) and operand port (c5)
+  return_t: record
+    valid: boolean;
+    tag: tag_t;
+    field: field_t;
+    value: value_t;
+  end;
+
+  write_t: record
+    valid: boolean;
+    tag: tag_t;
+    key: key_t;
     value: value_t;
   end;
 
   check_t: record
     valid: boolean;
-    message: message_t;
+    tag: tag_t;
     key: key_t;
   end;
 
+  done_t: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
 var
-  program: array [message_t] of array [field_t] of field_program_t;
-  message: array [message_t] of message_state_t;
-  pending: array [engine_t] of array [slot_t] of entry_t;
-  request: array [engine_t] of request_t;
-  bank_input: bank_input_t;
-  match: match_t;
-  returned: operand_t;
+  program: array [sequence_t] of array [field_t] of field_program_t;
+  shared_bank: boolean;
+
+  -- Prefix pass
+  next_sequence: sequence_count_t;
+
+  -- Ordering unit
+  tag_state: array [tag_t] of tag_state_t;
+  head: tag_t;
+  tail: tag_t;
+  head_committing: boolean;
+  retire_valid: boolean;
+  flush_valid: boolean;
+  flush_tag: tag_t;
+  flush_mask: array [tag_t] of boolean;
+  conflict: array [tag_t] of boolean;
   check: array [engine_t] of check_t;
+  done_stage: array [0..1] of array [engine_t] of done_t;
+  buffer: array [engine_t] of buffer_t;
+
+  -- Engines
+  message: array [tag_t] of message_t;
+  request: array [engine_t] of stage_t;
+  execute: array [engine_t] of stage_t;
+  write: array [engine_t] of write_t;
+  done_out: array [engine_t] of done_t;
+
+  -- Crossbar
+  match: array [engine_t] of match_t;
+  selected: array [engine_t] of select_t;
+  returned: array [engine_t] of return_t;
+  operand_port: array [engine_t] of return_t;
   bank: array [key_t] of value_t;
 
--- Program helpers
+  retired: sequence_count_t;
 
-function reads(m: message_t; f: field_t): boolean;
+-- Programs and the sequential run
+
+function field_kind(t: tag_t; f: field_t): kind_t;
 begin
-  return program[m][f].kind != WRITE;
+  return program[tag_state[t].sequence][f].kind;
 end;
 
-function writes(m: message_t; f: field_t): boolean;
+function field_key(t: tag_t; f: field_t): key_t;
 begin
-  return program[m][f].kind != READ;
+  return program[tag_state[t].sequence][f].key;
 end;
 
-function written_value(m: message_t; f: field_t): value_t;
+function reads(t: tag_t; f: field_t): boolean;
+begin
+  return field_kind(t, f) != WRITE;
+end;
+
+function writes(t: tag_t; f: field_t): boolean;
+begin
+  return field_kind(t, f) != READ;
+end;
+
+function written_value(m: sequence_t; f: field_t): value_t;
 begin
   return m * FIELDS + f + 1;
 end;
 
-function engine_of(m: message_t): engine_t;
-begin
-  return m % ENGINES;
-end;
-
-function expected_read(m: message_t; f: field_t): value_t;
+function expected_read(m: sequence_t; f: field_t): value_t;
 var
   dictionary: array [key_t] of value_t;
   result: value_t;
@@ -134,12 +206,12 @@ begin
     dictionary[k] := 0;
   end;
   result := 0;
-  for n: message_t do
+  for n: sequence_t do
     for g: field_t do
       if n = m & g = f then
         result := dictionary[program[n][g].key];
       end;
-      if writes(n, g) then
+      if program[n][g].kind != READ then
         dictionary[program[n][g].key] := written_value(n, g);
       end;
     end;
@@ -152,9 +224,9 @@ var
   value: value_t;
 begin
   value := 0;
-  for n: message_t do
+  for n: sequence_t do
     for g: field_t do
-      if writes(n, g) & program[n][g].key = k then
+      if program[n][g].kind != READ & program[n][g].key = k then
         value := written_value(n, g);
       end;
     end;
@@ -162,236 +234,213 @@ begin
   return value;
 end;
 
--- Messages in flight
+-- Tags and banks
 
-function head_exists(): boolean;
+function age(t: tag_t): tag_t;
 begin
-  return exists m: message_t do message[m].stage != RETIRED endexists;
+  return (t + TAGS - head) % TAGS;
 end;
 
-function head(): message_t;
+function engine_of(t: tag_t): engine_t;
 begin
-  for m: message_t do
-    if message[m].stage != RETIRED then
-      return m;
-    end;
+  return t % ENGINES;
+end;
+
+function entry_tag(e: engine_t; s: slot_t): tag_t;
+begin
+  if buffer[e].entry[s].upper then
+    return e + ENGINES;
+  else
+    return e;
   end;
-  error "no message in flight";
-  return 0;
 end;
 
-function engine_load(e: engine_t): 0..MESSAGES;
+function bank_of(k: key_t): bank_t;
+begin
+  if shared_bank then
+    return 0;
+  else
+    return k % BANKS;
+  end;
+end;
+
+function tags_used(): tag_count_t;
 var
-  load: 0..MESSAGES;
+  count: tag_count_t;
 begin
-  load := 0;
-  for m: message_t do
-    if engine_of(m) = e & message[m].stage = ACTIVE then
-      load := load + 1;
+  count := 0;
+  for t: tag_t do
+    if tag_state[t].in_flight then
+      count := count + 1;
     end;
   end;
-  return load;
+  if retire_valid then
+    count := count + 1;
+  end;
+  return count;
 end;
 
--- The engine's issuing and executing messages: its oldest one with keys
--- or fields left
-function issuing(e: engine_t; m: message_t): boolean;
+function log_hit(t: tag_t; k: key_t): boolean;
 begin
-  return engine_of(m) = e & message[m].stage = ACTIVE
-         & message[m].next_issue < FIELDS
-         & !exists n: message_t do
-              n < m & engine_of(n) = e & message[n].stage = ACTIVE
-              & message[n].next_issue < FIELDS
-            endexists;
+  if tag_state[t].log.overflow & BROKEN != 3 then
+    return true;
+  end;
+  for s: log_slot_t do
+    if s < tag_state[t].log.used then
+      if tag_state[t].log.key[s] = k then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
-function executing(e: engine_t; m: message_t): boolean;
-begin
-  return engine_of(m) = e & message[m].stage = ACTIVE
-         & !message[m].handed
-         & !exists n: message_t do
-              n < m & engine_of(n) = e & message[n].stage = ACTIVE
-              & !message[n].handed
-            endexists;
-end;
-
-function free_entries(e: engine_t): 0..SLOTS;
+-- Oldest tag of an engine with a field to issue, or to pop
+function issuing_found(e: engine_t; var found: tag_t): boolean;
 var
-  free: 0..SLOTS;
+  any: boolean;
 begin
-  free := 0;
-  for s: slot_t do
-    if pending[e][s].state = FREE then
-      free := free + 1;
+  any := false;
+  for t: tag_t do
+    if engine_of(t) = e & message[t].valid then
+      if message[t].next_issue < FIELDS then
+        if !any | age(t) < age(found) then
+          any := true;
+          found := t;
+        end;
+      end;
     end;
   end;
-  return free;
+  return any;
 end;
 
-function live(e: engine_t; s: slot_t): boolean;
+function popping_found(e: engine_t; var found: tag_t): boolean;
+var
+  any: boolean;
 begin
-  return pending[e][s].state != FREE;
+  any := false;
+  for t: tag_t do
+    if engine_of(t) = e & message[t].valid then
+      if message[t].next_pop < FIELDS then
+        if !any | age(t) < age(found) then
+          any := true;
+          found := t;
+        end;
+      end;
+    end;
+  end;
+  return any;
 end;
 
-function committed_of_earlier(m: message_t): boolean;
+-- Hold: an earlier field of the message that writes the key has not left
+-- the second execution stage
+function held(t: tag_t; f: field_t): boolean;
 begin
-  return exists e: engine_t do
-           exists s: slot_t do
-             live(e, s) & pending[e][s].committed & pending[e][s].owner < m
-           endexists
+  if BROKEN = 4 then
+    return false;
+  end;
+  return exists g: field_t do
+           g < f & writes(t, g) & field_key(t, g) = field_key(t, f)
+           & (g >= message[t].next_pop
+              | (execute[engine_of(t)].valid & execute[engine_of(t)].tag = t
+                 & execute[engine_of(t)].field = g)
+              | ((BROKEN = 9 | BROKEN = 12) & !tag_state[t].done))
+         endexists;
+end;
+
+function in_window(e: engine_t; s: slot_t): boolean;
+begin
+  return (s + ENTRIES - buffer[e].head_slot) % ENTRIES < buffer[e].used;
+end;
+
+function selected_anywhere(e: engine_t; s: slot_t): boolean;
+begin
+  return exists r: engine_t do
+           selected[r].valid & selected[r].hit
+           & selected[r].engine = e & selected[r].slot = s
          endexists;
 end;
 
 function quiet(): boolean;
 begin
-  return !head_exists()
-         & bank_input.access = IDLE
-         & forall c: engine_t do
-             forall s: slot_t do pending[c][s].state = FREE endforall
-           endforall;
+  return retired = MESSAGES
+         & forall e: engine_t do buffer[e].used = 0 endforall;
 end;
 
--- Pending entries
-
-procedure free_entry(e: engine_t; s: slot_t);
-begin
-  pending[e][s].state := FREE;
-  undefine pending[e][s].key;
-  undefine pending[e][s].owner;
-  undefine pending[e][s].committed;
-  undefine pending[e][s].window;
-end;
-
-procedure clear_message(m: message_t);
-begin
-  undefine message[m].next_issue;
-  undefine message[m].next_execute;
-  undefine message[m].operand_ready;
-  undefine message[m].logged;
-  undefine message[m].committed;
-  undefine message[m].handed;
-  undefine message[m].done_timer;
-end;
-
-procedure flush_from(r: message_t);
-begin
-  if r = head() then
-    error "flush of the oldest message";
-  end;
-  for n: message_t do
-    if n >= r & message[n].stage != WAITING then
-      if message[n].stage = RETIRED then
-        error "flush of a retired message";
-      end;
-      message[n].stage := WAITING;
-      clear_message(n);
-      undefine message[n].operand;
-    end;
-  end;
-  for e: engine_t do
-    for s: slot_t do
-      if live(e, s) then
-        if pending[e][s].owner >= r then
-          if pending[e][s].committed then
-            error "flush of a committed entry";
-          end;
-          free_entry(e, s);
-        end;
-      end;
-    end;
-    if request[e].valid then
-      if request[e].message >= r then
-        request[e].valid := false;
-        undefine request[e].message;
-        undefine request[e].field;
-      end;
-    end;
-    if check[e].valid then
-      if check[e].message >= r then
-        check[e].valid := false;
-        undefine check[e].message;
-        undefine check[e].key;
-      end;
-    end;
-  end;
-  if bank_input.access = READ_ACCESS then
-    if bank_input.message >= r then
-      bank_input.access := IDLE;
-      undefine bank_input.engine;
-      undefine bank_input.message;
-      undefine bank_input.field;
-      undefine bank_input.key;
-    end;
-  end;
-  if match.valid then
-    if match.message >= r then
-      undefine match;
-      match.valid := false;
-    end;
-  end;
-  if returned.valid then
-    if returned.message >= r then
-      undefine returned;
-      returned.valid := false;
-    end;
-  end;
-end;
-
--- Forward match in cycle 2: the youngest live entry of the key that the
--- reader or an older message wrote, a committed entry counting as older
--- than every message in flight
-procedure forward_match(m: message_t; k: key_t);
+-- Forward match (c2): the youngest uncommitted entry of the key whose tag
+-- is the reader's or older, else a committed entry by the drain window's
+-- priority
+procedure forward_match(reader: tag_t; k: key_t; var hit: boolean;
+                        var found_engine: engine_t; var found_slot: slot_t);
 var
-  best_age: 0..MESSAGES;
-  age: 0..MESSAGES;
-  committed_hits: 0..ENGINES * SLOTS;
+  open_found: boolean;
+  best_age: tag_t;
+  waiting_found: boolean;
+  latest_found: boolean;
+  picks: 0..ENGINES * ENTRIES;
+  pick: boolean;
 begin
-  match.hit := false;
-  best_age := 0;
-  committed_hits := 0;
+  open_found := false;
+  waiting_found := false;
+  latest_found := false;
   for e: engine_t do
     for s: slot_t do
-      if live(e, s) then
-        if pending[e][s].key = k
-           & (pending[e][s].committed | pending[e][s].owner <= m) then
-          if pending[e][s].committed then
-            age := 0;
-            committed_hits := committed_hits + 1;
-          else
-            age := pending[e][s].owner + 1;
-          end;
-          if !match.hit | age > best_age then
-            match.hit := true;
-            best_age := age;
-            match.entry_engine := e;
-            match.entry_slot := s;
-          elsif age = best_age then
-            error "two matching entries of one age";
+      if buffer[e].entry[s].matchable then
+        if buffer[e].entry[s].key = k then
+          if buffer[e].entry[s].settled then
+            if buffer[e].entry[s].window = 0 then
+              waiting_found := true;
+            elsif buffer[e].entry[s].window = 2 then
+              latest_found := true;
+            end;
+          elsif age(entry_tag(e, s)) <= age(reader) then
+            if !open_found | age(entry_tag(e, s)) > best_age then
+              open_found := true;
+              best_age := age(entry_tag(e, s));
+            end;
           end;
         end;
       end;
     end;
   end;
-  if committed_hits > 1 then
-    error "two live committed entries of one key";
+
+  picks := 0;
+  for e: engine_t do
+    for s: slot_t do
+      pick := false;
+      if buffer[e].entry[s].matchable then
+        if buffer[e].entry[s].key = k then
+          if buffer[e].entry[s].settled then
+            pick := !open_found
+                    & (buffer[e].entry[s].window = 0
+                       | (!waiting_found
+                          & (buffer[e].entry[s].window = 2 | !latest_found)));
+          else
+            pick := open_found
+                    & (age(entry_tag(e, s)) = best_age
+                       | (BROKEN = 17 & age(entry_tag(e, s)) <= age(reader)));
+          end;
+        end;
+      end;
+      if pick then
+        picks := picks + 1;
+        found_engine := e;
+        found_slot := s;
+      end;
+    end;
   end;
+  if picks > 1 then
+    error "forward select picks two entries";
+  end;
+  hit := picks = 1;
 end;
 
-procedure dispatch(m: message_t);
+-- Start state
+
+procedure set_field(m: sequence_t; f: field_t; kind: kind_t; key: key_t);
 begin
-  message[m].stage := ACTIVE;
-  message[m].next_issue := 0;
-  message[m].next_execute := 0;
-  message[m].committed := false;
-  message[m].handed := false;
-  undefine message[m].done_timer;
-  for f: field_t do
-    message[m].operand_ready[f] := false;
-    message[m].operand[f] := 0;
-  end;
-  for k: key_t do
-    message[m].logged[k] := false;
-  end;
+  program[m][f].kind := kind;
+  program[m][f].key := key;
 end;
 
 -- Programs, with key a = 0 and b = 1 or the other way round (swap):
@@ -399,14 +448,7 @@ end;
 -- 1 write a, read a       5 update a, write b
 -- 2 read a, write a       6 read b, update a
 -- 3 write a, write a      7 update a, update a
-
-procedure set_field(m: message_t; f: field_t; kind: kind_t; key: key_t);
-begin
-  program[m][f].kind := kind;
-  program[m][f].key := key;
-end;
-
-procedure set_program(m: message_t; p: 0..PROGRAMS - 1; swap: 0..1);
+procedure set_program(m: sequence_t; p: 0..PROGRAMS - 1; swap: 0..1);
 var
   a: key_t;
   b: key_t;
@@ -425,358 +467,781 @@ begin
   end;
 end;
 
+procedure clear_tag(t: tag_t);
+begin
+  undefine tag_state[t];
+  tag_state[t].in_flight := false;
+  undefine message[t];
+  message[t].valid := false;
+end;
+
+procedure free_entry(e: engine_t; s: slot_t);
+begin
+  undefine buffer[e].entry[s];
+  buffer[e].entry[s].pending := false;
+  buffer[e].entry[s].matchable := false;
+  buffer[e].entry[s].settled := false;
+  buffer[e].entry[s].window := 0;
+end;
+
 procedure reset();
 begin
-  for m: message_t do
-    message[m].stage := WAITING;
-    clear_message(m);
-    undefine message[m].operand;
+  next_sequence := 0;
+  retired := 0;
+  head := 0;
+  tail := 0;
+  head_committing := false;
+  retire_valid := false;
+  flush_valid := false;
+  undefine flush_tag;
+  for t: tag_t do
+    clear_tag(t);
+    flush_mask[t] := false;
+    conflict[t] := false;
   end;
   for e: engine_t do
     for s: slot_t do
       free_entry(e, s);
-      pending[e][s].value := 0;
     end;
-    request[e].valid := false;
-    undefine request[e].message;
-    undefine request[e].field;
+    buffer[e].head_slot := 0;
+    buffer[e].offer_slot := 0;
+    buffer[e].tail_slot := 0;
+    buffer[e].used := 0;
+    buffer[e].leaving[0] := 0;
+    buffer[e].leaving[1] := 0;
+    undefine check[e];
     check[e].valid := false;
-    undefine check[e].message;
-    undefine check[e].key;
+    for d: 0..1 do
+      undefine done_stage[d][e];
+      done_stage[d][e].valid := false;
+    end;
+    undefine request[e];
+    request[e].valid := false;
+    undefine execute[e];
+    execute[e].valid := false;
+    undefine write[e];
+    write[e].valid := false;
+    undefine done_out[e];
+    done_out[e].valid := false;
+    undefine match[e];
+    match[e].valid := false;
+    undefine selected[e];
+    selected[e].valid := false;
+    undefine returned[e];
+    returned[e].valid := false;
+    undefine operand_port[e];
+    operand_port[e].valid := false;
   end;
-  bank_input.access := IDLE;
-  undefine bank_input.engine;
-  undefine bank_input.message;
-  undefine bank_input.field;
-  undefine bank_input.key;
-  undefine bank_input.value;
-  undefine match;
-  match.valid := false;
-  undefine returned;
-  returned.valid := false;
   for k: key_t do
     bank[k] := 0;
   end;
 end;
 
--- Message 0 keeps key a = 0, because the two keys are interchangeable
+-- Message 0 keeps key a = 0, because the two keys are interchangeable, and
+-- message 3 does too, to keep the run short. The last message reuses tag 0
+-- and writes and then reads key 0.
 ruleset p0: 0..PROGRAMS - 1; p1: 0..PROGRAMS - 1; p2: 0..PROGRAMS - 1;
-        p3: 0..PROGRAMS - 1; swap1: 0..1; swap2: 0..1; swap3: 0..1 do
+        p3: 0..PROGRAMS - 1; swap1: 0..SWAPS - 1; swap2: 0..SWAPS - 1;
+        one_bank: boolean do
 startstate "programs"
   set_program(0, p0, 0);
   set_program(1, p1, swap1);
   set_program(2, p2, swap2);
-  set_program(3, p3, swap3);
+  set_program(3, p3, 0);
+  set_program(4, 1, 0);
+  shared_bank := one_bank;
   reset();
 end;
 end;
 
--- One core cycle. The arbiter's choice between two requesting engines is
--- left free (first), which covers both the rotating and the oldest-first
--- arbiter.
+-- One core cycle. Every value on the right is the register's value at the
+-- start of the cycle. Where two engines request one bank, the arbiter's
+-- choice is left free (first), which covers the rotating arbiter and any
+-- other.
 
 ruleset first: engine_t do
 rule "cycle"
   !quiet()
 ==>
 var
-  flush_valid: boolean;
-  flush_tag: message_t;
-  start_head: message_t;
-  head_done: boolean;
-  head_committed: boolean;
-  can_commit: boolean;
-  free_at_start: array [engine_t] of 0..SLOTS;
-  written: array [engine_t] of check_t;
-  issued: array [engine_t] of boolean;
-  granted: array [engine_t] of boolean;
-  drain_found: boolean;
-  drain_engine: engine_t;
-  drain_slot: slot_t;
-  winner: engine_t;
-  winner_found: boolean;
+  flushed: array [tag_t] of boolean;
+  live: array [tag_t] of boolean;
+  dropping: array [engine_t] of boolean;
+  retire: boolean;
+  dispatch: boolean;
+  in_flight_next: array [tag_t] of boolean;
+
+  -- Drain offer
+  commit_now: array [engine_t] of array [slot_t] of boolean;
+  first_slot: array [engine_t] of slot_t;
+  second_slot: array [engine_t] of slot_t;
+  first_ready: array [engine_t] of boolean;
+  first_dead: array [engine_t] of boolean;
+  second_ready: array [engine_t] of boolean;
+  second_dead: array [engine_t] of boolean;
+  offer_second: array [engine_t] of boolean;
+  offer_chosen: array [engine_t] of boolean;
+  drain_any: boolean;
+  offering: 0..ENGINES;
+  drain_valid: array [bank_t] of boolean;
+  drain_key: array [bank_t] of key_t;
+  drain_value: array [bank_t] of value_t;
+  drain_grant: array [bank_t] of boolean;
+  pass_first: array [engine_t] of boolean;
+  pass_second: array [engine_t] of boolean;
+  advance: array [engine_t] of advance_t;
+
+  -- Arbitration
+  wants: array [engine_t] of boolean;
+  wanted_bank: array [engine_t] of bank_t;
+  grant: array [engine_t] of boolean;
+  read_granted: array [bank_t] of boolean;
+
+  -- Engines
+  issue_found: boolean;
+  issue_tag: tag_t;
+  issue: array [engine_t] of boolean;
+  issue_at: array [engine_t] of tag_t;
+  request_keep: array [engine_t] of boolean;
+  pop_found: boolean;
+  pop_tag: tag_t;
+  pop: array [engine_t] of boolean;
+  pop_at: array [engine_t] of tag_t;
+  fire: array [engine_t] of boolean;
+  killed: array [engine_t] of boolean;
+  take: array [engine_t] of boolean;
+
+  -- Writes, checks and flush
+  accept: array [engine_t] of boolean;
+  commit_write: array [engine_t] of boolean;
+  younger_hit: array [tag_t] of boolean;
+  victim_found: boolean;
+  victim: tag_t;
+  tail_next: tag_t;
+  rewind: boolean;
+  rewind_sequence: sequence_t;
+  done_set: array [tag_t] of boolean;
+  undrained_left: boolean;
+
+  -- Entry next state
+  supersede: boolean;
+  passed: boolean;
+  dropped: boolean;
+  dropped_count: array [engine_t] of slot_count_t;
+  entry_next: entry_t;
+  buffer_next: array [engine_t] of buffer_t;
+  new_slot: slot_t;
+
+  -- Crossbar next state
+  match_next: array [engine_t] of match_t;
+  selected_next: array [engine_t] of select_t;
+  hit: boolean;
+  found_engine: engine_t;
+  found_slot: slot_t;
+  t: tag_t;
   f: field_t;
   k: key_t;
-  m: message_t;
-  executed: array [engine_t] of boolean;
-  alloc: slot_t;
-  alloc_found: boolean;
-  dispatched: boolean;
+  b: bank_t;
 begin
-  -- Conflict checks of last cycle's writes against the read logs
-  flush_valid := false;
-  for c: engine_t do
-    if check[c].valid then
-      for r: message_t do
-        if r > check[c].message & message[r].stage = ACTIVE then
-          if message[r].logged[check[c].key]
-             & (!flush_valid | r < flush_tag) then
-            flush_valid := true;
-            flush_tag := r;
-          end;
-        end;
-      end;
-    end;
-    check[c].valid := false;
-    undefine check[c].message;
-    undefine check[c].key;
-  end;
-
-  -- State seen at the start of the cycle
-  head_done := false;
-  head_committed := false;
-  can_commit := false;
-  if head_exists() then
-    start_head := head();
-    head_done := message[start_head].stage = ACTIVE
-                 & message[start_head].handed
-                 & message[start_head].done_timer = 0;
-    head_committed := message[start_head].stage = ACTIVE
-                      & message[start_head].committed;
-    can_commit := message[start_head].stage = ACTIVE
-                  & !message[start_head].committed
-                  & !committed_of_earlier(start_head);
-  end;
-  for c: engine_t do
-    executed[c] := false;
-    free_at_start[c] := free_entries(c);
-    written[c].valid := false;
-    issued[c] := false;
-    granted[c] := false;
-  end;
-
-  -- Cycles 4 and 5: operand register
-  if returned.valid then
-    m := returned.message;
-    f := returned.field;
-    if message[m].stage != ACTIVE then
-      error "operand for a message not in flight";
-    end;
-    if message[m].operand_ready[f] then
-      error "second operand for one field";
-    end;
-    message[m].operand_ready[f] := true;
-    message[m].operand[f] := returned.value;
-  end;
-
-  -- Cycle 3: forward select reads the matched entry now
-  if match.valid then
-    returned.valid := true;
-    returned.message := match.message;
-    returned.field := match.field;
-    if match.hit then
-      returned.value := pending[match.entry_engine][match.entry_slot].value;
-    else
-      returned.value := match.bank_value;
-    end;
-  else
-    undefine returned;
-    returned.valid := false;
-  end;
-
-  -- Cycle 2: macro access, and the forward match of a read
-  undefine match;
-  match.valid := false;
-  if bank_input.access = READ_ACCESS then
-    m := bank_input.message;
-    k := bank_input.key;
-    match.valid := true;
-    match.message := m;
-    match.field := bank_input.field;
-    match.bank_value := bank[k];
-    forward_match(m, k);
-    message[m].logged[k] := true;
-  elsif bank_input.access = DRAIN_ACCESS then
-    bank[bank_input.key] := bank_input.value;
-  end;
-
-  -- Cycle 1: a drain takes the bank ahead of reads
-  drain_found := false;
-  for c: engine_t do
-    for s: slot_t do
-      if !drain_found & pending[c][s].state = LIVE then
-        if pending[c][s].committed then
-          drain_found := true;
-          drain_engine := c;
-          drain_slot := s;
-        end;
-      end;
+  -- Tags dropped, retired and dispatched
+  for u: tag_t do
+    flushed[u] := flush_valid & flush_mask[u];
+    live[u] := tag_state[u].in_flight & !flushed[u];
+    if flushed[u] & tag_state[u].in_flight & u = head then
+      error "flush of the oldest message";
     end;
   end;
-  undefine bank_input;
-  bank_input.access := IDLE;
-  if drain_found then
-    bank_input.access := DRAIN_ACCESS;
-    bank_input.key := pending[drain_engine][drain_slot].key;
-    bank_input.value := pending[drain_engine][drain_slot].value;
-    pending[drain_engine][drain_slot].state := DRAINING;
-    pending[drain_engine][drain_slot].window := 2;
-  else
-    winner_found := false;
-    if request[first].valid then
-      winner_found := true;
-      winner := first;
-    elsif request[1 - first].valid then
-      winner_found := true;
-      winner := 1 - first;
-    end;
-    if winner_found then
-      granted[winner] := true;
-      bank_input.access := READ_ACCESS;
-      bank_input.engine := winner;
-      bank_input.message := request[winner].message;
-      bank_input.field := request[winner].field;
-      bank_input.key := program[request[winner].message][request[winner].field].key;
-    end;
+  for e: engine_t do
+    dropping[e] := exists u: tag_t do
+                     engine_of(u) = e & message[u].valid & flushed[u]
+                   endexists;
   end;
-
-  -- Execution: one field a cycle per engine; a write needs two free entries
-  for c: engine_t do
-    for n: message_t do
-      if !executed[c] & executing(c, n)
-         & message[n].next_execute < message[n].next_issue then
-        f := message[n].next_execute;
-        k := program[n][f].key;
-        if (!reads(n, f) | message[n].operand_ready[f])
-           & (!writes(n, f) | free_at_start[c] >= 2) then
-          if writes(n, f) then
-            for s: slot_t do
-              if live(c, s) then
-                if pending[c][s].owner = n & pending[c][s].key = k then
-                  free_entry(c, s);
-                end;
-              end;
-            end;
-            alloc_found := false;
-            for s: slot_t do
-              if !alloc_found & pending[c][s].state = FREE then
-                alloc_found := true;
-                alloc := s;
-              end;
-            end;
-            if !alloc_found then
-              error "no free pending entry";
-            end;
-            pending[c][alloc].state := LIVE;
-            pending[c][alloc].key := k;
-            pending[c][alloc].value := written_value(n, f);
-            pending[c][alloc].owner := n;
-            pending[c][alloc].committed := message[n].committed;
-            undefine pending[c][alloc].window;
-            written[c].valid := true;
-            written[c].message := n;
-            written[c].key := k;
-          end;
-          message[n].next_execute := f + 1;
-          executed[c] := true;
-          if f = FIELDS - 1 then
-            message[n].handed := true;
-            message[n].done_timer := 3;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- Drain window: the entry stays live in the two cycles after its grant
-  -- and can be taken again from the third
-  for c: engine_t do
-    for s: slot_t do
-      if pending[c][s].state = DRAINING then
-        if pending[c][s].window = 1 then
-          free_entry(c, s);
-        else
-          pending[c][s].window := pending[c][s].window - 1;
-        end;
-      end;
-    end;
-  end;
-
-  -- Key issue: one field a cycle; a read waits for a free request register
-  -- and for any earlier field of its message that writes its key
-  for c: engine_t do
-    if request[c].valid & granted[c] then
-      request[c].valid := false;
-      undefine request[c].message;
-      undefine request[c].field;
-    end;
-    for n: message_t do
-      if !issued[c] & issuing(c, n) then
-        f := message[n].next_issue;
-        k := program[n][f].key;
-        if !reads(n, f) then
-          message[n].next_issue := f + 1;
-          issued[c] := true;
-        elsif !request[c].valid
-              & !exists g: field_t do
-                   g < f & writes(n, g) & program[n][g].key = k
-                   & g >= message[n].next_execute
-                 endexists then
-          request[c].valid := true;
-          request[c].message := n;
-          request[c].field := f;
-          message[n].next_issue := f + 1;
-          issued[c] := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- Writes are checked in the next cycle
-  for c: engine_t do
-    if written[c].valid then
-      check[c] := written[c];
-    end;
-  end;
-
-  -- Done three cycles after the record
-  for n: message_t do
-    if message[n].stage = ACTIVE then
-      if message[n].handed & message[n].done_timer > 0 then
-        message[n].done_timer := message[n].done_timer - 1;
-      end;
-    end;
-  end;
-
-  -- Retire, or commit, the head
-  if !head_exists() then
-  elsif head_done & head_committed then
-    if check[engine_of(start_head)].valid then
-      if check[engine_of(start_head)].message = start_head then
-        error "retire with a conflict check outstanding";
-      end;
-    end;
-    message[start_head].stage := RETIRED;
-    clear_message(start_head);
-  elsif can_commit then
-    message[start_head].committed := true;
-    for c: engine_t do
-      for s: slot_t do
-        if live(c, s) then
-          if pending[c][s].owner = start_head then
-            pending[c][s].committed := true;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- Dispatch one message a cycle, in order
-  dispatched := false;
-  for n: message_t do
-    if !dispatched & message[n].stage = WAITING then
-      dispatched := true;
-      if n = 0 | message[n - 1].stage != WAITING then
-        if engine_load(engine_of(n)) < 2 then
-          dispatch(n);
-        end;
-      end;
-    end;
-  end;
-
-  -- Flush from the oldest reader found
+  rewind := flush_valid;
   if flush_valid then
-    flush_from(flush_tag);
+    if !tag_state[flush_tag].in_flight then
+      error "flush of a tag that is not in flight";
+    end;
+    rewind_sequence := tag_state[flush_tag].sequence;
+    if BROKEN = 15 & rewind_sequence < MESSAGES - 1 then
+      rewind_sequence := rewind_sequence + 1;
+    end;
+  end;
+  retire := tag_state[head].in_flight & tag_state[head].done & head_committing;
+  cover "a flush" flush_valid;
+  dispatch := !flush_valid & next_sequence < MESSAGES & (tags_used() < TAGS | BROKEN = 18);
+  cover "a tag given out a second time" dispatch & next_sequence >= TAGS;
+  for u: tag_t do
+    in_flight_next[u] := (live[u] & !(retire & u = head)) | (dispatch & u = tail);
+  end;
+
+  -- Drain offer: the entry at the offer pointer and the one after it
+  for e: engine_t do
+    for s: slot_t do
+      commit_now[e][s] := head_committing & buffer[e].entry[s].pending
+                          & entry_tag(e, s) = head;
+    end;
+    first_slot[e] := buffer[e].offer_slot;
+    second_slot[e] := (buffer[e].offer_slot + 1) % ENTRIES;
+    alias x: buffer[e].entry[first_slot[e]] do
+      first_ready[e] := x.pending & x.matchable
+                        & (x.settled | commit_now[e][first_slot[e]] | BROKEN = 7);
+      first_dead[e] := x.pending & !x.matchable;
+    end;
+    alias x: buffer[e].entry[second_slot[e]] do
+      second_ready[e] := x.pending & x.matchable
+                         & (x.settled | commit_now[e][second_slot[e]] | BROKEN = 7);
+      second_dead[e] := x.pending & !x.matchable;
+    end;
+    offer_second[e] := second_ready[e]
+                       & (first_dead[e]
+                          | (first_ready[e]
+                             & (BROKEN = 6
+                                | bank_of(buffer[e].entry[first_slot[e]].key)
+                                  != bank_of(buffer[e].entry[second_slot[e]].key))));
+  end;
+
+  -- Drain ports, the lower engine first
+  drain_any := false;
+  offering := 0;
+  for c: bank_t do
+    drain_valid[c] := false;
+  end;
+  for e: engine_t do
+    offer_chosen[e] := (first_ready[e] | offer_second[e]) & !drain_any;
+    if first_ready[e] | offer_second[e] then
+      drain_any := true;
+      offering := offering + 1;
+    end;
+    if offer_chosen[e] then
+      if first_ready[e] then
+        b := bank_of(buffer[e].entry[first_slot[e]].key);
+        drain_valid[b] := true;
+        drain_key[b] := buffer[e].entry[first_slot[e]].key;
+        drain_value[b] := buffer[e].entry[first_slot[e]].value;
+      end;
+      if offer_second[e] then
+        b := bank_of(buffer[e].entry[second_slot[e]].key);
+        if drain_valid[b] then
+          error "two drains into one bank";
+        end;
+        drain_valid[b] := BROKEN != 5 | !first_ready[e];
+        drain_key[b] := buffer[e].entry[second_slot[e]].key;
+        drain_value[b] := buffer[e].entry[second_slot[e]].value;
+      end;
+    end;
+  end;
+  if offering > 1 then
+    error "two engines offer drains";
+  end;
+
+  -- Bank arbiters: a drain blocks its bank's reads
+  for e: engine_t do
+    wants[e] := request[e].valid;
+    if wants[e] then
+      wanted_bank[e] := bank_of(field_key(request[e].tag, request[e].field));
+    end;
+    grant[e] := false;
+  end;
+  for c: bank_t do
+    read_granted[c] := false;
+    if !drain_valid[c] | BROKEN = 1 then
+      if wants[first] & wanted_bank[first] = c then
+        grant[first] := true;
+        read_granted[c] := true;
+      elsif wants[1 - first] & wanted_bank[1 - first] = c then
+        grant[1 - first] := true;
+        read_granted[c] := true;
+      end;
+    end;
+    drain_grant[c] := drain_valid[c] & !read_granted[c];
+    if drain_valid[c] & !drain_grant[c] then
+      error "a drain waits behind a read";
+    end;
+  end;
+
+  -- Entries passed by the drain, and the bank writes
+  cover "two drains in one cycle"
+    forall c: bank_t do drain_grant[c] endforall;
+  cover "a second entry waits for its bank"
+    exists e: engine_t do
+      first_ready[e] & second_ready[e] & !offer_second[e]
+    endexists;
+  for e: engine_t do
+    pass_first[e] := first_dead[e]
+                     | (offer_chosen[e] & first_ready[e]
+                        & drain_grant[bank_of(buffer[e].entry[first_slot[e]].key)]);
+    pass_second[e] := pass_first[e]
+                      & (second_dead[e]
+                         | (offer_chosen[e] & offer_second[e] & BROKEN != 16
+                            & (drain_grant[bank_of(buffer[e].entry[second_slot[e]].key)]
+                               | BROKEN = 5)));
+    cover "a superseded entry passed over" pass_first[e] & first_dead[e];
+    advance[e] := 0;
+    if pass_first[e] then
+      advance[e] := 1;
+      if pass_second[e] then
+        advance[e] := 2;
+      end;
+    end;
+  end;
+
+  -- Forward match and bank read (c2)
+  for r: engine_t do
+    undefine selected_next[r];
+    selected_next[r].valid := false;
+    if match[r].valid then
+      forward_match(match[r].tag, match[r].key, hit, found_engine, found_slot);
+      if !flushed[match[r].tag] then
+        selected_next[r].valid := true;
+        selected_next[r].tag := match[r].tag;
+        selected_next[r].field := match[r].field;
+        selected_next[r].hit := hit;
+        if hit then
+          cover "a read forwarded from an entry in its drain window"
+            buffer[found_engine].entry[found_slot].window != 0;
+          cover "a read forwarded from a committed entry that waits"
+            buffer[found_engine].entry[found_slot].settled
+            & buffer[found_engine].entry[found_slot].window = 0;
+          selected_next[r].engine := found_engine;
+          selected_next[r].slot := found_slot;
+        else
+          selected_next[r].bank_value := bank[match[r].key];
+        end;
+      end;
+    end;
+  end;
+
+  -- Operand port (c5) into the engine's operand slot
+  for e: engine_t do
+    take[e] := false;
+    if operand_port[e].valid then
+      t := operand_port[e].tag;
+      f := operand_port[e].field;
+      if !message[t].valid then
+        error "operand for a message that its engine does not hold";
+      end;
+      if !flushed[t] then
+        if message[t].operand_ready[f] then
+          error "second operand for one field";
+        end;
+        take[e] := true;
+      end;
+    end;
+  end;
+
+  -- Second execution stage: fire, or wait for two free entries
+  for e: engine_t do
+    fire[e] := false;
+    killed[e] := false;
+    if execute[e].valid then
+      t := execute[e].tag;
+      killed[e] := flushed[t];
+      cover "a write waits for two free entries"
+        !killed[e] & writes(t, execute[e].field) & buffer[e].used + 2 > ENTRIES;
+      fire[e] := !killed[e]
+                 & (!writes(t, execute[e].field)
+                    | buffer[e].used + 2 <= ENTRIES
+                    | (BROKEN = 8 & buffer[e].used + 1 <= ENTRIES));
+    end;
+  end;
+
+  -- Field queue head into the second stage
+  for e: engine_t do
+    pop[e] := false;
+    if !dropping[e] then
+      pop_found := popping_found(e, pop_tag);
+      if pop_found then
+        f := message[pop_tag].next_pop;
+        if f < message[pop_tag].next_issue
+           & (!reads(pop_tag, f) | message[pop_tag].operand_ready[f])
+           & (!execute[e].valid | fire[e]) then
+          pop[e] := true;
+          pop_at[e] := pop_tag;
+        end;
+      end;
+    end;
+  end;
+
+  -- Key issue: a read needs the request register free or granted
+  for e: engine_t do
+    request_keep[e] := request[e].valid & !grant[e] & !flushed[request[e].tag];
+    issue[e] := false;
+    if !dropping[e] then
+      issue_found := issuing_found(e, issue_tag);
+      if issue_found then
+        f := message[issue_tag].next_issue;
+        if !reads(issue_tag, f) then
+          issue[e] := true;
+        elsif !request_keep[e] & !held(issue_tag, f) then
+          issue[e] := true;
+        end;
+        cover "a key held for its message's earlier write"
+          reads(issue_tag, f) & held(issue_tag, f);
+        issue_at[e] := issue_tag;
+      end;
+    end;
+  end;
+
+  -- Conflict check of last cycle's writes against the read logs
+  for u: tag_t do
+    younger_hit[u] := false;
+  end;
+  for e: engine_t do
+    if check[e].valid then
+      if live[check[e].tag] then
+        for u: tag_t do
+          if live[u] & age(u) > age(check[e].tag) & log_hit(u, check[e].key) then
+            cover "a conflict found through a full read log"
+              !exists s: log_slot_t do
+                 s < tag_state[u].log.used & tag_state[u].log.key[s] = check[e].key
+               endexists;
+            younger_hit[u] := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- Victim: the oldest conflicting tag still in flight; the tail goes too
+  if flush_valid then
+    tail_next := flush_tag;
+  elsif dispatch then
+    tail_next := (tail + 1) % TAGS;
+  else
+    tail_next := tail;
+  end;
+  victim_found := false;
+  for u: tag_t do
+    if conflict[u] & in_flight_next[u] then
+      if !victim_found | age(u) < age(victim) then
+        victim_found := true;
+        victim := u;
+      end;
+    end;
+  end;
+
+  -- Done, two stages after the engine's hand-over
+  for u: tag_t do
+    done_set[u] := false;
+  end;
+  for e: engine_t do
+    if done_stage[1][e].valid then
+      done_set[done_stage[1][e].tag] := true;
+    end;
+  end;
+
+  -- Writes accepted
+  for e: engine_t do
+    accept[e] := write[e].valid & live[write[e].tag];
+    commit_write[e] := accept[e] & head_committing & write[e].tag = head;
+  end;
+
+  -- Pending entries
+  undrained_left := exists e: engine_t do
+                      exists s: slot_t do
+                        buffer[e].entry[s].settled & buffer[e].entry[s].pending
+                      endexists
+                    endexists;
+  for e: engine_t do
+    dropped_count[e] := 0;
+    buffer_next[e] := buffer[e];
+    for s: slot_t do
+      entry_next := buffer[e].entry[s];
+      alias x: buffer[e].entry[s] do
+        supersede := accept[e] & x.matchable
+                     & x.upper = (write[e].tag >= ENGINES) & x.key = write[e].key
+                     & (!x.settled | commit_write[e]) & BROKEN != 2;
+        passed := (pass_first[e] & s = first_slot[e])
+                  | (pass_second[e] & s = second_slot[e]);
+        dropped := flush_valid & x.pending & !(passed & !x.matchable)
+                   & (!x.settled | BROKEN = 20) & flush_mask[entry_tag(e, s)]
+                   & BROKEN != 13;
+        if dropped then
+          dropped_count[e] := dropped_count[e] + 1;
+        end;
+        entry_next.pending := x.pending & !passed & !dropped;
+        entry_next.matchable := x.matchable & !supersede & !dropped;
+        entry_next.settled := x.settled | commit_now[e][s];
+        if x.window != 0 then
+          entry_next.window := x.window - 1;
+        end;
+        if passed then
+          entry_next.window := 2;
+        end;
+        if x.window = 1 then
+          entry_next.matchable := false;
+          entry_next.settled := false;
+        end;
+      end;
+      buffer_next[e].entry[s] := entry_next;
+    end;
+
+    -- Write at the tail
+    if accept[e] then
+      if buffer[e].used = ENTRIES then
+        error "write into a full pending buffer";
+      end;
+      new_slot := buffer[e].tail_slot;
+      buffer_next[e].entry[new_slot].pending := true;
+      buffer_next[e].entry[new_slot].matchable := true;
+      buffer_next[e].entry[new_slot].settled := commit_write[e] | BROKEN = 14;
+      buffer_next[e].entry[new_slot].window := 0;
+      buffer_next[e].entry[new_slot].upper := write[e].tag >= ENGINES;
+      buffer_next[e].entry[new_slot].key := write[e].key;
+      buffer_next[e].entry[new_slot].value := write[e].value;
+    end;
+
+    -- Pointers: a flush cuts the dropped entries off the tail
+    buffer_next[e].offer_slot := (buffer[e].offer_slot + advance[e]) % ENTRIES;
+    buffer_next[e].tail_slot := buffer[e].tail_slot;
+    if BROKEN != 10 then
+      buffer_next[e].tail_slot := (buffer[e].tail_slot + ENTRIES - dropped_count[e]) % ENTRIES;
+    end;
+    if accept[e] then
+      buffer_next[e].tail_slot := (buffer_next[e].tail_slot + 1) % ENTRIES;
+    end;
+    buffer_next[e].used := buffer[e].used - buffer[e].leaving[1] - dropped_count[e];
+    if accept[e] then
+      buffer_next[e].used := buffer_next[e].used + 1;
+    end;
+    buffer_next[e].leaving[1] := buffer[e].leaving[0];
+    buffer_next[e].leaving[0] := advance[e];
+    buffer_next[e].head_slot := (buffer[e].head_slot + buffer[e].leaving[1]) % ENTRIES;
+  end;
+
+  -- Bank writes, checked against the program order of each key
+  for c: bank_t do
+    if drain_grant[c] then
+      if drain_value[c] <= bank[drain_key[c]] then
+        error "a drain out of program order, or twice";
+      end;
+      bank[drain_key[c]] := drain_value[c];
+    end;
+  end;
+
+  -- Crossbar match register (c2) from this cycle's grants
+  for e: engine_t do
+    undefine match_next[e];
+    match_next[e].valid := false;
+    if grant[e] & !flushed[request[e].tag] then
+      match_next[e].valid := true;
+      match_next[e].tag := request[e].tag;
+      match_next[e].field := request[e].field;
+      match_next[e].key := field_key(request[e].tag, request[e].field);
+    end;
+  end;
+
+  -- Operand port (c5), return crossbar (c4), forward select (c3)
+  for e: engine_t do
+    if take[e] then
+      message[operand_port[e].tag].operand_ready[operand_port[e].field] := true;
+      message[operand_port[e].tag].operand[operand_port[e].field] := operand_port[e].value;
+    end;
+    undefine operand_port[e];
+    operand_port[e].valid := false;
+    if returned[e].valid & (!flushed[returned[e].tag] | BROKEN = 19) then
+      operand_port[e] := returned[e];
+    end;
+    undefine returned[e];
+    returned[e].valid := false;
+    if selected[e].valid & !flushed[selected[e].tag] then
+      returned[e].valid := true;
+      returned[e].tag := selected[e].tag;
+      returned[e].field := selected[e].field;
+      if selected[e].hit then
+        returned[e].value := buffer[selected[e].engine].entry[selected[e].slot].value;
+      else
+        returned[e].value := selected[e].bank_value;
+      end;
+    end;
+  end;
+
+  -- Read logs take the matched key in c2
+  for e: engine_t do
+    if match[e].valid then
+      t := match[e].tag;
+      if live[t] & !(dispatch & t = tail) then
+        if tag_state[t].log.used < LOG_DEPTH then
+          tag_state[t].log.key[tag_state[t].log.used] := match[e].key;
+          tag_state[t].log.used := tag_state[t].log.used + 1;
+        else
+          tag_state[t].log.overflow := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- Done stages
+  for e: engine_t do
+    done_stage[1][e].valid := done_stage[0][e].valid & !flushed[done_stage[0][e].tag];
+    if done_stage[1][e].valid then
+      done_stage[1][e].tag := done_stage[0][e].tag;
+    else
+      undefine done_stage[1][e].tag;
+    end;
+    done_stage[0][e].valid := done_out[e].valid & live[done_out[e].tag];
+    if BROKEN = 11 then
+      done_stage[1][e].valid := done_stage[0][e].valid;
+      if done_stage[0][e].valid then
+        done_stage[1][e].tag := done_out[e].tag;
+      end;
+      done_stage[0][e].valid := false;
+    end;
+    if done_stage[0][e].valid then
+      done_stage[0][e].tag := done_out[e].tag;
+    else
+      undefine done_stage[0][e].tag;
+    end;
+  end;
+
+  -- Check registers
+  for e: engine_t do
+    undefine check[e];
+    check[e].valid := accept[e];
+    if accept[e] then
+      check[e].tag := write[e].tag;
+      check[e].key := write[e].key;
+    end;
+  end;
+
+  -- Engine registers
+  for e: engine_t do
+    -- Request register
+    if !request_keep[e] then
+      undefine request[e];
+      request[e].valid := false;
+    end;
+    if issue[e] then
+      t := issue_at[e];
+      f := message[t].next_issue;
+      if reads(t, f) then
+        request[e].valid := true;
+        request[e].tag := t;
+        request[e].field := f;
+      end;
+      message[t].next_issue := f + 1;
+    end;
+
+    -- Second stage and its outputs
+    undefine write[e];
+    write[e].valid := false;
+    undefine done_out[e];
+    done_out[e].valid := false;
+    if fire[e] then
+      t := execute[e].tag;
+      f := execute[e].field;
+      if writes(t, f) then
+        write[e].valid := true;
+        write[e].tag := t;
+        write[e].key := field_key(t, f);
+        write[e].value := written_value(tag_state[t].sequence, f);
+      end;
+      if f = FIELDS - 1 then
+        done_out[e].valid := true;
+        done_out[e].tag := t;
+        message[t].valid := false;
+      end;
+    end;
+    if fire[e] | killed[e] then
+      undefine execute[e];
+      execute[e].valid := false;
+    end;
+    if pop[e] then
+      t := pop_at[e];
+      execute[e].valid := true;
+      execute[e].tag := t;
+      execute[e].field := message[t].next_pop;
+      message[t].next_pop := message[t].next_pop + 1;
+    end;
+  end;
+
+  -- Retire the head, checked against the sequential run
+  if retire then
+    if tag_state[head].sequence != retired then
+      error "a message retires out of order";
+    end;
+    for g: field_t do
+      if reads(head, g) then
+        if message[head].operand[g] != expected_read(tag_state[head].sequence, g) then
+          error "a retired message read a value that the sequential run does not give";
+        end;
+      end;
+    end;
+    retired := retired + 1;
+  end;
+
+  -- Tags in flight, done and conflict
+  for u: tag_t do
+    conflict[u] := (conflict[u] | younger_hit[u]) & in_flight_next[u];
+    if tag_state[u].in_flight then
+      tag_state[u].done := (tag_state[u].done | done_set[u]) & in_flight_next[u];
+      if !in_flight_next[u] then
+        clear_tag(u);
+      end;
+    end;
+  end;
+
+  -- Flush register
+  if victim_found then
+    flush_valid := true;
+    flush_tag := victim;
+    for u: tag_t do
+      flush_mask[u] := (in_flight_next[u] & age(u) >= age(victim))
+                       | (!in_flight_next[u] & u = tail_next);
+    end;
+  else
+    flush_valid := false;
+    undefine flush_tag;
+    for u: tag_t do
+      flush_mask[u] := false;
+    end;
+  end;
+
+  -- Dispatch at the tail, or rewind to a flushed tag
+  if dispatch then
+    if tag_state[tail].in_flight then
+      error "dispatch to a tag in flight";
+    end;
+    undefine tag_state[tail];
+    tag_state[tail].in_flight := true;
+    tag_state[tail].done := false;
+    tag_state[tail].log.used := 0;
+    tag_state[tail].log.overflow := false;
+    tag_state[tail].sequence := next_sequence;
+    undefine message[tail];
+    message[tail].valid := true;
+    message[tail].next_issue := 0;
+    message[tail].next_pop := 0;
+    for g: field_t do
+      message[tail].operand_ready[g] := false;
+    end;
+    next_sequence := next_sequence + 1;
+  end;
+  if rewind then
+    next_sequence := rewind_sequence;
+  end;
+  tail := tail_next;
+
+  -- Head
+  head_committing := !retire & (head_committing | !undrained_left);
+  if retire then
+    head := (head + 1) % TAGS;
+  end;
+  retire_valid := retire;
+
+  -- Pending buffer, with entries outside the window forgotten once no
+  -- select register still points at them
+  match := match_next;
+  selected := selected_next;
+  for e: engine_t do
+    buffer[e] := buffer_next[e];
+  end;
+  for e: engine_t do
+    for s: slot_t do
+      if !in_window(e, s) & !selected_anywhere(e, s) then
+        free_entry(e, s);
+      end;
+    end;
   end;
 end;
 end;
@@ -790,43 +1255,63 @@ end;
 
 -- Properties
 
-invariant "data"
-  forall m: message_t do
-    message[m].stage = RETIRED ->
-      forall f: field_t do
-        reads(m, f) -> message[m].operand[f] = expected_read(m, f)
-      endforall
-  endforall;
-
 invariant "final dictionary"
   quiet() -> forall k: key_t do bank[k] = expected_final(k) endforall;
 
-invariant "order"
-  forall m: message_t do
-    forall n: message_t do
-      (n < m & message[m].stage = RETIRED) -> message[n].stage = RETIRED
-    endforall
+-- The window runs from head_slot for used entries. Entries from head_slot to
+-- the offer pointer have passed the drain and wait to leave, and entries
+-- from there to the tail wait for their drain.
+invariant "pending buffer accounting"
+  forall e: engine_t do
+    buffer[e].tail_slot = (buffer[e].head_slot + buffer[e].used) % ENTRIES
+    & (buffer[e].offer_slot + ENTRIES - buffer[e].head_slot) % ENTRIES
+      = buffer[e].leaving[0] + buffer[e].leaving[1]
+    & buffer[e].leaving[0] + buffer[e].leaving[1] <= buffer[e].used
+    & forall s: slot_t do
+        (in_window(e, s)
+         -> (buffer[e].entry[s].pending
+             = ((s + ENTRIES - buffer[e].head_slot) % ENTRIES
+                >= buffer[e].leaving[0] + buffer[e].leaving[1])))
+        & (!in_window(e, s)
+           -> (!buffer[e].entry[s].pending & !buffer[e].entry[s].matchable
+               & !buffer[e].entry[s].settled & buffer[e].entry[s].window = 0))
+      endforall
   endforall;
 
 invariant "ownership"
-  forall c: engine_t do
+  forall e: engine_t do
     forall s: slot_t do
-      live(c, s) ->
-        (engine_of(pending[c][s].owner) = c
-         & (message[pending[c][s].owner].stage = ACTIVE
-            | (message[pending[c][s].owner].stage = RETIRED
-               & pending[c][s].committed)))
+      (buffer[e].entry[s].pending & !buffer[e].entry[s].settled)
+      -> (tag_state[entry_tag(e, s)].in_flight
+          | (flush_valid & flush_mask[entry_tag(e, s)]))
     endforall
   endforall;
 
-invariant "one uncommitted entry per message and key"
-  forall c: engine_t do
+invariant "one uncommitted entry per tag and key"
+  forall e: engine_t do
     forall s: slot_t do
-      forall t: slot_t do
-        (s != t & live(c, s) & live(c, t)
-         & pending[c][s].owner = pending[c][t].owner
-         & pending[c][s].key = pending[c][t].key)
-        -> (pending[c][s].committed & pending[c][t].committed)
+      forall r: slot_t do
+        (s != r
+         & buffer[e].entry[s].matchable & !buffer[e].entry[s].settled
+         & buffer[e].entry[r].matchable & !buffer[e].entry[r].settled)
+        -> (buffer[e].entry[s].upper != buffer[e].entry[r].upper
+            | buffer[e].entry[s].key != buffer[e].entry[r].key)
+      endforall
+    endforall
+  endforall;
+
+invariant "one committed entry of a key waits"
+  forall e: engine_t do
+    forall s: slot_t do
+      forall c: engine_t do
+        forall r: slot_t do
+          ((e != c | s != r)
+           & buffer[e].entry[s].matchable & buffer[e].entry[s].settled
+           & buffer[e].entry[s].window = 0
+           & buffer[c].entry[r].matchable & buffer[c].entry[r].settled
+           & buffer[c].entry[r].window = 0)
+          -> buffer[e].entry[s].key != buffer[c].entry[r].key
+        endforall
       endforall
     endforall
   endforall;
