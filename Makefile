@@ -6,7 +6,7 @@ DECODER_BUILD ?= build/mdd_decoder
 PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
 .PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
-  model picture clean signoff layouts partition-layout cluster-layout own-checks
+  model model-broken picture clean signoff layouts partition-layout cluster-layout own-checks
 
 all: test
 
@@ -97,6 +97,10 @@ vt-mix:
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)
+
+# Deliberately wrong copies of the models, each of which must fail
+model-broken:
+	$(MAKE) -C model broken BUILD=$(abspath build/model)
 
 # Layout picture of the routed partition for the documents (needs ImageMagick)
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
