@@ -967,6 +967,9 @@ begin
         end;
         if passed then
           entry_next.window := 2;
+          if BROKEN = 21 then
+            entry_next.matchable := false;
+          end;
         end;
         if x.window = 1 then
           entry_next.matchable := false;
