@@ -1,70 +1,132 @@
 Protocol models
 ===============
 
-The dictionary speculation protocol of the decoder partition is checked by
-two Murphi models in ``model/``, run by the model checker rumur. The first,
-``speculation.m``, looks at the protocol one event at a time: messages read
-and write keys, older writes flush younger readers, and messages commit,
-drain and retire. The second, ``pipeline.m``, steps the ordering unit and the
-operand pipeline one core cycle at a time, with the timing of the
-Specification (sections Operand pipeline, Read logs and replay, and Retire,
-commit and drain). Both are run at the smallest size at which requests
-collide: two engines and two keys.
+Three Murphi models in ``model/`` check the protocols of the decoder
+partition and the cluster top, run by the model checker rumur (Debian's
+package ``rumur``, 2025.02.02). The first, ``speculation.m``, looks at the
+dictionary speculation protocol one event at a time: messages read and write
+keys, older writes flush younger readers, and messages commit, drain and
+retire. The second, ``pipeline.m``, steps the ordering unit, the crossbar
+and the engines' operand path one core cycle at a time, register by register
+as the RTL has them. The third, ``merge.m``, steps one link merge with its
+stamp queues and record FIFOs.
 
 ``make model`` turns each model into C, compiles it with
-``-O2 -mcx16 -pthread`` and runs it on four threads. The target fails when a
-model finds an error, when a run takes more than five minutes, or when the
-log has no result line. Generated C, binaries and logs go to ``BUILD``
-(``../build/model`` unless it is set).
+``-O2 -mcx16 -pthread`` and runs it on two threads (``THREADS``). A model
+fails when it finds an error, when a cover that it names is never reached,
+when it runs past 20 minutes (``TIME_LIMIT``) or when its log has no result
+line. ``make model-broken`` builds a wrong copy of a model for each rule in
+the table of section Wrong builds and passes only when every copy ends in the
+error named there. Generated models, C, binaries and logs go to ``BUILD``
+(``build/model`` from the top).
 
-Properties
-----------
+Pipeline model
+--------------
 
-Both models check the following properties.
+The pipeline model follows a key from the engine's request register to the
+operand slot, and a value from the engine's write to the bank. Every step is
+one core cycle, in which every register takes its next value from the
+current ones. The model uses the RTL's names where it can (``matchable``,
+``settled``, ``offer_slot``, ``head_committing``, ``flush_mask``).
+
+For a key issued into the request register in cycle 0, and a field that
+fires in the engine's second execution stage in cycle ``F``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Property
-     - Check
-   * - data
-     - Every value that a retired message read equals the value that it reads when the messages run one at a time, in order, against the dictionary (Interface, Fields)
-   * - final dictionary
-     - Once every message has retired and every entry has drained, each bank word holds the value of that sequential run
-   * - order
-     - No message retires before an older one
-   * - ownership
-     - A live entry belongs to one message on its own engine, and that message is in flight, or has retired and the entry is committed; no flushed message keeps an entry, and a flush never meets a committed entry
-   * - committed entries
-     - At most one live committed entry of a key (an invariant in the speculation model, and checked at every forward match in the pipeline model)
-   * - one entry per message and key
-     - At most one live uncommitted entry of one message and key (pipeline model; the speculation model keeps entries by message and key, so it holds there by construction)
-   * - progress
-     - The oldest message is never flushed (an error in the flush), and from every reachable state the run can still reach the end with every message retired (a liveness property)
-   * - deadlock
-     - rumur's own deadlock check: no state without an enabled rule in the speculation model, and no cycle that leaves the state unchanged in the pipeline model
+   * - Cycle
+     - What happens
+   * - 0
+     - The request register holds tag and field. A new key may enter in the cycle its predecessor is granted.
+   * - 1
+     - Each bank's arbiter grants one requester, unless a drain takes the bank. The grant enters the match register.
+   * - 2
+     - The forward match runs against every entry, the bank value is taken, and the key goes into the read log.
+   * - 3
+     - The forward select reads the chosen entry's value as it is in this cycle.
+   * - 4, 5
+     - Return crossbar and operand port. A flush drops the read at every stage.
+   * - 6
+     - The operand is ready, and the field can leave the field queue into the second execution stage.
+   * - ``F``
+     - The second stage fires, once two entries of the engine are free if the field writes.
+   * - ``F+1``
+     - The write is accepted at the tail of the engine's pending FIFO, and the hand-over of the last field is taken.
+   * - ``F+2``
+     - The write is compared with the read logs of younger tags. A hit sets the tag's conflict bit.
+   * - ``F+3``
+     - The oldest conflicting tag is chosen into the flush register.
+   * - ``F+4``
+     - The flush drops the victim and every younger tag. The message is done from here if ``F`` fired its last field.
 
-A value is written as the identity of the field that produced it (message
-``m``, field ``f`` gives ``2m+f+1``, and 0 is the value after the sweep).
-A wrong forward therefore shows up as a wrong writer rather than as a number
-that happens to match. A message's program is a library choice made in the
-start state, and a replay runs the same program again.
+The pending-update buffer is a FIFO of ``ENTRIES`` entries for each engine
+with head, offer and tail pointers, as in ``mdd_order_pending``. A write goes
+in at the tail and supersedes the live entry of its own tag and key. The
+engine whose head message commits offers the entries at the offer pointer
+and the one after it, and the second drains only when the first is a
+superseded entry that is passed over or drains from another bank in the same
+cycle. A drain blocks its bank's arbiter for that cycle, so committed values
+go ahead of reads. A passed entry stays matchable for two cycles and leaves
+the head in the third, which is when ``used`` falls. A flush cuts the dropped
+entries off the tail, and spares committed ones.
 
-The models also stop with an error on an event that the protocol says
-cannot happen: a flush of the oldest message, of a retired message or of a
-committed entry, an operand for a flushed message, a second operand for one
-field, two live entries of one age at a match, a retire with a conflict
-check outstanding, or a write with no free entry.
+Tags run from 0 to ``2E-1`` and tag ``t`` goes to engine ``t mod E``. The
+age of a tag is its distance from the head, which is what the RTL's
+``older`` matrix holds, because tags retire in order. An entry keeps the
+bit that tells its engine's two tags apart (``upper``). The prefix pass
+gives out the next tag while fewer than ``2E`` are used, counting a retired
+tag until the cycle after its retire, and a flush sets its next tag back to
+the victim. The checker gives every message its place in the stream
+(``sequence``), which no rule of the design reads.
 
-Speculation model
------------------
+The read log of each tag holds ``LOG_DEPTH`` keys. A key beyond that sets
+the overflow bit, and an overflowed log hits every key, as in
+``mdd_order_readlog``. Key issue holds a read while an earlier field of its
+own message that writes the same key has not left the second execution
+stage, as ``c_hold`` in ``mdd_engine`` does.
 
-The model has two engines, two keys, three messages of two fields and three
-pending entries for each engine. Message ``m`` runs on engine ``m mod 2``.
-Each field reads its key (an absent copy that is recorded), writes it (a
-present copy) or does both (an absent increment, or a delta). Message 0
-draws from eight two-field programs, and messages 1 and 2 from the same
-eight with the keys swapped or not, which is 2,048 combinations:
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - RTL
+     - Model
+   * - Engines ``E``
+     - 3
+     - 2
+   * - Tags
+     - 6
+     - 4
+   * - Pending entries of each engine
+     - 14
+     - 3
+   * - Read log of each tag
+     - 32 keys
+     - 1 key and the overflow bit
+   * - Keys and banks
+     - 1,024 keys in 4 banks
+     - 2 keys, both in one bank or one in each
+   * - Fields of a message
+     - up to 32
+     - 2
+   * - Messages
+     - a stream
+     - 5, so that tag 0 is given out twice
+
+With one key in the log, a message that reads twice overflows, so both the
+exact compare and the overflow bit are used. With three entries the stall at
+two free entries still leaves room for the two writes that can be in flight
+when it is decided, as with 14.
+
+Each message runs a program from the library below (``a`` and ``b`` are the
+two keys). Message 0 keeps ``a`` = 0, because the keys are interchangeable.
+Messages 1 and 2 take either key as ``a``, and message 3 keeps ``a`` = 0 to
+hold the run to about five minutes. Message 4 runs program 1 on key 0. Together
+with the choice of one bank or two, this gives 32,768 start states.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +136,7 @@ eight with the keys swapped or not, which is 2,048 combinations:
      - Covers
    * - 0
      - read a, read b
-     - reads only
+     - reads only, and a log that overflows
    * - 1
      - write a, read a
      - the issue hold for its own key
@@ -83,10 +145,10 @@ eight with the keys swapped or not, which is 2,048 combinations:
      - a read that a younger message's write may follow
    * - 3
      - write a, write a
-     - a second write of one key (the first entry is dropped)
+     - a second write of one key (the first entry is superseded)
    * - 4
      - update a, update b
-     - read and write of both keys
+     - read and write of both keys, and two drains in one cycle
    * - 5
      - update a, write b
      - a mixed message
@@ -97,110 +159,156 @@ eight with the keys swapped or not, which is 2,048 combinations:
      - update a, update a
      - own read after write, then a second write
 
+A value is written as the identity of the field that produced it (message
+``m``, field ``f`` gives ``2m+f+1``, and 0 is the value after the sweep), so
+a wrong forward shows up as a wrong writer, and the values of one key rise
+in program order.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - in-order retirement
+     - The retiring head is the next message of the stream
+   * - data
+     - Every value that a retiring message read equals the value of the newest older write of its key in the sequential run, or 0 where there is none (Interface, Fields)
+   * - final dictionary
+     - Once every message has retired and every entry has left, each bank word holds the value of the sequential run
+   * - drain order
+     - Each bank write of a key carries a later value than the bank holds, so no value is lost behind a later one or written twice
+   * - pending buffer accounting
+     - ``tail_slot`` is ``head_slot`` plus ``used``, the entries between the head and the offer pointer are exactly those that passed in the last two cycles, the entries from there to the tail all wait, and no entry outside the window is live
+   * - ownership
+     - An uncommitted entry belongs to a tag in flight, or to one that the flush register drops in this cycle
+   * - one uncommitted entry per tag and key
+     - No two matchable uncommitted entries share tag and key
+   * - one committed entry of a key waits
+     - No two matchable committed entries of one key wait for their drain at once (Specification, Pending-update buffer)
+   * - drain priority
+     - A drain is never held back by a read of its bank
+   * - deadlock
+     - rumur's check that no cycle leaves the state unchanged before every message has retired
+   * - all retire
+     - From every reachable state the run can still reach the end (a liveness property)
+
+The model also stops on an event that the design is built never to produce:
+a flush of the head, a forward select that picks two entries, two engines
+that offer drains, two drains into one bank, a write into a full pending
+buffer, an operand for a message that its engine does not hold, a second
+operand for one field, a dispatch to a tag in flight and a flush of a tag
+that is not in flight.
+
+Every run must also reach each of these covers: a flush, a tag given out a
+second time, two drains in one cycle, a second entry that waits for its bank,
+a superseded entry passed over, a read forwarded from an entry in its drain
+window, a read forwarded from a committed entry that waits, a write that
+waits for two free entries, a key held for its message's earlier write and a
+conflict found through a full read log.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A reused tag that meets its earlier holder's committed entries. Message 4
+  takes tag 0 again, but a message of two fields has at most two entries,
+  which drain in the cycle of its commit or the next, so they have left
+  before message 4 writes. The ``!settled`` terms that spare such entries in
+  the flush and the supersede are therefore not exercised. A copy in which
+  the flush also drops committed entries (``BROKEN`` 20) ends with no error,
+  and we list it as a miss. A message of 24 fields whose eight writes drain
+  in four or more cycles can reach the case in the RTL.
+* The commit rule's wait for earlier committed entries. ``head_committing``
+  and ``undrained_left`` are modelled as built, but for the same reason the
+  wait never decides a value at this size. A draft copy in which the head
+  committed without waiting ended with no error.
+* The engine's issue stages ``a`` and ``b``, the rewind bubble after a hold,
+  and the skid entry of the request register. Issue takes one field a cycle
+  from the cycle after dispatch, and a key that meets a full request register
+  waits in the decision stage instead of the skid. These change when keys go
+  out, not what a read returns.
+* The descriptor copy, byte queues, first execution stage timing, operand
+  slots and the 16-entry field queue, none of which fill at two fields.
+* The prefix pass's parse and stream delays. A message is dispatched as soon
+  as its tag is free, and again in the cycle after the flush that dropped it.
+* The arbiter's rotation. Where both engines request one bank, either may
+  win, which covers the rotating arbiter of ``rev_a`` and an oldest-first one
+  for ``rev_b``.
+* The sweep after reset, the record table and queue, credits and error
+  records. Retire assumes room in the record queue.
+
+Merge model
+-----------
+
+The merge model has one ``mdd_merge`` with three feeds, each with its stamp
+queue and a two-entry record FIFO. Feed 0 sends two packets and feeds 1 and
+2 one each. Feed 0's packets carry one or two records and the others one, so
+there are four start states. The stamp queue's head registers, the merge's
+registered valids, its pairwise ``ahead`` registers and its two settling
+registers are modelled as in the RTL, so a head change blocks the next two
+cycles.
+
+Packet starts, record arrivals and the link's credit are free inputs in every
+cycle. A stamp is the order of its packet's start, and two feeds that start
+in one cycle get equal stamps. A record may reach its FIFO three cycles after
+its packet's start at the earliest, which is when its stamp is at the
+merge's registered valid. In the RTL a record that came earlier would find
+no valid stamp and wait, and its packet would be younger than every record
+sent meanwhile, so we left that case out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - oldest ready
+     - A sent record's packet is no younger than the head packet of any other feed whose FIFO holds a record, and on equal stamps no lower feed holds one
+   * - stamp
+     - The link record carries the stamp of its own packet
+   * - feed order
+     - Each feed's records leave in order, each once
+   * - one feed
+     - At most one feed is chosen in a cycle
+   * - deadlock, all sent
+     - As in the pipeline model
+
+Every run must reach a send held back after a head change, three feeds ready
+at once, a tie between two ready feeds and a packet's second record sent.
+
+The RTL merge has four feeds. A draft of the model with four feeds explored
+1,866,014 states in 398 s without the liveness property, against 20 s for
+three with it. A fourth feed's terms in ``oldest`` follow the same pattern as
+the third's.
+
+Speculation model
+-----------------
+
+The model has two engines, two keys, three messages of two fields and three
+pending entries for each engine. Message ``m`` runs on engine ``m mod 2``.
+Each field reads its key (an absent copy that is recorded), writes it (a
+present copy) or does both (an absent increment, or a delta). Message 0
+draws from the eight two-field programs above, and messages 1 and 2 from the
+same eight with the keys swapped or not, which is 2,048 combinations.
+
 The events are dispatch in order, the forward match of a read, execution of
 one field, the conflict check of one write, commit, drain and retire. Reads
 of one engine match in field order, because each engine has one request
 register. A read waits while an earlier field of its message that writes the
 same key has not executed. The conflict check is a separate event after the
 write, so other events can fall between the write and its check, and a
-message retires only when all its checks are done.
-
-Pipeline model
---------------
-
-The model has two engines, two keys in one bank, four messages of two fields
-and three pending entries for each engine, which gives 32,768 program
-combinations from the same library. Each step is one core cycle, in
-which every register takes its next value from the current ones:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle of a read
-     - Model
-   * - 0
-     - The key enters the engine's request register
-   * - 1
-     - A drain takes the bank if one is waiting, else one requesting engine is granted
-   * - 2
-     - The bank is read, the key is matched against the live entries, and the read log takes the key
-   * - 3
-     - The forward select reads the matched entry as it is in this cycle
-   * - 4, 5
-     - The operand register takes the forwarded value on a hit, else the bank value
-
-A write in cycle ``W`` is seen by matches from ``W+1`` on, and its check in
-``W+1`` compares it with every log written up to ``W``. A flush clears the
-flushed messages from every register in the same cycle, and they are
-dispatched again from the next cycle, one a cycle. A drain granted in cycle
-``G`` writes the bank in ``G+1``, and its entry stays live in ``G+1`` and
-``G+2`` and can be written again from ``G+3``. A message is done in the third
-cycle after it hands over its record, and retires in the next cycle if it is
-committed. The head commits when no committed entry of an earlier message is
-live. A write needs two free entries in its engine's partition, whatever the
-age of its message.
-
-Both engines have a message in flight most of the time, so their requests
-meet at the one bank. The arbiter may grant either engine when both request,
-which covers the rotating arbiter of ``rev_a`` and the oldest-first arbiter of
-``rev_b``.
-
-Decisions
----------
-
-The Specification leaves some points open, and the models settle them as
-follows. Each one is written into both models where it applies.
-
-* The forward select reads the matched entry in cycle 3 as it is then. If
-  the entry has been freed and written again, the select returns the new
-  value, as the hardware would.
-* A second write of a key by the same message takes a new entry and drops
-  the old one, even one in its drain window. A read that matched the old
-  entry is in its log before the new write is checked, so it is flushed.
-* The commit rule counts an entry in its drain window as left, so two live
-  committed entries of one key never meet.
-* A flush drops only entries that are not committed. A committed entry
-  belongs to the head or to a retired message, and neither is flushed.
-* The stall at fewer than two free entries also holds the oldest message.
-  It then waits for its own committed entries to drain.
-* Drains are granted one a cycle, in a fixed order of engine and entry.
-
-Sizes and what is left out
---------------------------
-
-A first version of the speculation model that drew every field freely (six
-kinds of field, two fields, three messages) had more than 45 million states
-and ran past five minutes, so it was cut to the program library above. Key
-symmetry is used by keeping key a = 0 in message 0. The pipeline model first
-had two entries for each engine. At that size the stall at fewer than two
-free entries lets an engine hold only one entry, so a second write of one key
-never meets a live entry and dropping it is never exercised. The model was
-raised to three entries.
-
-The models leave out the following.
-
-* Tag reuse. With four tags and at most four messages, no tag is given out
-  twice. The hardware can give a retired message's tag to a new message
-  while the retired message's committed entries still drain, so a flush that
-  drops entries by tag must spare committed entries. This is argued here
-  and not checked.
-* More than one bank. Both keys sit in one bank, which is the worst case for
-  contention between reads and drains.
-* Cycles 4 and 5 as separate registers. After the select in cycle 3 the
-  value is fixed, so the two stages are one register in the model, and the
-  operand arrives one cycle early.
-* The engine's two execution stages (bytes, then operator) as separate
-  cycles, the 16-entry field queue, the byte queues and the prefix pass's
-  reading of the buffer.
-* Partitions of 14 entries, templates of up to 32 fields and more than two
-  fields in a message. At two fields and three entries a head cannot have
-  more committed entries than drain before it retires, so the commit rule's
-  treatment of the drain window is not tested by the pipeline model (see
-  below).
-* Packets, error records, the record queue, credits and resets.
+message retires only when all its checks are done. The model checks the
+data, the final dictionary, retirement order, that a live entry belongs to
+one message on its own engine, at most one live committed entry of a key,
+progress, and rumur's check for a state with no rule enabled. A first version
+that drew every field freely (six kinds of field, two fields, three messages)
+had more than 45 million states, so it was cut to the program library.
 
 Results
 -------
+
+The figures below are from ``make model`` at commit 741005e, on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -208,107 +316,163 @@ Results
    * - Model
      - States
      - Rules fired
-     - Time (4 threads)
+     - Time
      - Result
    * - speculation
      - 4,125,084
      - 15,860,531
-     - 196 s
+     - 224 s
      - no error
    * - pipeline
-     - 2,584,514
-     - 5,126,496
-     - 136 s
-     - no error
+     - 2,833,745
+     - 5,634,260
+     - 311 s
+     - no error, every cover reached
+   * - merge
+     - 71,770
+     - 378,472
+     - 20 s
+     - no error, every cover reached
 
-Most of each run is the liveness proof. Without it the speculation model
-takes 53 s. Both runs are within the five-minute limit, but the speculation
-model has less than a factor of two in hand, so a larger program library
-will need the liveness property moved to a separate, longer run.
+The whole target took 9 minutes 44 seconds with the compiles. The sizes were
+cut to reach that time. An earlier draft of the pipeline model with a key
+swap for message 3 as well, message 4 on program 0 with either key, and no
+liveness property explored 14,420,786 states in 1,178 s.
 
-Neither model found a fault in the protocol as the Specification states it.
-To show that the checks can fail, each model was run with one rule broken at
-a time. The runs below all ended in the error given, except where noted.
+Neither the pipeline nor the merge model found a fault in the RTL as
+modelled. The least reached covers were two drains in one cycle (10,022
+times) and a read forwarded from a committed entry that waits (17,886 times).
+
+Wrong builds
+~~~~~~~~~~~~
+
+Each line is a copy of the model with one rule broken through its
+``BROKEN`` constant. The pipeline's copies keep ``a`` = 0 in every message,
+which gives 8,192 start states. The error column gives the text that the log
+must show, or the property that fails. Build 12 breaks the same rule as
+build 9 but is built without rumur's deadlock check, so that the liveness
+property has to find the stuck state itself. ``make model-broken`` at commit
+741005e ran all 24 copies in 11 minutes 55 seconds on two threads, and each
+ended in its error.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Build
      - Rule broken
      - Error
-     - Bench case
-   * - speculation, pipeline
-     - No conflict check
+   * - pipeline 1
+     - Reads are granted ahead of drains
+     - a drain waits behind a read
+   * - pipeline 2
+     - A second write of a key keeps the first entry
+     - one uncommitted entry per tag and key
+   * - pipeline 3
+     - An overflowed read log hits no key
      - data
-     - A younger message reads a key that an older message writes later, so it is replayed
-   * - speculation, pipeline
-     - No issue hold for a key that an earlier field writes
+   * - pipeline 4
+     - No issue hold
      - data
-     - A template whose field 1 writes key K and field 2 reads K, with field 1's operand delayed by contention
-   * - speculation, pipeline
-     - A read does not see its own message's entries
-     - data
-     - As above
-   * - speculation
-     - The head commits while a committed entry of an earlier message is live
-     - committed entries
-     - Back-to-back messages that write the same key while reads of another key keep its bank busy
-   * - pipeline
-     - A message is done as it hands over its record
-     - oldest message flushed
-     - The last field of each message writes a key that the next message read
-   * - pipeline
-     - A second write of a key keeps the old entry
-     - one uncommitted entry per message and key
-     - A template that writes one key twice
-   * - pipeline
-     - An entry is freed at its drain grant
-     - data
-     - A drain granted in the cycle of a read of its key, while its engine writes a new key in the same cycle
-   * - pipeline
-     - An entry is freed one cycle after its drain grant
-     - no error
-     -
-   * - pipeline
-     - The commit rule ignores entries in their drain window
-     - no error (not reached at this size)
-     -
+   * - pipeline 5
+     - The second drain of a cycle is passed but not written
+     - final dictionary
+   * - pipeline 6
+     - The second drain ignores the bank of the first
+     - two drains into one bank
+   * - pipeline 7
+     - Entries drain before their message commits
+     - two engines offer drains
+   * - pipeline 8
+     - A write needs one free entry
+     - write into a full pending buffer
+   * - pipeline 9
+     - Issue holds a read until its message is done
+     - deadlock
+   * - pipeline 10
+     - A flush leaves the tail where it was
+     - pending buffer accounting
+   * - pipeline 11
+     - Done one cycle earlier
+     - flush of the oldest message
+   * - pipeline 12
+     - As 9, without the deadlock check
+     - all retire
+   * - pipeline 13
+     - A flush drops no entry
+     - ownership
+   * - pipeline 14
+     - Every write is committed as it is written
+     - one committed entry of a key waits
+   * - pipeline 15
+     - A flush rewinds to the message after the victim
+     - in-order retirement
+   * - pipeline 16
+     - A second drain is written but not passed
+     - drain order
+   * - pipeline 17
+     - The forward match takes every entry not younger than the reader
+     - forward select picks two entries
+   * - pipeline 18
+     - Dispatch ignores the count of tags used
+     - dispatch to a tag in flight
+   * - pipeline 19
+     - A flush does not drop a read in the return crossbar
+     - operand for a message that its engine does not hold
+   * - merge 1
+     - The merge waits one cycle after a head change
+     - oldest ready
+   * - merge 2
+     - Equal stamps go to the higher feed
+     - oldest ready
+   * - merge 3
+     - A higher feed ignores the lower feeds' comparisons
+     - one feed
+   * - merge 4
+     - A FIFO hands over its newest record
+     - feed order
+   * - merge 5
+     - The stamp queue pops at every record
+     - stamp
 
-The freed-at-grant run gives the clearest trace. Messages 0 to 3 run
-programs 2, 0 (keys swapped), 4 and 0. Message 0's second field writes key
-0, and message 1's read of key 0 is matched against that entry in the cycle
-in which the entry's drain is granted. The entry is freed at the grant and
-engine 0 writes message 2's update of key 0 into it before the forward
-select of message 1's read, which then returns message 2's value. The end of
-the trace, with undefined fields left out::
+Two copies end without the error they aim at, and we list them as misses.
+With ``BROKEN`` 20 a flush also drops committed entries, which is the
+reused-tag case under What the model leaves out, and the run finds no error.
+With ``BROKEN`` 21 a passed entry stops matching at once. The run then
+fails only because the cover of a read forwarded from an entry in its drain
+window is never reached, and every read still returns the right value. At
+this timing, with the match in the cycle of the bank read, the drain window
+is margin, as the first version of this model found for its second cycle. It
+is needed once the match moves later than the bank read.
 
-    returned.value:5
-    returned.valid:true
-    returned.field:1
-    returned.message:1
-    bank[0]:2
-    ----------
+The drain-priority error of build 1 is the rule itself. Its consequence at
+this size is a drain that comes late, which no other property sees. Two of
+the checks above have no wrong build: a second operand for one field and a
+flush of a tag that is not in flight.
 
-    Rule "cycle", first: 0 fired.
-    message[0].stage:RETIRED
-    message[1].operand[1]:5
+Bench cases
+-----------
 
-Message 2 is younger than message 1, so no check flushes message 1.
-Message 2 is flushed and dispatched again meanwhile, because it had read key
-0 before message 0's write was checked. Message 1 retires with value 5
-(message 2, field 0) where the sequential run gives 2 (message 0, field 1).
-With the entry held for one cycle after the grant, or the two cycles of the
-Specification, the run passes. The second cycle of the window is therefore
-margin at this timing. It would be needed only if the match moved later than
-the cycle of the bank read.
+The first versions of the speculation and pipeline models named a bench case
+for each rule that they showed to be needed, and the Verification document
+covers these cases:
+
+* A younger message reads a key that an older message writes later, so it
+  is replayed (the conflict check).
+* A template whose field 1 writes key K and field 2 reads K, with field 1's
+  operand delayed by contention (the issue hold, and a read that sees its
+  own message's entries).
+* Back-to-back messages that write the same key while reads of another key
+  keep its bank busy (the commit rule).
+* The last field of each message writes a key that the next message read
+  (done three cycles after the hand-over).
+* A template that writes one key twice (the supersede).
+* A drain granted in the cycle of a read of its key, while its engine writes
+  a new key (an entry stays live for its drain window).
 
 Open points
 -----------
 
-* The commit rule's wording ("no committed entry of an earlier message is
-  left") should say that an entry in its drain window counts. The
-  speculation model shows that the rule itself is needed, but it has no
-  drain window, and the pipeline model is too small to tell the two
-  readings apart.
-* The rule that a flush spares committed entries under a reused tag is not
-  covered by either model.
+* The reuse of a tag while its earlier holder's committed entries wait is
+  argued from the RTL and not checked by any model.
+* The commit rule's wait is needed in the speculation model, but the
+  pipeline model at two fields never takes it.

@@ -132,7 +132,7 @@ Protocol model cases
 --------------------
 
 The Protocol models document names a bench case for each protocol rule that
-its models showed to be needed (section Results). They are covered as
+its models showed to be needed (section Bench cases). They are covered as
 follows. Each case needs a timing inside the partition (contention at a bank,
 or a drain grant in the cycle of a read), which the bench cannot steer or see
 from the ports. The runs place the messages at varying distances from each

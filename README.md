@@ -61,7 +61,8 @@ Integration (all in `doc/`).
 Closed: the RTL of both levels at three engines, frozen at 9a106e7 (see
 Integration, RTL freeze); the self-checking cluster bench (twelve runs,
 about 30 s) against the in-order reference model, with coverage and
-mutants in CI; both Murphi models; the partition from RTL to GDS with scan,
+mutants in CI; the three Murphi models (speculation, ordering pipeline as built,
+link merge); the partition from RTL to GDS with scan,
 clock tree, power grid, routing, output buffers beside its pins, hand-off
 views (abstract LEF, GDS, and Liberty and SPEF for each corner, each corner
 written in a session of its own from an SDC without the driving cells) and
@@ -137,7 +138,7 @@ Open, with the reason:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `mdd_pkg.sv` holds the parameters |
 | `tb/` | Cluster testbench, reference model, macro simulation models, scan shift bench |
-| `model/` | Murphi models of the speculation protocol and the ordering pipeline (`make model`) |
+| `model/` | Murphi models of the speculation protocol, the ordering pipeline and the link merge (`make model`) |
 | `doc/` | Specification, interface, design review, verification, models, integration; layout pictures |
 | `constraints/` | SDC of both levels, by mode (`func`, `shift`) |
 | `flow/` | Floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts of both levels |
@@ -153,7 +154,7 @@ Tools needed: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, placement and routing, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts with
 the ASAP7 platform, Verilator, Yosys, KLayout, ImageMagick (pictures only)
-and rumur.
+and rumur (Debian's `rumur` package).
 
 | Command | What it does |
 |---|---|
@@ -161,7 +162,8 @@ and rumur.
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level, then the own checks (about four hours on 15 cores) |
 | `make layouts` | Both levels to GDS, with the partition's views for the cluster |
 | `make own-checks` | Scan shift, reset check, flat timing, flat clock, flat IR drop, utilization and Vt mix on the signed-off layouts |
-| `make model` | Both Murphi models (outside CI, about six minutes) |
+| `make model` | The three Murphi models (outside CI, about ten minutes on two threads) |
+| `make model-broken` | Wrong copies of the pipeline and merge models, each of which must fail (outside CI) |
 | `make -f Makefile.flow finish-mdd_decoder` | Partition to GDS (about eight minutes on eight threads) |
 | `make -f Makefile.flow eco-mdd_cluster` | The ECO stage's first round on the routed cluster (under a minute) |
 | `make -f Makefile.flow signoff-parasitics-mdd_cluster eco-signoff-mdd_cluster finish-mdd_cluster` | Its second round, on the sign-off command's parasitics of the finished cluster (about ten minutes; part of `make layouts`) |
