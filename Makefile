@@ -15,10 +15,11 @@ include tools/checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include eco/eco.mk
+include flow/handoff/handoff.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check replay-contention test-oldest-first-check \
-  reset-skew test-reset-skew test-check-placement test-vt-mix \
+  reset-skew test-reset-skew test-check-placement test-vt-mix test-handoff-scripts \
   flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench, its coverage and its mutants, at the
