@@ -11,29 +11,34 @@ read a key an older one wrote later, and retires 190-bit records in order.
 
 ![Cluster after routing: eight partitions, the top's M6 and M7 wiring](doc/images/mdd_cluster_routed.png)
 
-Both levels are signed off by the project's sign-off command, and
+Both levels of `rev_a` are signed off by the project's sign-off command:
 `make signoff` ran from a fresh clone at 9b44799 to its end in one go
-(245 minutes, exit status 0): the partition `mdd_decoder` (revision
-`rev_a`), routed to GDS with hand-off views, ends SIGNOFF PASS (28 checks,
-run partition-10), and the cluster, routed to GDS on M1 to M7 with its eight
-partitions, ends SIGNOFF PASS (28 checks, run cluster-route-07);
-`signoff/pending` is empty. The project's own checks of that run all pass.
-The late change (`rev_b`) is not started. See Status.
+(`runs/signoff-05.rst`), both levels SIGNOFF PASS. The closure work since
+then (run cluster-route-08) gives the cluster one clock arrival at its ports:
+the partitions' clock pins now come within the top's 250 ps share on the
+sign-off's parasitics, the top's flops are balanced to the partitions' mean
+sink arrival, flat skew fell from 80.7 to 47.4 ps, and the flat timing check
+judges the port paths. Its full sign-off from a fresh clone at 78fa89c
+(`runs/signoff-06.rst`) had not finished when these figures were written;
+the cluster's figures below come from the sign-off command's parasitics and
+slack checks and the own flat checks of the same layout. The late change
+`rev_b` has its RTL, bench and ECO stage; its layouts are not signed off.
+See Status.
 
 ## Targets and results
 
-All figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone at 9b44799 (`runs/signoff-05.rst`): the partition's layout and sign-off
-from run partition-10 (`runs/partition-10.rst`), the cluster's from
-cluster-route-07 (`runs/cluster-route-07.rst`) and its sign-off in the same
-run, own-check figures from `runs/own-checks-05.rst`, the bench figures from
-the bench at d5d161a.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
+9b44799 (`runs/signoff-05.rst`; partition-10, own checks in
+`runs/own-checks-05.rst`), except where the run column names
+cluster-route-08 (`runs/cluster-route-08.rst`, the working tree of 78fa89c,
+judged by the sign-off's parasitics and slack checks and the own flat
+checks); bench figures come from the bench at 2e3dd0d.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +29.1 ps at SS; cluster: +24.3 ps; flat register-to-register +23.6 ps | sign-off, own checks |
-| Hold at FF, uncertainty 8 ps | partition: +7.6 ps; cluster: +6.1 ps; flat register-to-register +6.2 ps | sign-off, own checks |
-| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 539.8 ps and 80.7 ps at SS, 387.7 ps and 66.1 ps at FF; partition alone 281.3 ps at SS (share 310 ps); top part 238.4 to 271.4 ps at the partitions' pins, over its 250 ps share (reported, not judged) | own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +29.1 ps at SS; cluster: +47.2 ps; flat register-to-register +27.3 ps, port paths +26.2 ps | sign-off, own checks; cluster-route-08 |
+| Hold at FF (and SS), uncertainty 8 ps | partition: +7.6 ps; cluster: +8.3 ps; flat register-to-register +7.6 ps, port paths +5.0 ps at FF and +0.2 ps at SS against the cluster's insertion figure | sign-off, own checks; cluster-route-08 |
+| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 499.7 ps and 47.4 ps at SS, 355.2 ps and 48.5 ps at FF; top part 218.6 to 226.3 ps at the partitions' pins (share 250 ps, judged); inside the partitions up to 275.4 ps (share 310 ps, judged); insertion figure for neighbours 472.6 ps at SS, 380.0 ps at TT, 331.4 ps at FF | own checks, cluster-route-08 |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | The same with write-heavy templates (24 copy fields, 8, 16 or 24 of them present) | 8.00, 12.23 and 18.00 cycles a message: met at 8 writes, not met from 14 writes on | bench `write_rate` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
@@ -86,37 +91,37 @@ same own-check figures (the flat IR drop was not repeated). `.ci/run` passed fro
 fresh clone at 9b44799 with an empty HOME (30 minutes), and again at
 3bdcb5e on another machine (15 minutes).
 
+Closed since signoff-05 (cluster-route-08): the trunk to the partitions'
+clock pins got three times the spacing on M6 and M7 and the north pins hang
+on their feed directly, so the pins reach 218.6 to 226.3 ps at SS on the
+sign-off's parasitics (were 238.4 to 271.4 ps); the layout's ECO stage pads
+early pins and balances the top's flops to the partitions' mean sink
+arrival on each round's parasitics; the cluster's insertion figure for
+neighbours is stated per corner in Integration; the cluster's port budgets
+carry hold allowances for the difference between corners; the flat checks
+judge the port paths, both clock shares and the 595 ps and 100 ps limits,
+each with a failing case; flat skew is 47.4 ps at SS (was 80.7 ps). The
+ordering unit as built was reviewed from the statement of work and the
+Specification and Interface alone (Design review, rows 19 to 23) and its
+Murphi model brought in line (Models). The rev_b RTL is a patch in `eco/`
+with a shared age order (60 cells, no register, against rev_a's 68 arbiter
+cells with 8 registers), its bench check and flush-cycle run, and its
+review (Design review).
+
 Open, with the reason:
 
-- Clock shares: the top's part of `clk_core` reaches the partitions' pins
-  at 238.4 to 271.4 ps at SS in the flat check on the sign-off's
-  parasitics, against its 250 ps share (reported, not judged); the
-  layout flow's own extraction puts the same pins at 235.2 to 250.0 ps.
-  The north row's pins are late because the sign-off's parasitics give the
-  long M6 and M7 trunk wires to the north row 34 to 44 ps of delay each.
-  The flat sum (539.8 ps) keeps 55.2 ps to its 595 ps limit.
-- Flat skew of `clk_core` rose from 53.0 to 80.7 ps at SS (limit 100 ps):
-  the top's flops come out at 459 to 490 ps, earlier than the partitions'
-  latest sinks (540 ps), because the balance aims the mean of the top's
-  flops at the mean of the partitions' sinks.
-- The flat timing report's port paths, reported and not judged, read
-  -35.0 ps of hold at SS on `rec0_data[147]` (from `u_merge0.link_data[147]`)
-  because flat the port budgets count from the mean arrival over all sinks,
-  the partitions' flops included, later than the top's port registers; the
-  cluster's sign-off passes the same ports against its own reference
-  (`runs/own-checks-05.rst`).
+- The full sign-off of cluster-route-08 from a fresh clone
+  (`make signoff` at 78fa89c, signoff-06) was still running when these
+  figures were written; the cluster's DRC, LVS, IR drop, power, bench and
+  the die-area goals of this layout are therefore not yet judged on it.
+- The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
+- rev_b's layouts: the ECO stage on the routed partition, the change count,
+  equivalence and rev_b's sign-off at both levels, and the hand-off views
+  of rev_b, are not finished (`make handoff` writes rev_a's views).
 - Size: the partition is 2.7 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
-- The late change (`rev_b`, oldest-message-first bank arbiters) is not
-  started. The arbiters of `rev_a` are kept as their own modules in
-  synthesis (124 cells of the four), so that the change can find them.
-  Trial syntheses of an oldest-first arbiter that compares the request
-  tags inside each arbiter came out at 430 cells for the four, and at 252
-  with the fixed mapping of tags to engines, both over the 250 cells that
-  the change may add or move. The next attempt computes the engines' age
-  order once, beside the arbiters, and shares it among the four banks.
 - Write-heavy templates miss the rate goal (Design review, row 19): with
   one-byte values a partition retires a message every 12.23 cycles at 16
   written fields and 18.00 at 24, against 8 and the ingress bound (8.25 and
