@@ -85,3 +85,12 @@ scan-shift-placed-mdd_decoder:
 	$(call scan-netlist-write,$(SCAN_PLACED_DB),$(SCAN_PLACED_NETLIST))
 	@$(call scan-shift-target,$@,$(SCAN_BUILD)/placed/check,mdd_decoder,$(SCAN_PLACED_NETLIST),,$(SCAN_DECODER_CLOCKS),spare_*,$(SCAN_PLACED_STITCH_REPORT))
 	$(SCAN_TEST_COMMAND) $(SCAN_PLACED_NETLIST) $(SCAN_BUILD)/placed/test
+
+# rev_b of the partition, after the ECO, against the chains that the ECO
+# stage traced in its database
+SCAN_REV_B_NETLIST ?= build/mdd_decoder_rev_b/final/mdd_decoder.v
+SCAN_REV_B_STITCH_REPORT ?= build/mdd_decoder_rev_b/pnr/reports/asap7/mdd_decoder/base/scan_chains.rpt
+
+.PHONY: scan-shift-mdd_decoder_rev_b
+scan-shift-mdd_decoder_rev_b:
+	@$(call scan-shift-target,$@,$(SCAN_BUILD)/mdd_decoder_rev_b,mdd_decoder,$(SCAN_REV_B_NETLIST),,$(SCAN_DECODER_CLOCKS),spare_*,$(SCAN_REV_B_STITCH_REPORT))
