@@ -524,6 +524,12 @@ every other chain at both levels is true. The counts are those of the
 stitched netlists of runs partition-08 and cluster-06; the scan shift check
 reads them from the netlist itself.
 
+In ``rev_b`` the rotating pointers of the bank arbiters are gone, and with
+them eight flops of the partition. They sat on chains 1 and 2, four on
+each, so those chains hold 2,052 flops in the partition and 16,416 at the
+cluster. The chains keep their polarity, because each loses an even number
+of flops. No flop is added.
+
 Rates
 -----
 
