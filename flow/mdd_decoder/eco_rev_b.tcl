@@ -65,7 +65,7 @@ proc summary {title} {
   return [list $setup $hold_fast $hold_slow]
 }
 
-lassign [summary "rev_a as routed"] setup_before hold_before
+summary "rev_a as routed"
 
 # Routing layers and their adjustment, as the partition's flow has them
 set_routing_layers -signal M2-M5
@@ -221,70 +221,70 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
-# Free sites for the new cells
-# The filler and decap cells within 10 um of the removed cells, and within
-# 4 um of each new cell's seed, go. The same kinds fill the gaps again after
-# routing.
-set margin [expr {10 * $dbu}]
-lassign $window x0 y0 x1 y1
-set windows [list [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
-set seed_margin [expr {4 * $dbu}]
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  lappend windows [list [expr {$x - $seed_margin}] [expr {$y - $seed_margin}] [expr {$x + $seed_margin}] [expr {$y + $seed_margin}]]
-}
+# Free sites for new cells: the filler and decap cells that meet one of the
+# windows (database units) go, and their kinds are noted for the fill
 set filler_masters [dict create]
-set fillers_removed 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match FILLER* $master] && ![string match DECAP* $master]} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach area $windows {
-    lassign $area wx0 wy0 wx1 wy1
-    if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
-      set near 1
-      break
+proc clear_fillers {windows} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master] && ![string match DECAP* $master]} continue
+    set box [$inst getBBox]
+    foreach area $windows {
+      lassign $area wx0 wy0 wx1 wy1
+      if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+        dict set ::filler_masters $master 1
+        odb::dbInst_destroy $inst
+        incr count
+        break
+      }
     }
   }
-  if {!$near} continue
-  dict set filler_masters $master 1
-  odb::dbInst_destroy $inst
-  incr fillers_removed
+  return $count
 }
-note "Filler and decap cells taken out for the new cells: $fillers_removed"
 
-# Placement of the new cells
-# Every other cell is LOCKED while detailed placement runs, so that only the
-# new cells move, and gets its own status back after.
-set status [dict create]
-foreach inst [$block getInsts] {
-  dict set status [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
-}
-foreach inst $new_cells {
-  $inst setPlacementStatus PLACED
-  dict unset status [$inst getName]
-}
-dict for {name entry} $status {
-  if {[lindex $entry 0] eq "PLACED"} {
-    [$block findInst $name] setPlacementStatus LOCKED
+# Windows of margin (database units) round each cell
+proc windows_of {cells margin} {
+  set windows {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    lappend windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
   }
+  return $windows
 }
-detailed_placement -max_displacement {20 10}
-set moved 0
-dict for {name entry} $status {
-  set inst [$block findInst $name]
-  if {[lindex $entry 0] eq "PLACED"} {
+
+# Every cell but the given ones is LOCKED while detailed placement runs, so
+# that only those move, and gets its own status back after; returns the
+# number of other cells that moved
+proc place_cells {cells} {
+  set status [dict create]
+  foreach inst [$::block getInsts] {
+    dict set status [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+  }
+  foreach inst $cells {
     $inst setPlacementStatus PLACED
+    dict unset status [$inst getName]
   }
-  if {[$inst getLocation] ne [lrange $entry 1 2]} {
-    incr moved
+  dict for {name entry} $status {
+    if {[lindex $entry 0] eq "PLACED"} {
+      [$::block findInst $name] setPlacementStatus LOCKED
+    }
   }
+  detailed_placement -max_displacement {20 10}
+  set moved 0
+  dict for {name entry} $status {
+    set inst [$::block findInst $name]
+    if {[lindex $entry 0] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getLocation] ne [lrange $entry 1 2]} {
+      incr moved
+    }
+  }
+  check_placement
+  return $moved
 }
-check_placement
-note "Detailed placement: [llength $new_cells] new cells placed"
 
-# Routing of the touched nets
 proc destroy_wires {names} {
   set count 0
   foreach name $names {
@@ -298,46 +298,127 @@ proc destroy_wires {names} {
   }
   return $count
 }
-note "Wires taken out: [destroy_wires [dict keys $touched]]"
-set clock_nets {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $name
-  }
-}
-note "Clock leaf nets routed again, for the sinks they lost: [lsort $clock_nets]"
-global_route -end_incremental
 
-# The router can stop on a pin without access point (DRT-1231) on a net
-# that the edit did not touch. The nets of such pins get their wires taken
-# out too, and the route runs again.
-set drc_report [file rootname $::env(ECO_REPORT)]_route_drc.rpt
-set violations ""
-for {set attempt 1} {$attempt <= 4 && $violations eq ""} {incr attempt} {
-  if {[catch {set violations [router_reroute $drc_report]} message]} {
-    note "Detailed route, attempt $attempt, stopped: [string range $message 0 300]"
-    set nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231[^\n]*?(\S+/\S+)} $message] {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-      if {$net ne ""} {
-        lappend nets [get_full_name $net]
-      }
+# Routing of the touched nets, inside an incremental session of the global
+# router. The detailed router can stop on a pin without access point
+# (DRT-1231) on a net that the edit did not touch. The nets of such pins get
+# their wires taken out too, and the route runs again.
+proc route_touched {title} {
+  note "$title: wires taken out [destroy_wires [dict keys $::touched]]"
+  set clock_nets {}
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $name
     }
-    if {![llength $nets]} {
-      fail "detailed route stopped on something other than a pin without access"
-      break
-    }
-    note "  wires of [llength $nets] more nets taken out: [destroy_wires $nets]"
   }
-}
-if {$violations eq ""} {
-  fail "detailed route did not finish"
-} else {
-  note "Router violations after the edit: $violations"
+  if {[llength $clock_nets]} {
+    note "  clock leaf nets routed again, for the sinks they lost: [lsort $clock_nets]"
+  }
+  global_route -end_incremental
+  set drc_report [file rootname $::env(ECO_REPORT)]_route_drc.rpt
+  set violations ""
+  for {set attempt 1} {$attempt <= 4 && $violations eq ""} {incr attempt} {
+    if {[catch {set violations [router_reroute $drc_report]} message]} {
+      note "  detailed route, attempt $attempt, stopped: [string range $message 0 300]"
+      set nets {}
+      foreach {match pin} [regexp -all -inline {DRT-1231[^\n]*?(\S+/\S+)} $message] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net ne ""} {
+          lappend nets [get_full_name $net]
+        }
+      }
+      if {![llength $nets]} {
+        fail "detailed route stopped on something other than a pin without access"
+        break
+      }
+      note "  wires of [llength $nets] more nets taken out: [destroy_wires $nets]"
+    }
+  }
+  if {$violations eq ""} {
+    fail "detailed route did not finish"
+    return
+  }
+  note "  router violations: $violations"
   if {$violations > 0} {
     fail "router violations: $violations"
   }
+  set open 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] in {NULL {}}} {
+      incr open
+    }
+  }
+  if {$open} {
+    fail "$open touched nets left without wires"
+  }
+}
+
+# Worst slack at SS and FF of the paths through some cells' outputs
+proc slack_through {cells} {
+  set pins {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set pins [get_pins $pins]
+  return [list [corner_slack slow max $pins] [corner_slack fast min $pins]]
+}
+
+# Placement and routing of the edit
+# The filler and decap cells within 10 um of the removed cells, and within
+# 4 um of each new cell's seed, go. The same kinds fill the gaps again after
+# routing.
+set margin [expr {10 * $dbu}]
+lassign $window x0 y0 x1 y1
+set windows [concat [list [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+  [expr {$y1 + $margin}]]] [windows_of $new_cells [expr {4 * $dbu}]]]
+note "Filler and decap cells taken out for the new cells: [clear_fillers $windows]"
+set moved [place_cells $new_cells]
+note "Detailed placement: [llength $new_cells] new cells placed, $moved other cells moved"
+route_touched "Routing of the edit"
+
+lassign [summary "rev_b after the edit"] setup_after hold_after
+lassign [slack_through [concat $new_cells $rewired_cells]] edit_setup edit_hold
+note "Through the edit's cells: setup WNS at SS $edit_setup ps, hold WNS at FF $edit_hold ps"
+
+# Hold on the new paths
+# Where a path through the edit comes out under the margin at FF, its ends
+# under the margin alone are padded, with no other cell moved. rev_a's own
+# ends all meet the margin, so the padding stays on the edit's paths.
+set hold_margin 5.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set hold_cells {}
+if {$edit_hold < $hold_margin} {
+  set touched [dict create]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  global_route -start_incremental
+  router_hold_pad $hold_margin
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      lappend hold_cells $inst
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  note "Hold repair: [llength $hold_cells] buffers, fillers taken out\
+    [clear_fillers [windows_of $hold_cells [expr {4 * $dbu}]]]"
+  incr moved [place_cells $hold_cells]
+  route_touched "Routing of the hold buffers"
+  lassign [summary "rev_b after hold repair"] setup_after hold_after
+  lassign [slack_through [concat $new_cells $rewired_cells $hold_cells]] edit_setup edit_hold
+  note "Through the edit's cells: setup WNS at SS $edit_setup ps, hold WNS at FF $edit_hold ps"
 }
 
 # Fill
@@ -345,28 +426,11 @@ filler_placement [dict keys $filler_masters]
 global_connect
 check_placement
 
-lassign [summary "rev_b after the edit"] setup_after hold_after
-
-# Paths through the new and rewired cells alone
-set edit_pins {}
-foreach inst [concat $new_cells $rewired_cells] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend edit_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
+if {$edit_hold < $hold_margin} {
+  fail "hold through the edit's cells at FF is $edit_hold ps, under the margin of $hold_margin ps"
 }
-set edit_pins [get_pins $edit_pins]
-note "Through the edit's cells: setup WNS at SS [corner_slack slow max $edit_pins] ps,\
-  hold WNS at FF [corner_slack fast min $edit_pins] ps"
-
-# Hold on the new paths
-set hold_margin 5.0
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
-}
-if {$hold_after < $hold_margin && $hold_after < $hold_before} {
-  fail "hold at FF fell from $hold_before to $hold_after ps, under the margin of $hold_margin ps"
+if {$hold_after < 0} {
+  fail "hold at FF misses by [expr {-$hold_after}] ps"
 }
 if {$setup_after < 0} {
   fail "setup at SS misses by [expr {-$setup_after}] ps"
@@ -409,8 +473,8 @@ for {set chain 0} {$chain < 10} {incr chain} {
 close $chains
 note "Scan chains written to $::env(ECO_SCAN_REPORT)"
 
-note "Figures: removed [llength $removed_boxes], added [llength $new_cells], spares rewired\
-  [llength $rewired_cells], other cells moved $moved"
+note "Figures: removed [llength $removed_boxes], added [expr {[llength $new_cells] + [llength $hold_cells]}]\
+  ([llength $hold_cells] of them hold buffers), spares rewired [llength $rewired_cells], other cells moved $moved"
 write_db $::env(ECO_OUT)
 close $report
 if {$failures} {
