@@ -209,6 +209,16 @@ Overflow counts routing tracks over the real capacity at global route.
      - +5.9 in the ECO stage; +6.1 at sign-off
      - 1 V6 violation after the main route, routed again in the ECO stage; 0 left
      - IR 0.90% / 1.23% (top); 649.0 mW
+   * - partition-rev_b-01, ECO on partition-10's layout
+     - caa442e
+     - decoder, 3, ``rev_b``
+     - GDS, stage checks only (no sign-off)
+     - 86 removed, 67 added, 0 moved
+     - +19.98 (stage), +19.31 (stock final report)
+     - 0
+     - +7.95 at FF (stage)
+     - 0 router violations
+     - oldest-first arbiters; routed netlist proved equal to ``rev_b``'s RTL
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 

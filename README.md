@@ -22,7 +22,8 @@ judges the port paths. Its full sign-off from a fresh clone at 78fa89c
 (`runs/signoff-06.rst`) had not finished when these figures were written;
 the cluster's figures below come from the sign-off command's parasitics and
 slack checks and the own flat checks of the same layout. The late change
-`rev_b` has its RTL, bench and ECO stage; its layouts are not signed off.
+`rev_b` is laid out as an ECO on the routed partition and proved equal to
+its RTL, but not signed off.
 See Status.
 
 ## Targets and results
@@ -115,9 +116,9 @@ Open, with the reason:
   figures were written; the cluster's DRC, LVS, IR drop, power, bench and
   the die-area goals of this layout are therefore not yet judged on it.
 - The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
-- rev_b's layouts: the ECO stage on the routed partition, the change count,
-  equivalence and rev_b's sign-off at both levels, and the hand-off views
-  of rev_b, are not finished (`make handoff` writes rev_a's views).
+- rev_b's sign-off at both levels, its partition views, the cluster at
+  rev_b and rev_b's hand-off views are not built (`make handoff` writes
+  rev_a's views); `make signoff` does not yet run the ECO.
 - Size: the partition is 2.7 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
@@ -131,6 +132,16 @@ Open, with the reason:
   link at the first core edge after it, which the bench counts as a record
   in reset and the Interface does not settle; no run covers it now
   (Verification, Ordering unit runs).
+- The late change (`rev_b`, oldest-message-first bank arbiters) is laid
+  out as an ECO on the routed `rev_a` partition (`make eco-mdd_decoder`,
+  see the partition's flow notes in `flow/mdd_decoder`): 86 cells removed,
+  67 added, none moved or resized, 11 spare gates rewired, no router
+  violation, setup +19.98 ps at SS and hold +7.95 ps at FF on the stage's
+  own extraction. Its routed netlist is proved equal to `rev_b`'s RTL
+  (Tools, Equivalence of rev_b), and its ten chains shift.
+  `rev_b` has not been through the sign-off command, its views and the
+  cluster at `rev_b` are not built, and it has no sign-off configuration
+  with a [frozen] table yet.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); three mutants of the partition's draw
   survive (two unreachable from any input, one argued unreachable, not
@@ -170,6 +181,9 @@ and rumur (Debian's `rumur` package).
 | `make model` | The three Murphi models (outside CI, about ten minutes on two threads) |
 | `make model-broken` | Wrong copies of the pipeline and merge models, each of which must fail (outside CI) |
 | `make -f Makefile.flow finish-mdd_decoder` | Partition to GDS (about eight minutes on eight threads) |
+| `make eco-mdd_decoder` | The `rev_b` ECO on the routed `rev_a` partition, to GDS (about two minutes on four threads) |
+| `make eco-count-mdd_decoder` | Cells added, removed, resized and moved by that ECO, against the limit of 250 |
+| `make equivalence-mdd_decoder_rev_b scan-shift-mdd_decoder_rev_b` | Proof of the ECO's routed netlist against `rev_b`'s RTL, and the scan shift check of its chains |
 | `make -f Makefile.flow eco-mdd_cluster` | The ECO stage's first round on the routed cluster (under a minute) |
 | `make -f Makefile.flow signoff-parasitics-mdd_cluster eco-signoff-mdd_cluster finish-mdd_cluster` | Its second round, on the sign-off command's parasitics of the finished cluster (about ten minutes; part of `make layouts`) |
 
