@@ -87,3 +87,92 @@ test-eqcheck-mdd_decoder: eqcheck-inputs-mdd_decoder
 	  echo "test-eqcheck-mdd_decoder: FAIL (exit $$(cat $(EQCHECK_MUTANT_BUILD)/exit))"; \
 	  exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------
+# rev_b: the ECO's routed netlist against rev_b's RTL
+# ---------------------------------------------------------------------------
+
+ifeq ($(filter eco/eco.mk,$(MAKEFILE_LIST)),)
+include eco/eco.mk
+endif
+
+EQCHECK_REV_B_BUILD ?= build/eqcheck/mdd_decoder_rev_b
+EQCHECK_REV_B_NETLIST = $(REV_B_DECODER_RESULTS)/6_final.v
+EQCHECK_REV_B_STAGES = $(REV_B_SYNTH)/stages
+EQCHECK_REV_A_ROUTED = $(DECODER_RESULTS)/6_final.v
+EQCHECK_REV_A_PLACED = $(EQCHECK_REV_B_BUILD)/rev_a_placed.v
+
+.PHONY: eqcheck-inputs-mdd_decoder_rev_b eqcheck-mdd_decoder_rev_b test-eqcheck-mdd_decoder_rev_b
+
+$(EQCHECK_REV_A_PLACED): $(EQCHECK_PLACED_ODB)
+	mkdir -p $(EQCHECK_REV_B_BUILD)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(EQCHECK_REV_B_BUILD)/write_placed.tcl
+	$(call pnr-script,$(EQCHECK_REV_B_BUILD)/write_placed.tcl,$(EQCHECK_REV_B_BUILD)/write_placed.log)
+
+# $(call eqcheck-inputs,FOLDER,RTL_FILES,STAGES): reference, netlist copy,
+# hints and job in FOLDER.
+#
+# The routed netlist holds copies of the clock gates (split by location
+# before the clock tree), which the checker cannot pair with the RTL's one
+# gate. The copy joins each copy's gated clock to its original's, once
+# merge_clock_gates.py has seen that both take their enable and test enable
+# from the same net.
+#
+# The hints are the synthesis stages of the RTL under test, with rev_a's
+# placed and routed netlists after them. With the synthesis stages alone,
+# the routed netlist of rev_a against its own RTL ended INCONCLUSIVE after
+# 1,050 s, and so did rev_b's; with the two netlists added, rev_a's passed
+# in a minute. eqcheck believes nothing in the hints.
+eqcheck-inputs = rm -rf $(1)/in && mkdir -p $(1)/in && \
+  $(GATESYN) ref --top mdd_decoder $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(2) > $(1)/ref.log 2>&1 && \
+  test -s $(1)/in/ref.findings && \
+  ! grep -E '^(stop|z|undriven|latch|full_case|parallel_case) ' $(1)/in/ref.findings && \
+  python3 tools/strip_ports.py $(EQCHECK_REV_B_NETLIST) $(1)/stripped.v --top mdd_decoder --port scan_out && \
+  python3 tools/merge_clock_gates.py $(1)/stripped.v $(1)/in/placed.v && \
+  cp -r $(3) $(1)/in/stages && \
+  python3 tools/strip_ports.py $(EQCHECK_REV_A_PLACED) $(1)/in/stages/placed_rev_a.v --top mdd_decoder --port scan_out && \
+  python3 tools/strip_ports.py $(EQCHECK_REV_A_ROUTED) $(1)/routed_rev_a.v --top mdd_decoder --port scan_out && \
+  python3 tools/merge_clock_gates.py $(1)/routed_rev_a.v $(1)/in/stages/routed_rev_a.v && \
+  { grep -v '^guide' $(3)/hints.lec; \
+    echo 'middle placed placed_rev_a.v mdd_decoder'; \
+    echo 'middle routed routed_rev_a.v mdd_decoder'; \
+    echo "$$(grep '^guide' $(3)/hints.lec) placed routed"; } > $(1)/in/stages/hints.lec && \
+  $(call eqcheck-job,$(1))
+
+eqcheck-inputs-mdd_decoder_rev_b: synth-rev_b $(EQCHECK_REV_A_PLACED)
+	test -f $(EQCHECK_REV_B_NETLIST) || { echo "eqcheck: no rev_b netlist $(EQCHECK_REV_B_NETLIST)"; exit 1; }
+	test -f $(EQCHECK_REV_A_ROUTED) || { echo "eqcheck: no rev_a routed netlist $(EQCHECK_REV_A_ROUTED)"; exit 1; }
+	test -f $(EQCHECK_REV_B_STAGES)/hints.lec || { echo "eqcheck: no synthesis stages in $(EQCHECK_REV_B_STAGES)"; exit 1; }
+	$(call eqcheck-inputs,$(EQCHECK_REV_B_BUILD),$(REV_B_RTL),$(EQCHECK_REV_B_STAGES))
+
+# Only exit 0 with the verdict EQUIVALENT passes
+eqcheck-mdd_decoder_rev_b: eqcheck-inputs-mdd_decoder_rev_b
+	@start=$$(date +%s); \
+	$(call eqcheck-run,$(EQCHECK_REV_B_BUILD)); \
+	cd $(CURDIR); \
+	grep 'Verdict:' $(EQCHECK_REV_B_BUILD)/out/eqcheck.out || tail -5 $(EQCHECK_REV_B_BUILD)/out/eqcheck.out; \
+	if [ "$$(cat $(EQCHECK_REV_B_BUILD)/exit)" = 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQCHECK_REV_B_BUILD)/out/eqcheck.out; then \
+	  echo "eqcheck-mdd_decoder_rev_b: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "eqcheck-mdd_decoder_rev_b: FAIL (exit $$(cat $(EQCHECK_REV_B_BUILD)/exit)), see $(EQCHECK_REV_B_BUILD)/out"; \
+	  exit 1; \
+	fi
+
+# Bad input: the same netlist against rev_a's RTL. The checker has to find
+# the arbiters' difference (exit 1), not merely give no answer.
+EQCHECK_REV_B_MUTANT_BUILD = $(EQCHECK_REV_B_BUILD)/against_rev_a
+
+test-eqcheck-mdd_decoder_rev_b: $(EQCHECK_REV_A_PLACED)
+	test -f $(EQCHECK_REV_B_NETLIST) || { echo "eqcheck: no rev_b netlist $(EQCHECK_REV_B_NETLIST)"; exit 1; }
+	mkdir -p $(EQCHECK_REV_B_MUTANT_BUILD)
+	$(call eqcheck-inputs,$(EQCHECK_REV_B_MUTANT_BUILD),$(DECODER_RTL),$(EQCHECK_STAGES))
+	@$(call eqcheck-run,$(EQCHECK_REV_B_MUTANT_BUILD)); \
+	cd $(CURDIR); \
+	grep 'Verdict:' $(EQCHECK_REV_B_MUTANT_BUILD)/out/eqcheck.out || tail -5 $(EQCHECK_REV_B_MUTANT_BUILD)/out/eqcheck.out; \
+	if [ "$$(cat $(EQCHECK_REV_B_MUTANT_BUILD)/exit)" = 1 ]; then \
+	  echo "test-eqcheck-mdd_decoder_rev_b: PASS, the rev_a arbiters were told apart"; \
+	else \
+	  echo "test-eqcheck-mdd_decoder_rev_b: FAIL (exit $$(cat $(EQCHECK_REV_B_MUTANT_BUILD)/exit))"; \
+	  exit 1; \
+	fi
