@@ -218,9 +218,7 @@ def analyze_arbiter(netlist, library, bank):
         raise EcoError(f"arbiter {bank}: pointer bits {sorted(pointer)}")
     state_nets = {netlist.instances[name][1]["QN"]: bit for bit, name in pointer.items()}
 
-    # Inputs of the cone
-    # Each input is followed back through buffers and inverters to the net
-    # that carries it first, which then stands for it in the simulation.
+    # Net before any buffers and inverters
     def root_of(net):
         while net in netlist.driver:
             driver, _ = netlist.driver[net]
