@@ -111,10 +111,14 @@ review (Design review).
 
 Open, with the reason:
 
-- The full sign-off of cluster-route-08 from a fresh clone
-  (`make signoff` at 78fa89c, signoff-06) was still running when these
-  figures were written; the cluster's DRC, LVS, IR drop, power, bench and
-  the die-area goals of this layout are therefore not yet judged on it.
+- `make signoff` from a fresh clone at 78fa89c (`runs/signoff-06.rst`)
+  signed off the partition (SIGNOFF PASS, 28 checks, the die-area goal
+  in: 31,407 um2) and built the cluster, but the cluster's full sign-off
+  could not finish within the working session and was stopped; the
+  cluster was then judged in the same clone by every check but the design
+  rule check, which takes most of its two hours. The cluster's DRC on
+  cluster-route-08 is not judged, so the cluster at rev_a is not signed
+  off on this layout.
 - The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
 - rev_b's sign-off at both levels, its partition views, the cluster at
   rev_b and rev_b's hand-off views are not built (`make handoff` writes
