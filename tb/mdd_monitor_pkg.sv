@@ -22,6 +22,20 @@ package mdd_monitor_pkg;
   int order_faults = 0;
   string first_fault = "";
 
+  // Longest wait of any read at its bank, and the age of that read
+  int longest_read_wait = 0;
+  int longest_read_age = 0;
+
+  // Grants of a request whose tag is flushed in the same cycle, alone at
+  // the bank, by monitor; and the fewest cycles from such a grant to the
+  // next grant of the same tag
+  int flush_grants[16];
+  int regrant_fewest = 0;
+
+  // Reads whose match or operand stage disagrees with the grants and
+  // flushes before it, and bank reads started for a flushed grant
+  int stale_faults = 0;
+
   // One format string to a call: a concatenation of literals is not a
   // string to every simulator
   function automatic string summary();

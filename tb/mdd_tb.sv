@@ -1843,6 +1843,108 @@ module mdd_tb;
     end
   endtask
 
+  localparam int FLUSH_KEY = 900;
+  localparam int FLUSH_READS = 9;
+
+  // Replay counters of all partitions
+  task automatic check_replays(input int count);
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    for (int h = 1; h <= FEEDS; h++) begin
+      hops.push_back(h);
+      addrs.push_back(16'h0104);
+    end
+    ring_read_round(hops, addrs, values);
+    foreach (values[i]) begin
+      if (values[i] !== 32'(count)) begin
+        fail($sformatf("feed %0d: %0d replays, expected %0d", i, values[i], count));
+      end
+    end
+  endtask
+
+  // Six messages of one field fill the record queue and the top's FIFO of
+  // every feed while the links hold no credit, so that the next tag 0 stays
+  // the head. The writer on tag 1 increments key 900 after the reader on tag
+  // 2 has read it, and the reader is then flushed in the middle of its reads
+  // of bank 1, where no other engine requests.
+  task automatic flush_round(input int round);
+    for (int f = 0; f < FEEDS; f++) begin
+      byte_q_t packet;
+      byte_q_t fields;
+      for (int m = 0; m < 6; m++) begin
+        fields = {};
+        put_unsigned(fields, 64'(random_range(0, 127)));
+        put_message(packet, 3, 35'h1, fields, 1);
+      end
+      send(f, packet, 1'b0, 10);
+    end
+    repeat (150) @(posedge clk_core);
+    foreach (mdd_monitor_pkg::flush_grants[i]) begin
+      mdd_monitor_pkg::flush_grants[i] = 0;
+    end
+    mdd_monitor_pkg::regrant_fewest = 0;
+    for (int f = 0; f < FEEDS; f++) begin
+      byte_q_t packet;
+      byte_q_t fields;
+      put_unsigned(fields, 64'(random_range(0, 127)));
+      put_message(packet, 3, 35'h1, fields, 1);
+      fields = {};
+      put_message(packet, 1, '0, fields, 1);
+      put_message(packet, 2, '0, fields, 2);
+      send(f, packet, 1'b0, 10);
+    end
+    repeat (150) @(posedge clk_core);
+    withhold[0] = 1'b0;
+    withhold[1] = 1'b0;
+    drain(3000);
+    check_replays(1);
+
+    if (mdd_monitor_pkg::monitors == 0) begin
+      $display("no crossbar monitor bound: flush-cycle grant not judged");
+      return;
+    end
+    for (int i = 0; i < mdd_monitor_pkg::monitors; i++) begin
+      if (mdd_monitor_pkg::flush_grants[i] == 0) begin
+        fail($sformatf("round %0d: no flush-cycle grant at crossbar monitor %0d", round, i));
+      end
+    end
+    $display("flush grant round %0d: flush-cycle grants at all %0d crossbars, tag granted again after %0d cycles",
+             round, mdd_monitor_pkg::monitors, mdd_monitor_pkg::regrant_fewest);
+  endtask
+
+  task automatic test_flush_grant();
+    int ids[$];
+    logic [31:0] words[$];
+
+    // Writer: increment of key 900, bank 0. Reader: key 900, then a stream
+    // of keys in bank 1. A message of template 3 touches no key.
+    define_template(1, '{descriptor(2'd2, 2'd0, FLUSH_KEY, 2'd0, 1'b1)});
+    words.push_back(descriptor(2'd1, 2'd0, FLUSH_KEY, 2'd0, 1'b0));
+    for (int i = 0; i < FLUSH_READS; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, FLUSH_KEY + 1 + 4 * i, 2'd1, i == FLUSH_READS - 1));
+    end
+    define_template(2, words);
+    define_template(3, '{descriptor(2'd0, 2'd0, 0, 2'd3, 1'b1)});
+    ids = '{1, 2, 3};
+    load_templates(ids);
+    flush_round(0);
+
+    // The reader's first two fields swap, so that the replayed reader's
+    // first read goes to the bank of the flushed grant. The prefix pass and
+    // engine 2 are idle at the flush, so the reader is dispatched again at
+    // once.
+    withhold[0] = 1'b1;
+    withhold[1] = 1'b1;
+    core_reset(4);
+    templates[2][0] = descriptor(2'd1, 2'd0, FLUSH_KEY + 1, 2'd1, 1'b0);
+    templates[2][1] = descriptor(2'd1, 2'd0, FLUSH_KEY, 2'd0, 1'b0);
+    write_descriptor(32 * 2, templates[2][0]);
+    write_descriptor(32 * 2 + 1, templates[2][1]);
+    ring_wait_all();
+    flush_round(1);
+  endtask
+
   task automatic test_random();
     int ids[$];
     int total;
@@ -2383,6 +2485,12 @@ module mdd_tb;
       link_records[n] = 0;
     end
 
+    // The links of flush_grant get their first credits only when the test
+    // releases them
+    if (test_name == "flush_grant") begin
+      withhold[0] = 1'b1;
+      withhold[1] = 1'b1;
+    end
     failures = model_self_test();
     if (failures != 0) begin
       fail($sformatf("reference model failed %0d of its own cases", failures));
@@ -2402,6 +2510,7 @@ module mdd_tb;
       "errors": test_errors();
       "drain": test_drain();
       "replay_contention": test_replay_contention();
+      "flush_grant": test_flush_grant();
       "random": test_random();
       "write_rate": test_write_rate();
       "record_stall": test_record_stall();
@@ -2412,13 +2521,17 @@ module mdd_tb;
     $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
              total_records, total_packets, total_errors, ring_retries);
     $display("receive time at most %0d core cycles after the first beat", stamp_delay_max);
+    if (mdd_monitor_pkg::monitors > 0) begin
+      $display("bank waits: longest %0d cycles, by a read at age %0d", mdd_monitor_pkg::longest_read_wait,
+               mdd_monitor_pkg::longest_read_age);
+    end
     if (total_records == 0) begin
       fail("no record was checked");
     end
     $display("FIGURE cycles %0d", core_cycles);
 
     // The simulator may run on to here after a failure's $finish
-    if (!failed && mdd_monitor_pkg::order_faults == 0) begin
+    if (!failed && mdd_monitor_pkg::order_faults == 0 && mdd_monitor_pkg::stale_faults == 0) begin
       $display("BENCH PASS");
     end
     $finish;

@@ -1,5 +1,7 @@
 // Bank arbitration seen at each partition's crossbar, bound to its ports.
 // Define MDD_REV_B to require that the oldest request at a bank wins.
+// Reads granted to a flushed tag must start no bank read and reach neither
+// the match nor the operand stage, in both steppings.
 module mdd_xbar_monitor
   import mdd_pkg::*;
 (
@@ -9,6 +11,9 @@ module mdd_xbar_monitor
   input logic [ENGINES-1:0][KEY_W-1:0] rq_key,
   input logic [ENGINES-1:0][TAG_W-1:0] rq_tag,
   input logic [ENGINES-1:0] rq_grant,
+  input logic [ENGINES-1:0] match_valid,
+  input logic [ENGINES-1:0] op_valid,
+  input logic [BANKS-1:0] bank_read,
   input logic [BANKS-1:0] drain_valid,
   input logic [TAGS-1:0] flush_mask,
   input logic [TAG_W-1:0] head_tag,
@@ -23,10 +28,26 @@ module mdd_xbar_monitor
   logic [TAG_W-1:0] last_head;
   bit loss_shown;
   string where;
+  int index;
+
+  // Reads expected in the match, read, return and operand stages
+  localparam int STAGES = 4;
+  bit stage_valid[ENGINES][1:STAGES];
+  logic [TAG_W-1:0] stage_tag[ENGINES][1:STAGES];
+
+  // Waits of every live read, and flush-cycle grants waiting for the
+  // next grant of their tag
+  int read_wait[ENGINES];
+  bit regrant_open[TAGS];
+  int regrant_cycles[TAGS];
+  bit flush_grant_shown;
 
   initial begin
     where = $sformatf("%m");
+    index = mdd_monitor_pkg::monitors;
     mdd_monitor_pkg::monitors++;
+    flush_grant_shown = 1'b0;
+    clear_pipeline();
 `ifdef MDD_REV_B
     mdd_monitor_pkg::oldest_first = 1'b1;
 `endif
@@ -146,6 +167,126 @@ module mdd_xbar_monitor
     end
   endtask
 
+  task automatic clear_pipeline();
+    for (int e = 0; e < ENGINES; e++) begin
+      read_wait[e] = 0;
+      for (int k = 1; k <= STAGES; k++) begin
+        stage_valid[e][k] = 1'b0;
+        stage_tag[e][k] = '0;
+      end
+    end
+    foreach (regrant_open[t]) begin
+      regrant_open[t] = 1'b0;
+      regrant_cycles[t] = 0;
+    end
+  endtask
+
+  function automatic bit flushed(input logic [TAG_W-1:0] tag);
+    return flush_mask[tag] === 1'b1;
+  endfunction
+
+  task automatic stale_fault(input string text);
+    mdd_monitor_pkg::stale_faults++;
+    $display("ERROR %s: %s", where, text);
+    $display("BENCH FAIL");
+    $error("stale read in the crossbar");
+    $finish;
+  endtask
+
+  // Each stage holds a read only if no flush of its tag came between the
+  // grant and that stage, and a bank reads only for a live grant.
+  task automatic check_pipeline();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (match_valid[e] !== stage_valid[e][1]) begin
+        stale_fault($sformatf("engine %0d match stage %b, expected %b (tag %0d)", e, match_valid[e],
+                              stage_valid[e][1], stage_tag[e][1]));
+      end
+      if (op_valid[e] !== stage_valid[e][STAGES]) begin
+        stale_fault($sformatf("engine %0d operand stage %b, expected %b (tag %0d)", e, op_valid[e],
+                              stage_valid[e][STAGES], stage_tag[e][STAGES]));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bit live_grant;
+      live_grant = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (rq_grant[e] === 1'b1 && bank_of(e) == b && !flushed(rq_tag[e])) begin
+          live_grant = 1'b1;
+        end
+      end
+      if (bank_read[b] !== live_grant) begin
+        stale_fault($sformatf("bank %0d read %b for grants %b, flush mask %b", b, bank_read[b], rq_grant,
+                              flush_mask));
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = STAGES; k > 1; k--) begin
+        stage_valid[e][k] = stage_valid[e][k-1] && !flushed(stage_tag[e][k-1]);
+        stage_tag[e][k] = stage_tag[e][k-1];
+      end
+      stage_valid[e][1] = rq_grant[e] === 1'b1 && !flushed(rq_tag[e]);
+      stage_tag[e][1] = rq_tag[e];
+    end
+  endtask
+
+  // A request of a flushed tag that its bank grants, with no other request
+  // there, and the cycles until the replayed tag is granted again
+  task automatic track_flush_grants();
+    foreach (regrant_open[t]) begin
+      if (regrant_open[t]) begin
+        regrant_cycles[t]++;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      bit alone;
+      if (rq_valid[e] !== 1'b1 || rq_grant[e] !== 1'b1) begin
+        continue;
+      end
+      if (!flushed(rq_tag[e])) begin
+        if (regrant_open[rq_tag[e]]) begin
+          regrant_open[rq_tag[e]] = 1'b0;
+          if (mdd_monitor_pkg::regrant_fewest == 0 ||
+              regrant_cycles[rq_tag[e]] < mdd_monitor_pkg::regrant_fewest) begin
+            mdd_monitor_pkg::regrant_fewest = regrant_cycles[rq_tag[e]];
+          end
+        end
+        continue;
+      end
+      alone = 1'b1;
+      for (int o = 0; o < ENGINES; o++) begin
+        if (o != e && rq_valid[o] === 1'b1 && bank_of(o) == bank_of(e)) begin
+          alone = 1'b0;
+        end
+      end
+      if (!alone) begin
+        continue;
+      end
+      mdd_monitor_pkg::flush_grants[index]++;
+      regrant_open[rq_tag[e]] = 1'b1;
+      regrant_cycles[rq_tag[e]] = 0;
+      if (!flush_grant_shown) begin
+        flush_grant_shown = 1'b1;
+        $display("%s: flush-cycle grant of engine %0d, tag %0d, key %0d at bank %0d (head %0d)",
+                 where, e, rq_tag[e], rq_key[e], bank_of(e), head_tag);
+      end
+    end
+  endtask
+
+  // Consecutive cycles that a live read waits at its bank
+  task automatic track_waits();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!live(e) || rq_grant[e] === 1'b1) begin
+        read_wait[e] = 0;
+        continue;
+      end
+      read_wait[e]++;
+      if (read_wait[e] > mdd_monitor_pkg::longest_read_wait) begin
+        mdd_monitor_pkg::longest_read_wait = read_wait[e];
+        mdd_monitor_pkg::longest_read_age = age(rq_tag[e]);
+      end
+    end
+  endtask
+
   // The oldest tag of a flush is the replayed message, and it stays marked
   // until it retires
   task automatic track_replays();
@@ -175,10 +316,14 @@ module mdd_xbar_monitor
         waiting[e] = 1'b0;
       end
       last_head = '0;
+      clear_pipeline();
     end else if (sweep_done === 1'b1) begin
 `ifdef MDD_REV_B
       check_order();
 `endif
+      check_pipeline();
+      track_flush_grants();
+      track_waits();
       count_replayed();
       track_replays();
     end
@@ -193,6 +338,9 @@ bind mdd_xbar mdd_xbar_monitor u_monitor (
   .rq_key(rq_key),
   .rq_tag(rq_tag),
   .rq_grant(rq_grant),
+  .match_valid(match_valid),
+  .op_valid(op_valid),
+  .bank_read(bank_read),
   .drain_valid(drain_valid),
   .flush_mask(flush_mask),
   .head_tag(head_tag),
