@@ -65,18 +65,19 @@ REPLAY_BENCH = $(sort $(wildcard $(REPLAY_TB_DIR)/macros/*.v)) \
   $(addprefix $(REPLAY_TB_DIR)/,mdd_ref_pkg.sv mdd_monitor_pkg.sv mdd_tb.sv mdd_xbar_monitor.sv)
 REPLAY_DEFINES = $(if $(filter rev_b,$(REPLAY_STEPPING)),-D MDD_REV_B)
 
-# $(call replay-run,FOLDER,DEFINES) leaves the simulator's status in FOLDER/status
+# $(call replay-run,FOLDER,DEFINES[,TEST]) leaves the simulator's status in
+# FOLDER/status; the run is replay_contention unless TEST names another
 replay-run = mkdir -p $(1) && \
   printf '%s\n' --timescale 1ns/1ps $(abspath $(REPLAY_RTL) $(REPLAY_BENCH)) > $(1)/files.f && \
   { $(POPPY) sim -f $(1)/files.f $(2) --top mdd_tb --seed $(REPLAY_SEED) --threads 2 --build-threads 2 \
-      +test=replay_contention +period_ns=0.853333 > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
+      +test=$(if $(3),$(3),replay_contention) +period_ns=0.853333 > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
 
-.PHONY: replay-contention test-oldest-first-check
+.PHONY: replay-contention test-oldest-first-check flush-grant test-flush-grant-check
 
 replay-contention:
 	@$(call replay-run,$(REPLAY_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES))
 	@log=$(REPLAY_BUILD)/$(REPLAY_STEPPING)/sim.log; \
-	grep -E '^replay contention:|^bank arbitration|lost bank|^FIGURE cycles' $$log; \
+	grep -E '^replay contention:|^bank arbitration|lost bank|^bank waits|^FIGURE cycles' $$log; \
 	if [ "$$(cat $(REPLAY_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ] && \
 	   [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	   grep -q '^replay contention: replayed reads' $$log; then \
@@ -148,5 +149,51 @@ test-reset-skew:
 	  echo "test-reset-skew: PASS, the run failed on the mutant as it should"; \
 	else \
 	  echo "test-reset-skew: FAIL, the mutant run failed without a record sent without credit"; \
+	  exit 1; \
+	fi
+
+# Flush-cycle grant run, with the same monitor and steppings as above. It
+# passes only with both rounds reported and the last line BENCH PASS.
+FLUSH_BUILD ?= build/flush_grant
+
+flush-grant:
+	@$(call replay-run,$(FLUSH_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES),flush_grant)
+	@log=$(FLUSH_BUILD)/$(REPLAY_STEPPING)/sim.log; \
+	grep -m 1 'flush-cycle grant of' $$log; \
+	grep -E '^flush grant round|^bank waits|^FIGURE cycles' $$log; \
+	if [ "$$(cat $(FLUSH_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ] && \
+	   [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	   [ "$$(grep -c '^flush grant round [01]: flush-cycle grants at all 8 crossbars' $$log)" = 2 ]; then \
+	  echo "flush-grant ($(REPLAY_STEPPING)): PASS"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "flush-grant ($(REPLAY_STEPPING)): FAIL, see $$log"; \
+	  exit 1; \
+	fi
+
+# Bad input: a crossbar whose match stage takes a grant even when its tag is
+# flushed in that cycle. The monitor has to fail the run at the match stage.
+FLUSH_MUTANT_BUILD := $(FLUSH_BUILD)/stale_match
+FLUSH_MUTANT_RTL_DIR := $(FLUSH_MUTANT_BUILD)/rtl
+
+test-flush-grant-check:
+	rm -rf $(FLUSH_MUTANT_RTL_DIR)
+	mkdir -p $(FLUSH_MUTANT_RTL_DIR)
+	cp $(REPLAY_RTL_DIR)/mdd_*.sv $(FLUSH_MUTANT_RTL_DIR)/
+	sed -i 's/match_valid\[e\] <= rq_grant\[e\] && !rq_flushed\[e\];/match_valid[e] <= rq_grant[e];/' \
+	  $(FLUSH_MUTANT_RTL_DIR)/mdd_xbar.sv
+	! cmp -s $(REPLAY_RTL_DIR)/mdd_xbar.sv $(FLUSH_MUTANT_RTL_DIR)/mdd_xbar.sv
+	@$(MAKE) --no-print-directory REPLAY_RTL_DIR=$(FLUSH_MUTANT_RTL_DIR) FLUSH_BUILD=$(FLUSH_MUTANT_BUILD) \
+	  REPLAY_STEPPING=$(REPLAY_STEPPING) flush-grant > $(FLUSH_MUTANT_BUILD)/make.log 2>&1; \
+	log=$(FLUSH_MUTANT_BUILD)/$(REPLAY_STEPPING)/sim.log; \
+	if [ "$$(cat $(FLUSH_MUTANT_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ]; then \
+	  echo "test-flush-grant-check: FAIL, the stale match stage passed"; \
+	  exit 1; \
+	elif grep -q '^ERROR .*u_xbar.u_monitor: engine [0-2] match stage 1, expected 0' $$log; then \
+	  grep -m 1 '^ERROR' $$log; \
+	  echo "test-flush-grant-check: PASS, the check failed on the stale match stage as it should"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "test-flush-grant-check: FAIL, the run failed without the monitor's message"; \
 	  exit 1; \
 	fi
