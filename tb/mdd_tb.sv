@@ -1769,6 +1769,23 @@ module mdd_tb;
     drain(4000);
   endtask
 
+  // Replay counters of all partitions
+  task automatic check_replays(input int count);
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    for (int h = 1; h <= FEEDS; h++) begin
+      hops.push_back(h);
+      addrs.push_back(16'h0104);
+    end
+    ring_read_round(hops, addrs, values);
+    foreach (values[i]) begin
+      if (values[i] !== 32'(count)) begin
+        fail($sformatf("feed %0d: %0d replays, expected %0d", i, values[i], count));
+      end
+    end
+  endtask
+
   localparam int REPLAY_KEY = 832;
 
   // Template 0 message; its absent fields read their keys
@@ -1825,6 +1842,13 @@ module mdd_tb;
     end
     drain(8000);
 
+    // Oldest first lets the younger reader at bank 0 only once the replayed
+    // one has stopped asking, so each packet is replayed exactly once. The
+    // counters are read from the ports, so this holds on a flat netlist too.
+`ifdef MDD_REV_B
+    check_replays(6);
+`endif
+
     // The sign-off's mutant check runs this bench on a flat netlist, where
     // no crossbar is left to bind to. The records are still checked there,
     // and the replay contention target fails without the summary line.
@@ -1846,29 +1870,17 @@ module mdd_tb;
   localparam int FLUSH_KEY = 900;
   localparam int FLUSH_READS = 9;
 
-  // Replay counters of all partitions
-  task automatic check_replays(input int count);
-    int hops[$];
-    logic [15:0] addrs[$];
-    logic [31:0] values[$];
-    for (int h = 1; h <= FEEDS; h++) begin
-      hops.push_back(h);
-      addrs.push_back(16'h0104);
+  // Six one-field messages fill the four-entry record queue and the top's
+  // two-entry FIFO of every feed while the links hold no credit, so the next
+  // message, on tag 0, cannot retire and stays the head. After it come
+  // further one-field messages, a writer that increments key 900 and a
+  // reader that reads key 900 and then keys of bank 1. The writer's
+  // increment lands after the reader's read of 900, so the reader is flushed
+  // in the middle of its bank 1 reads, where no other engine requests.
+  task automatic flush_round(input int round, input int ahead);
+    while ($realtime < quiet_to) begin
+      @(posedge clk_mac);
     end
-    ring_read_round(hops, addrs, values);
-    foreach (values[i]) begin
-      if (values[i] !== 32'(count)) begin
-        fail($sformatf("feed %0d: %0d replays, expected %0d", i, values[i], count));
-      end
-    end
-  endtask
-
-  // Six messages of one field fill the record queue and the top's FIFO of
-  // every feed while the links hold no credit, so that the next tag 0 stays
-  // the head. The writer on tag 1 increments key 900 after the reader on tag
-  // 2 has read it, and the reader is then flushed in the middle of its reads
-  // of bank 1, where no other engine requests.
-  task automatic flush_round(input int round);
     for (int f = 0; f < FEEDS; f++) begin
       byte_q_t packet;
       byte_q_t fields;
@@ -1887,14 +1899,17 @@ module mdd_tb;
     for (int f = 0; f < FEEDS; f++) begin
       byte_q_t packet;
       byte_q_t fields;
-      put_unsigned(fields, 64'(random_range(0, 127)));
-      put_message(packet, 3, 35'h1, fields, 1);
+      for (int m = 0; m < ahead; m++) begin
+        fields = {};
+        put_unsigned(fields, 64'(random_range(0, 127)));
+        put_message(packet, 3, 35'h1, fields, 1);
+      end
       fields = {};
       put_message(packet, 1, '0, fields, 1);
       put_message(packet, 2, '0, fields, 2);
       send(f, packet, 1'b0, 10);
     end
-    repeat (150) @(posedge clk_core);
+    repeat (300) @(posedge clk_core);
     withhold[0] = 1'b0;
     withhold[1] = 1'b0;
     drain(3000);
@@ -1928,12 +1943,12 @@ module mdd_tb;
     define_template(3, '{descriptor(2'd0, 2'd0, 0, 2'd3, 1'b1)});
     ids = '{1, 2, 3};
     load_templates(ids);
-    flush_round(0);
+    flush_round(0, 1);
 
     // The reader's first two fields swap, so that the replayed reader's
-    // first read goes to the bank of the flushed grant. The prefix pass and
-    // engine 2 are idle at the flush, so the reader is dispatched again at
-    // once.
+    // first read goes to the bank of the flushed grant. Nothing else waits
+    // for dispatch or for the byte stream at the flush, so the reader is
+    // dispatched again as soon as the prefix pass can.
     withhold[0] = 1'b1;
     withhold[1] = 1'b1;
     core_reset(4);
@@ -1942,7 +1957,14 @@ module mdd_tb;
     write_descriptor(32 * 2, templates[2][0]);
     write_descriptor(32 * 2 + 1, templates[2][1]);
     ring_wait_all();
-    flush_round(1);
+    flush_round(1, 1);
+
+    // Writer on tag 3 and reader on tag 4, so that tags 1 and 2 lie between
+    // the head and the flushed reader and must survive the flush
+    withhold[0] = 1'b1;
+    withhold[1] = 1'b1;
+    core_reset(4);
+    flush_round(2, 3);
   endtask
 
   task automatic test_random();

@@ -40,13 +40,11 @@ module mdd_xbar_monitor
   int read_wait[ENGINES];
   bit regrant_open[TAGS];
   int regrant_cycles[TAGS];
-  bit flush_grant_shown;
 
   initial begin
     where = $sformatf("%m");
     index = mdd_monitor_pkg::monitors;
     mdd_monitor_pkg::monitors++;
-    flush_grant_shown = 1'b0;
     clear_pipeline();
 `ifdef MDD_REV_B
     mdd_monitor_pkg::oldest_first = 1'b1;
@@ -261,14 +259,13 @@ module mdd_xbar_monitor
       if (!alone) begin
         continue;
       end
-      mdd_monitor_pkg::flush_grants[index]++;
-      regrant_open[rq_tag[e]] = 1'b1;
-      regrant_cycles[rq_tag[e]] = 0;
-      if (!flush_grant_shown) begin
-        flush_grant_shown = 1'b1;
+      if (mdd_monitor_pkg::flush_grants[index] == 0) begin
         $display("%s: flush-cycle grant of engine %0d, tag %0d, key %0d at bank %0d (head %0d)",
                  where, e, rq_tag[e], rq_key[e], bank_of(e), head_tag);
       end
+      mdd_monitor_pkg::flush_grants[index]++;
+      regrant_open[rq_tag[e]] = 1'b1;
+      regrant_cycles[rq_tag[e]] = 0;
     end
   endtask
 
