@@ -163,7 +163,7 @@ flush-grant:
 	grep -E '^flush grant round|^bank waits|^FIGURE cycles' $$log; \
 	if [ "$$(cat $(FLUSH_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ] && \
 	   [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
-	   [ "$$(grep -c '^flush grant round [01]: flush-cycle grants at all 8 crossbars' $$log)" = 2 ]; then \
+	   [ "$$(grep -c '^flush grant round [0-2]: flush-cycle grants at all 8 crossbars' $$log)" = 3 ]; then \
 	  echo "flush-grant ($(REPLAY_STEPPING)): PASS"; \
 	else \
 	  grep -m 10 -E 'ERROR|Error|error' $$log; \
