@@ -19,7 +19,8 @@ include flow/handoff/handoff.mk
 
 # What CI runs on every landing
 test: function design-decoder reset-check test-reset-check replay-contention test-oldest-first-check \
-  reset-skew test-reset-skew test-check-placement test-vt-mix test-handoff-scripts test-eco-count \
+  reset-skew test-reset-skew flush-grant test-flush-grant-check bench-rev_b \
+  test-check-placement test-vt-mix test-handoff-scripts test-eco-count \
   flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
 # Lock, design files, the bench, its coverage and its mutants, at the
