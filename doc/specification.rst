@@ -105,6 +105,9 @@ decodes no message (dropped, oversize or empty) also takes a tag and passes
 through an engine, which turns it into the packet's error record without
 decoding a field.
 
+A core reset sets the head tag to 0, and the first message after it takes
+tag 0 on engine 0.
+
 Prefix pass
 ~~~~~~~~~~~
 
@@ -186,6 +189,18 @@ A request that loses arbitration stays in the engine's request register and
 is tried again the next cycle; contention delays the operand but not the
 issue of later keys' descriptors. A flush removes the flushed tags' requests
 from every stage.
+
+The arbiters see a request whose tag is flushed in the current cycle,
+because the flush does not qualify the request valid before arbitration. A
+bank can therefore grant a flushed read in the flush cycle. The crossbar
+qualifies that grant with the flush mask in the same cycle, so it starts no
+bank read and loads no match stage, and the read reaches neither the read
+log of its tag nor an operand register. The engine drops the request in
+that cycle whether it was granted or not. Such a grant costs at most the
+bank's cycle. In ``rev_a`` it can take the bank from a surviving read and
+moves the rotating pointer, while in ``rev_b`` it happens only when no
+surviving read wants the bank, because every flushed tag is younger than
+every surviving one.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
