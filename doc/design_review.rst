@@ -6,7 +6,9 @@ part in it and were given only the requirements and the plan. Each finding
 below was shown with a concrete failing case, and the plan was fixed before
 the RTL was written. A second set of cases, found by reading the plan and the
 requirements, came later (rows 14 to 18). Work that changes the architecture
-is reviewed the same way and added here.
+is reviewed the same way and added here. Rows 24 to 29 are the review of the
+oldest-first arbiters of ``rev_b``, made from the statement of work and the
+Specification, and their results are those of ``rev_b``.
 
 Rows 19 to 23 come from a review of the ordering unit that was made from the
 statement of work, the Specification and the Interface alone, after the RTL
@@ -141,3 +143,33 @@ lost, or a target missed, and minor where only an estimate was off.
      - serious
      - The documented link order (Interface, section Link order), as row 18: times rise within each feed only, and the order-book block must not assume rising times across feeds.
      - None yet. No run measures how late a record leaves against receive-time order. The ``links`` run checks per-feed order and that a short packet overtakes an older long one.
+   * - 24
+     - Flush-cycle grant undefined. Tag 2 has read key K1 and tag 1 then writes K1, so tag 2 and the tags behind it are flushed in cycle f. In cycle f engine 2's request register still holds tag 2's read of K2 in another bank, which no other engine wants, so the arbiter can grant it. If that read reached the match stage it could load the read log of the replayed tag 2, or its operand could be used after the replay.
+     - serious
+     - Documentation only. The RTL does not qualify the request valid with the flush before arbitration, so the grant does happen. It qualifies the grant in the same cycle instead: no bank read starts and the match stage is not loaded. The Specification (Operand pipeline) now says so.
+     - Bench run ``flush_grant`` with the crossbar monitor (Verification, Flushed grants), three rounds with a flush-cycle grant at all eight partitions and exactly one replay in each: passes on ``rev_b`` and on ``rev_a``. ``make test-flush-grant-check`` sees the monitor fail on a match stage that ignores the flush.
+   * - 25
+     - No bound on the wait of a read at its bank is stated. Derived from the plan, the youngest message can wait about 320 bank cycles under ``rev_b`` and about 190 under ``rev_a``.
+     - minor
+     - None yet. The bound is not stated in the Specification and was not derived again here. The monitor measures the longest wait of any read.
+     - Monitor-bound runs on the RTL (Verification, Stepping rev_b): longest wait 10 cycles in replay_contention and 6 in conflicts on ``rev_b`` (6 and 4 on ``rev_a``), 19 in drain, where drains hold the bank.
+   * - 26
+     - The head tag reaches the four arbiters through ``mdd_age_order`` in the cycle of the grant, a combinational path from the ordering unit's head register through the age order and the arbiters to the bank input registers, which ``rev_a``'s registered pointers did not have.
+     - serious
+     - A timing item for the ECO. The path must meet ``clk_core`` at the slow corner in the routed partition of ``rev_b``.
+     - Sign-off timing of ``rev_b`` (slack and port checks of the partition's configuration). Not run yet, because the layout ECO has not been made.
+   * - 27
+     - ``rev_b`` removes the eight flops of ``rev_a``'s rotating pointers (two in each arbiter), so the scan chains that held them become shorter and the stitched order changes.
+     - minor
+     - None in the RTL. The chains are checked again on the layout of ``rev_b``, whose chains lose those flops.
+     - Scan shift check on ``rev_b``'s routed partition and cluster. Not run yet, because the layout ECO has not been made.
+   * - 28
+     - The reset value of the head tag is not stated, and ``rev_b``'s arbitration depends on it from the first grant after a core reset.
+     - minor
+     - The RTL resets the head tag to 0, and the first message after a core reset takes tag 0. The Specification (Messages and tags) now says so.
+     - Every run on ``rev_b`` starts from a core reset, and retire follows the head tag, so the first records would stall or leave out of order with another value. In flush_grant the monitor reports head tag 0 at the flush in all three rounds, after six retires from a core reset: pass.
+   * - 29
+     - The order in which records of different feeds share a link can differ between the steppings, because the replay count and the cycle in which each record leaves can differ.
+     - minor
+     - Documented in the Interface (Outcomes of the two steppings). The order-book block must not assume an order across feeds in either stepping.
+     - Every run checks per-feed order and values on ``rev_b``, and all pass. The order across feeds is not checked (Verification, Link order).
