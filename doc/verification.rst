@@ -297,21 +297,110 @@ The bench sources are the same for both steppings. Rev_b's sign-off
 configuration and make targets set the define (``REPLAY_STEPPING=rev_b``
 for the make targets).
 
+The define also makes replay_contention read the replay counter
+(``16'h0104``) of every partition at the end. Each must read 6, one replay
+for each of the feed's six packets. With oldest first the replayed reader
+keeps bank 0 for as long as it asks for it, so the younger reader's read of
+key 836 comes after the replayed reader has written that key, and the
+younger one is not replayed a second time. ``rev_a`` gave 9 to 11 a
+partition. The counters are read at the ports, so this check also holds on
+the sign-off's flat netlist, where no monitor is bound.
+
+Flushed grants
+~~~~~~~~~~~~~~
+
+The flush does not qualify the request valid before arbitration, so a bank
+can grant a read whose tag is flushed in that same cycle (Specification,
+Operand pipeline). In both steppings the monitor checks the crossbar's
+answer to that in every cycle:
+
+* A bank starts a read only for a grant whose tag is not flushed in that
+  cycle.
+* An engine's match stage holds a read exactly when that engine was granted
+  in the previous cycle and the tag was not flushed then.
+* An engine's operand stage holds a read exactly when the engine was
+  granted four cycles earlier and the read's tag was not flushed in any of
+  those four cycles.
+
+The match stage is where the read log takes its key, so the second rule
+covers the read log, and the third covers the operand. The first failure
+ends the run with ``BENCH FAIL`` and names the engine or bank. The monitor
+also counts flush-cycle grants, in which a request whose tag is flushed is
+granted while no other engine requests its bank, and the cycles from such a
+grant to the next grant of the same tag. It reports the longest wait of any
+live read at its bank, with the read's age, at the end of every run in which
+it is bound.
+
+Flush-cycle grant run
+~~~~~~~~~~~~~~~~~~~~~
+
+The flush_grant run sets up a flush-cycle grant on every feed, in three
+rounds. The links get no credit until a round releases them. Each round
+first sends six messages of one field without operator, which fill the
+four-entry record queue and the two-entry FIFO at the top of every feed, so
+that the next message (tag 0 on engine 0) does not retire before the flush.
+The monitor reports head tag 0 at the flush in every round.
+The second packet holds that message, further one-field messages, a writer
+and a reader:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Template
+     - Fields
+   * - 1 (writer)
+     - An absent increment of key 900 (bank 0), recorded in slot A
+   * - 2 (reader)
+     - Absent copies of key 900 (slot A) and of keys 901 to 933 of bank 1 (slot B)
+   * - 3
+     - One field without operator
+
+The reader reads key 900 in its first cycles, and the writer's increment
+lands later, so one cycle after the write's check the reader and every tag
+behind it are flushed. In that cycle the reader's engine is in the middle of
+its bank 1 reads, and no other engine requests bank 1, so the bank grants
+the flushed request. Each round then releases the links, checks every record
+against the model, and requires the replay counter of every partition to
+read exactly 1. With the monitor bound, every partition must have shown at
+least one flush-cycle grant in the round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Writer and reader
+     - Purpose
+   * - 0
+     - Tags 1 and 2 (engines 1 and 2)
+     - The case as found in review, head tag 0
+   * - 1
+     - Tags 1 and 2, reader's fields 0 and 1 swapped
+     - The replayed reader's first new read goes to bank 1, the bank of the flushed grant, and nothing else waits for dispatch at the flush
+   * - 2
+     - Tags 3 and 4 (engines 0 and 1)
+     - Tags 1 and 2 lie between the head and the flushed reader and must survive the flush
+
+A core reset starts rounds 1 and 2, so that tags count from 0 again and the
+links hold no credit. Descriptors keep their values through it.
+
 Where the run stands
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's bench may not reach inside the design and holds twelve runs
-at most, so replay_contention is a second bench of the same top in the
-cluster's sign-off configuration, with the monitor's file added. The
-sign-off runs such a bench in its coverage and mutant checks only, not in
+at most, so replay_contention and flush_grant are a second bench of the
+same top in the cluster's sign-off configuration, with the monitor's file
+added. The sign-off runs such a bench in its coverage and mutant checks only, not in
 its bench check and not at a release. The mutant check runs it on a netlist
 of the whole cluster written flat, in which no ``mdd_xbar`` is left to bind
-to. The run then prints ``no crossbar monitor bound: bank arbitration not
-judged`` and checks the records alone. The project's own target
-(``make replay-contention``, also in CI) runs the bench on the RTL and fails
-unless the monitor's summary line is printed. ``make
-test-oldest-first-check`` runs it with the check on against ``rev_a`` and
-passes only if the monitor fails the run. The design file's bench also
+to. The runs then print ``no crossbar monitor bound`` and check the records
+and the replay counters alone. The project's own targets (``make
+replay-contention`` and ``make flush-grant``, in CI) run the bench on the
+RTL and fail unless the monitor's summary lines are printed. ``make
+bench-rev_b`` runs both on ``rev_b``. ``make test-oldest-first-check`` runs
+replay_contention with the check on against ``rev_a`` and passes only if the
+monitor fails the run. ``make test-flush-grant-check`` runs flush_grant on a
+copy of the RTL whose match stage ignores the flush and passes only if the
+monitor fails at the match stage. The design file's bench also
 compiles the monitor's package (``tb/mdd_monitor_pkg.sv``), from which the
 bench reads the counts, but not the monitor.
 
@@ -351,9 +440,10 @@ this order: ``+test=workload``, ``+test=conflicts``, ``+test=backlog``,
 ``+test=links``, ``+test=reset_core``, ``+test=reset_mac``,
 ``+test=reset_ring``, ``+test=ring_sweep``, ``+test=errors``,
 ``+test=drain``, ``+test=random +seed=1`` and ``+test=random +seed=2``.
-The thirteenth run, ``+test=replay_contention``, is the stimulus of Bank
-arbitration and stands in the cluster's sign-off configuration as a bench
-of its own. Four more runs stand in the sign-off configuration (Ordering unit runs).
+The thirteenth and fourteenth runs, ``+test=replay_contention`` and
+``+test=flush_grant``, are the stimulus of Bank arbitration and stand in
+the cluster's sign-off configuration as a bench of their own. Four more
+runs stand in the sign-off configuration as another (Ordering unit runs).
 
 Run time
 ~~~~~~~~
@@ -371,7 +461,11 @@ round of counter reads costs about 750 core cycles, so the counters are read
 only in the errors and reset_core runs. The replay counters of all eight
 partitions add about 1,700 core cycles to the workload run.
 The replay_contention run takes 2,625 core cycles, 1,443 of them for its
-nine descriptors, and about 2 s in either simulator.
+nine descriptors, and about 2 s in either simulator. With ``MDD_REV_B`` the
+replay counters add 1,727 cycles. The flush_grant run takes 10,125 core
+cycles, about 7 s in the sign-off's simulator on a loaded build host. Most
+of that is three rounds of replay counter reads and the sweeps of two core
+resets.
 
 Figures
 -------
@@ -405,16 +499,25 @@ Not covered
 * The limit of six packets in flight is reached only when the decoders fall
   behind, and the bench does not check which beat is held back.
 * The packet, record and error counters are read in two runs, for three
-  feeds and one link each time. The replay counter is checked only in the
-  workload run, where it must be zero. Elsewhere the number of replays
-  depends on timing that the Interface document leaves free.
+  feeds and one link each time. The replay counter is checked in the
+  workload run, where it must be zero, in flush_grant, where each round must
+  replay once, and in replay_contention on ``rev_b``, where each packet must
+  replay once. Elsewhere the number of replays depends on timing that the
+  Interface document leaves free.
 * Whether a message that writes more than 13 keys stalled behind an older
   one, and whether a read-log pair met in time. Mutants show it for some
   feeds (Results, Partition draw), and the ports do not.
-* Which engine a bank grants, outside the replay_contention run. The monitor
-  is bound only there, so the oldest-first check judges that run's
-  arbitration alone, and the sign-off's mutant check runs it without the
-  monitor.
+* Which engine a bank grants, outside the monitor-bound runs. The sign-off
+  binds the monitor only in replay_contention and flush_grant, and its
+  mutant check runs them without it, so there an arbitration fault shows
+  only through the records and the replay counters. ``make bench-rev_b``
+  and the monitor-bound runs of the Results judge it on the RTL.
+* A flushed read that takes the bank from a surviving read in ``rev_a``.
+  The flush_grant rounds set up a flushed read alone at its bank, and the
+  monitor's stage checks hold for every flushed grant in every bound run,
+  but no run aims at a flushed read winning over a survivor.
+* The wait bound of Design review row 20. The monitor measures the longest
+  wait of a read, and no run aims at the worst case.
 * The monitor counts one replay for every cycle in which the crossbar's
   flush mask is set, which is one cycle a flush in ``rev_a``. A stepping that
   held the mask longer would show more replays, but the other counts and the
@@ -814,6 +917,186 @@ no drain met one of them, so the drain exception of the check was exercised
 only in the drain run there. A copy of the monitor without that exception
 failed the drain run (``bank 0 granted 000, not engine 1 with the oldest tag
 1``) on the same RTL.
+
+Stepping rev_b
+~~~~~~~~~~~~~~
+
+``rev_b`` is checked with the same bench sources as ``rev_a``, on the RTL
+that ``make rtl-rev_b`` writes to ``build/rev_b``. Its cluster
+configuration (``signoff/mdd_cluster_rev_b.toml``) sets ``MDD_REV_B`` on the
+extra bench. ``make function-rev_b`` ran at 2a0593a (``signoff run
+signoff/mdd_cluster_rev_b.toml --only lock,design,bench,coverage,mutants
+-j 3``, after the partition's lock and design checks, which passed). All
+five checks passed in 113 minutes. The same checks of ``rev_a``'s cluster
+configuration, now with flush_grant in its extra bench, ran at 4a96feb on
+three cores and passed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rev_b``
+     - ``rev_a`` (at 4a96feb)
+   * - Bench, twelve runs
+     - all pass
+     - all pass
+   * - Lines
+     - 1,627 of 1,627
+     - 1,623 of 1,623
+   * - Branches
+     - 557 of 558
+     - 558 of 559
+   * - Mutants over all modules (bar 26 of 30)
+     - 27 (26 by the design's bench alone)
+     - 27 (27)
+   * - Mutants in control logic (bar 14 of 20)
+     - 17 (16 by the design's bench alone)
+     - 17 (17)
+
+The branch left is the reset synchronizer's test-mode bypass, as in
+``rev_a``. The draw is made from each expression's own text, so it is
+``rev_a``'s outside the arbiters. Where ``rev_a`` drew one mutant in its
+rotating arbiters (18, caught), ``rev_b`` draws one in the new arbiters
+(21) and one in ``mdd_age_order`` (22). ``rev_a``'s mutants 19 to 21 are
+``rev_b``'s 18 to 20 and its 22 to 28 are ``rev_b``'s 23 to 29, while
+``rev_a``'s mutant 29 (a descriptor write-data bit, caught) fell out of the
+draw. The control draws are the same. Mutant 21 (bit 1 of ``~beaten`` inverted in bank 3's arbiter, feed
+6) grants engine 1 when an older request beats it and not when it wins, and
+was caught by the random run with seed 1. Mutant 22 (``head_tag > 1`` stuck
+at 0 in the round of engine 1, feed 2) swaps the rounds of tags 1 and 4
+while the head is 2 to 4, so the order at the banks is wrong but no record
+changes. It survived the first run of the check. The replay counter check of
+replay_contention now catches it (``feed 2: 7 replays, expected 6``).
+Mutant 95 (``retired[1]`` inverted where tag 1's column of the age matrix is
+cleared, feed 2) keeps tag 1 from being marked older than tag 4. It
+survived the first run as well, and flush_grant's third round now catches it: tag 4's
+flush takes tag 1 with it, whose record is then never sent. Both are caught
+only by the extra bench, which does not count at a release. The six
+survivors are ``rev_a``'s six, with the reasons given above under Mutants
+(13 and, renumbered, 23 and 28 over all modules, and 93, 103 and 105 in
+control logic).
+
+Hand-made mutants of the two new modules were also run, without the monitor
+as on the sign-off's flat netlist, in replay_contention, flush_grant, drain
+and conflicts. Each of these was caught by at least one of those runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Caught by
+   * - Pair order of engines 0 and 1 inverted
+     - replay_contention and drain (no drain in 8,000 and 10,000 cycles)
+   * - Head engine taken as the head tag, without the wrap at 3
+     - replay_contention (7 replays on feed 3)
+   * - Every request of tag 3 to 5 put in the second round
+     - replay_contention (7 replays on feed 3)
+   * - Grant given while the bank drains
+     - drain and conflicts (record mismatch)
+   * - The lower engine of a pair never beaten
+     - replay_contention, drain and conflicts (record mismatch)
+   * - ``head_tag > e`` stuck at 0, for each engine ``e``
+     - replay_contention (7 or 8 replays on some feeds)
+
+With the monitor bound, all three variants of the last change also fail the
+oldest-first check. The copy of the RTL whose match stage ignores the flush
+fails flush_grant through the monitor alone. Without the monitor it passes.
+We believe this is because the replayed reader is dispatched again after the
+stale key has entered the log, and the dispatch clears the log, while the
+stale operand lands in a slot that the new read overwrites. Copies whose
+bank read or operand stage ignores the flush were also caught by the
+monitor.
+
+All fourteen runs were also run in the four-state simulator with the monitor
+bound to every partition, on both steppings, with ``MDD_REV_B`` on for
+``rev_b``. All passed, and the oldest-first check held in every run of
+``rev_b``. The longest wait of any read at its bank was as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, ``rev_a``
+     - Core cycles, ``rev_b``
+     - Longest wait, ``rev_a``
+     - Longest wait, ``rev_b``
+   * - conflicts
+     - 12,350
+     - 12,350
+     - 4 (age 3)
+     - 6 (age 4)
+   * - drain
+     - 3,642
+     - 3,633
+     - 12 (age 2)
+     - 19 (age 2)
+   * - replay_contention
+     - 2,625
+     - 4,352
+     - 6 (age 1)
+     - 10 (age 2)
+   * - flush_grant
+     - 10,125
+     - 10,125
+     - 0
+     - 0
+   * - the other ten runs
+     - same on both
+     - same on both
+     - 2 or less
+     - 2 or less
+
+The longest waits of ``rev_b`` fall on messages of age 2 to 4, never on the
+oldest, and stay far below the derived bound of about 320 cycles (Design
+review, row 20). ``rev_b``'s replay_contention is longer only by the
+counter reads of its replay check.
+
+.. list-table:: replay_contention over all eight partitions
+   :header-rows: 1
+
+   * - Count
+     - ``rev_a``
+     - ``rev_b``
+   * - Replays (flushes) seen at the crossbars
+     - 80
+     - 48
+   * - Replay counter of each partition
+     - 9 to 11
+     - 6
+   * - Reads of replayed messages
+     - 584
+     - 360
+   * - Granted at their first request
+     - 344
+     - 360
+   * - Cycles lost to a younger message
+     - 216
+     - 0
+   * - Cycles lost to an older message
+     - 24
+     - 0
+   * - Cycles blocked by a drain
+     - 32
+     - 0
+   * - Cycles with another request at the bank
+     - 464 (408 of a younger message)
+     - 240 (240 of a younger message)
+   * - Longest wait of a replayed read
+     - 2 cycles
+     - 0 cycles
+
+No replayed read of ``rev_b`` lost a cycle to a younger message, which is
+the purpose of the change. The sign-off's coverage check, which runs the
+extra bench on the RTL with the monitor bound, printed the same counts and
+flush_grant lines. The flush_grant run passed on both steppings with
+the same figures. In every round every partition showed a flush-cycle grant
+of the reader's request for key 925 in bank 1, with head tag 0 and no other
+request at the bank, no stage check failed, every partition's replay
+counter read 1, and every record matched the model. The flushed tag was
+granted again 11 cycles after the flushed grant in every round, the
+swapped reader of round 1 included, which we take as the shortest that the
+prefix pass allows. The four-state reset check also passed on ``rev_b``'s
+RTL (925 core samples, no error).
 
 Mutants
 ~~~~~~~
