@@ -120,9 +120,9 @@ Open, with the reason:
   cluster-route-08 is not judged, so the cluster at rev_a is not signed
   off on this layout.
 - The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
-- rev_b's sign-off at both levels, its partition views, the cluster at
-  rev_b and rev_b's hand-off views are not built (`make handoff` writes
-  rev_a's views); `make signoff` does not yet run the ECO.
+- CI time: `make test` grew this session by the ordering-unit, replay,
+  flush-grant and rev_b bench runs and their failing cases; it has not
+  been timed since, so its time against the 20-minute aim is not known.
 - Size: the partition is 2.7 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
@@ -138,14 +138,21 @@ Open, with the reason:
   (Verification, Ordering unit runs).
 - The late change (`rev_b`, oldest-message-first bank arbiters) is laid
   out as an ECO on the routed `rev_a` partition (`make eco-mdd_decoder`,
-  see the partition's flow notes in `flow/mdd_decoder`): 86 cells removed,
-  67 added, none moved or resized, 11 spare gates rewired, no router
+  run partition-rev_b-01): 86 cells removed, 67 added, none moved or
+  resized, 11 spare gates rewired (67 against the limit of 250), no router
   violation, setup +19.98 ps at SS and hold +7.95 ps at FF on the stage's
   own extraction. Its routed netlist is proved equal to `rev_b`'s RTL
-  (Tools, Equivalence of rev_b), and its ten chains shift.
-  `rev_b` has not been through the sign-off command, its views and the
-  cluster at `rev_b` are not built, and it has no sign-off configuration
-  with a [frozen] table yet.
+  (Tools, Equivalence of rev_b) and its ten chains shift, chains 1 and 2
+  four flops shorter. rev_b's RTL passes the bench, coverage and mutant
+  checks of the sign-off (`make function-rev_b`: 12 runs, 27 of 30 and 17 of
+  20 mutants, no replayed read lost to a younger message). Not done:
+  rev_b's sign-off configurations have no `[frozen]` table or layout files
+  yet, so neither level of `rev_b` has been through the sign-off command;
+  rev_b's partition views, the cluster at `rev_b`, their hand-off views and
+  the ECO as a stage of `make signoff` are not built. The statement of
+  work's five age flops are not used: the age order is computed from the
+  tags and the head tag, which is already a register (Specification,
+  rev_b).
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); three mutants of the partition's draw
   survive (two unreachable from any input, one argued unreachable, not
