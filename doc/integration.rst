@@ -129,6 +129,42 @@ Chain lengths and polarity are listed in the Specification (Clocks, resets
 and test). Chain 10 is inverting, so a pattern generator must complement
 what it expects on ``scan_out[10]``.
 
+.. list-table:: Chain lengths of the cluster by stepping (scan shift check)
+   :header-rows: 1
+
+   * - Chain
+     - ``rev_a``
+     - ``rev_b``
+   * - 0, 3 to 6
+     - 16,448
+     - 16,448
+   * - 1, 2
+     - 16,448
+     - 16,416
+   * - 7
+     - 16,400
+     - 16,400
+   * - 8, 9, 10, 11, 12
+     - 2,640, 944, 4,283, 4,282, 86
+     - the same
+
+In ``rev_b`` the arbiters' eight pointer flops are gone, four from chain 1
+and four from chain 2 of every partition. The ``rev_b`` figures come from
+the scan shift check of the partition's ECO netlist (run
+partition-rev_b-01), multiplied out over the eight partitions; the cluster
+at ``rev_b`` is not built yet.
+
+Steppings
+---------
+
+``rev_a`` and ``rev_b`` differ only in the dictionary bank arbiters of the
+partition: ``rev_b`` grants the oldest requesting message, as the
+Specification describes. Pins, outline, macros, clock tree and the top are
+the same, and ``rev_b``'s partition is an ECO of ``rev_a``'s routed
+database. No record or dictionary value differs between them; the replay
+count register and the interleaving of feeds on a link can. The timing
+views of ``rev_b`` are not written yet.
+
 RTL freeze
 ----------
 
