@@ -6,7 +6,8 @@ files of its two sign-off runs: the partition's full run and the cluster's
 run without the design rule check. ``make -k -j3 TOOL_THREADS=2`` ran
 scan-shift-mdd_decoder, scan-shift-mdd_cluster, reset-check, flat-timing,
 clock-flat, utilization and vt-mix, exit status 0. The flat IR drop needs
-the cluster run's power table and ran after it (see below).
+the cluster run's power table and ran once its power check had passed
+(``make flat-ir``, exit status 0).
 
 .. code-block:: text
 
@@ -29,6 +30,9 @@ the cluster run's power table and ran after it (see below).
    utilization mdd_cluster: PASS 86.8% of the core in cells and macros, allowed 85% to 95%
    vt mix: 85321 cells, LVT 82910, RVT 0, SLVT 2411 (2.8%)
    vt mix: 33988 cells, LVT 29004, RVT 0, SLVT 4984 (14.7%)
+   flat IR inputs: 8 partitions of 85330 cells, 33988 top cells, 648.8 mW, feed points VDD 2640 VSS 2220
+   flat IR VDD: PASS 0.68% (4.8 mV) against 2.50%
+   flat IR VSS: PASS 1.61% (11.3 mV) against 2.50%
 
 The cluster's clock check now also judges both shares: the top's part
 reaches the partitions' pins at 218.6 to 226.3 ps at SS (share 250 ps) and
