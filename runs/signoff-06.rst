@@ -70,3 +70,42 @@ locked limits passes.
      - 0.23% (1.62 mV)
    * - Power on the workload, of it macros
      - 79.9 mW, 59.7 mW
+
+Cluster
+-------
+
+``signoff run signoff/mdd_cluster.toml -j 12 --only`` with every group but
+``drc`` and ``record``, in the same clone, on cluster-route-08, 87 min:
+SIGNOFF PARTIAL, 28 checks passed, none failed, ``drc`` not run. The
+die-area goal passes.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 296 s
+   PASS  lvs          7 of 7 items passed, 2044 s
+   PASS  bench        17 of 17 items passed, 2600 s
+   PASS  coverage     3 of 3 items passed, 2702 s
+   PASS  power        5 of 5 items passed, 4018 s
+   PASS  mutants      2 of 2 items passed, 4941 s
+   PASS  ir           2 of 2 items passed, 5217 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL mdd_cluster (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+.. list-table:: Cluster figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS, hold slack at FF
+     - +47.2 ps, +8.3 ps
+   * - Die area (goal at most 300,000 um2)
+     - 299,560 um2 (535.5 x 559.4 um)
+   * - Static IR drop at the top
+     - 1.23% (8.6 mV)
+   * - Power on the workload, of it macros and partitions
+     - 648.8 mW, 639.5 mW
+
+What is not judged: the cluster's design rule check on this layout, so the
+cluster at rev_a is not signed off on cluster-route-08 (signoff-05 signed
+off cluster-route-07). ``runs/signoff.csv`` was not rewritten by this run.

@@ -116,9 +116,10 @@ Open, with the reason:
   in: 31,407 um2) and built the cluster, but the cluster's full sign-off
   could not finish within the working session and was stopped; the
   cluster was then judged in the same clone by every check but the design
-  rule check, which takes most of its two hours. The cluster's DRC on
-  cluster-route-08 is not judged, so the cluster at rev_a is not signed
-  off on this layout.
+  rule check, which takes most of its two hours: 28 checks pass, the
+  die-area goal among them (299,560 um2), IR drop 1.23%, setup +47.2 ps,
+  hold +8.3 ps. The cluster's DRC on cluster-route-08 is not judged, so the
+  cluster at rev_a is not signed off on this layout.
 - The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
 - CI time: `make test` grew this session by the ordering-unit, replay,
   flush-grant and rev_b bench runs and their failing cases; it has not
