@@ -209,6 +209,16 @@ Overflow counts routing tracks over the real capacity at global route.
      - +5.9 in the ECO stage; +6.1 at sign-off
      - 1 V6 violation after the main route, routed again in the ECO stage; 0 left
      - IR 0.90% / 1.23% (top); 649.0 mW
+   * - cluster-route-08
+     - 78fa89c (clone of signoff-06)
+     - cluster
+     - GDS after two ECO rounds with pin and flop balance; sign-off without ``drc`` (signoff-06): 28 checks pass
+     - 16,661 synthesized, 33,988 placed
+     - +34.5 in the ECO stage; +47.2 at sign-off
+     - 0
+     - +8.2 in the ECO stage; +8.3 at sign-off
+     - 0
+     - pins 218.6 to 226.3 ps at SS, flat skew 47.4 ps; IR 1.23% (top); 648.8 mW
    * - partition-rev_b-01, ECO on partition-10's layout
      - caa442e
      - decoder, 3, ``rev_b``
