@@ -102,12 +102,14 @@ test-oldest-first-check:
 	else \
 	  grep -m 10 -E 'ERROR|Error|error' $$log; \
 	  echo "test-oldest-first-check: FAIL, the run failed without the monitor's message"; \
+	  exit 1; \
+	fi
 
 # reset_credit in Poppy with the partitions' core reset synchronizers forced
 # a cycle early and a cycle late. The sign-off builds the bench without the
 # forcing, because its mutant build is flat.
 RESET_SKEW_BUILD ?= build/reset_skew
-RESET_SKEW_BENCH := $(sort $(wildcard tb/macros/*.v)) tb/mdd_ref_pkg.sv tb/mdd_tb.sv
+RESET_SKEW_BENCH := $(sort $(wildcard tb/macros/*.v)) tb/mdd_ref_pkg.sv tb/mdd_monitor_pkg.sv tb/mdd_tb.sv
 
 # $(call reset-skew-run,FOLDER,RTL_FILES)
 # Passes only with exit 0, BENCH PASS as the last line and both skews applied.
