@@ -14,7 +14,9 @@ include Makefile.flow
 include tools/checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
+ifeq ($(filter eco/eco.mk,$(MAKEFILE_LIST)),)
 include eco/eco.mk
+endif
 include flow/handoff/handoff.mk
 
 # What CI runs on every landing
