@@ -18,10 +18,11 @@ then (run cluster-route-08) gives the cluster one clock arrival at its ports:
 the partitions' clock pins now come within the top's 250 ps share on the
 sign-off's parasitics, the top's flops are balanced to the partitions' mean
 sink arrival, flat skew fell from 80.7 to 47.4 ps, and the flat timing check
-judges the port paths. Its full sign-off from a fresh clone at 78fa89c
-(`runs/signoff-06.rst`) had not finished when these figures were written;
-the cluster's figures below come from the sign-off command's parasitics and
-slack checks and the own flat checks of the same layout. The late change
+judges the port paths. In `make signoff` from a fresh clone at 78fa89c
+(`runs/signoff-06.rst`) the partition ended SIGNOFF PASS; the cluster's
+full sign-off could not finish within the session, and the cluster passed
+28 checks without the design rule check, which is still to run on this
+layout. The late change
 `rev_b` is laid out as an ECO on the routed partition and proved equal to
 its RTL, but not signed off.
 See Status.
