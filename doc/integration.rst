@@ -81,10 +81,11 @@ Ring master
 
 The ring leaves and enters the cluster at the east edge. The master sends
 8-byte frames and reads them back after one pass; each node adds two ring
-cycles. A unicast frame that returns without ``done`` is repeated. After a
-ring reset the master must leave at least one idle ring cycle before the next
-frame, because the nodes drop the rest of a frame cut by the reset and start
-counting bytes only after ``ring_in_frame`` has been low.
+cycles. A unicast frame that returns without ``done`` is repeated. After
+``rst_ring_n`` rises the master must keep ``ring_in_frame`` low for at least
+four ring cycles, because the nodes are still in reset for two or three of
+them and then wait for ``ring_in_frame`` low before they count bytes
+(Interface, Register ring). A frame started earlier never comes back.
 
 Power
 -----

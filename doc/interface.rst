@@ -431,9 +431,14 @@ Register ring
 The ring carries frames of eight bytes, one byte a ring cycle on
 ``ring_in_data`` with ``ring_in_frame`` high for all eight. Frames may follow
 each other without a gap. Each node passes the ring through two register
-stages, one at its input pins and one at its output pins. After a ring reset
-a node ignores bytes until ``ring_in_frame`` has been low once, so the
-master leaves at least one idle cycle before its next frame.
+stages, one at its input pins and one at its output pins.
+
+After ``rst_ring_n`` rises the master must keep ``ring_in_frame`` low for at
+least four ring cycles (the first four rising edges of ``clk_ring``). A
+node's reset synchronizer holds it in reset for two or three edges after the
+release, and the node then counts bytes only after it has seen
+``ring_in_frame`` low at an edge out of reset. A frame that starts earlier is
+dropped, together with any frame that follows it without a gap.
 
 .. list-table:: Ring frame
    :header-rows: 1
