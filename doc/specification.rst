@@ -556,6 +556,17 @@ cycles, so typical copy-coded messages keep the engines busy, and messages
 longer than 21 bytes (at three engines) are limited by the ingress instead.
 For example, a 48-byte message arrives every 18 cycles.
 
+The rate of 8 cycles needs two or more messages a packet. At most six
+packets are in flight (Interface, Ingress flow control), and a packet of one
+14-byte message holds its place for about 66 core cycles. About 49 of them
+run from its first beat to its last record, 24 of those for its message on
+one engine, and the rest pass until the write side has seen the packet leave
+and taken the next first beat. Such packets sent back to back therefore retire
+one every 11 cycles, while two messages a packet give 8.00. A 25GbE feed
+cannot send that fast, because a packet takes at least 84 bytes on the wire
+(the 64-byte minimum frame, preamble and inter-frame gap), which is at most
+one packet every 31.5 core cycles.
+
 Four single-port banks give four dictionary accesses a cycle. A field costs
 one read if its operator needs the previous value and one write if it changes
 the dictionary, and an absent copy field that the record does not take costs
@@ -571,8 +582,13 @@ reads and 16 fields ahead of execution. A template that reads in every field
 keeps six or seven of the eight operand slots busy, so only about one cycle
 of bank contention is hidden there. Templates with fewer reads hide more.
 
-Each link carries at most one record a cycle, against the four feeds'
-``4E/24`` (0.5 at three engines).
+A link sends one record a cycle only within a packet. The merge waits two
+cycles after a stamp queue's head changes (Cluster), so a busy link carries
+``k/(k+2)`` records a cycle for packets of ``k`` records, a third for
+one-record packets. This is enough for every ``k``. Four 25GbE feeds bring
+at most 0.13 packets a cycle, or ``0.13k`` records, and their partitions
+retire at most ``4E/24`` records a cycle (0.5 at three engines). The lower
+of the two bounds is below ``k/(k+2)``.
 
 Floorplan
 ---------
