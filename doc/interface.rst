@@ -353,7 +353,11 @@ assertion, and stays low after a core reset until the dictionary sweep has
 ended. It is also low when the buffer has no free word, or at the first beat
 of a packet when six packets are already in flight. A packet is in flight
 from its first beat until its last record has left on ``rec_valid``. The
-source must hold a beat, as AXI4-Stream requires, until it is taken.
+write side keeps room for a first beat two beats ahead, so ``rx_tready`` can
+also be low for a beat inside a packet when, with that packet, six packets
+are in flight as the write side counts them. That count lags the last record
+by a few MAC cycles. The source must hold a beat, as AXI4-Stream requires,
+until it is taken.
 
 A packet is decoded only after its last beat has been taken (store and
 forward). Packets of one feed are decoded and recorded in arrival order.
