@@ -9,11 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top rails and straps
 # M1 and M2 rails and M5 straps feed the top's rows, as in the partition. M6
 # and M7 straps run over the whole core, partitions included, at the widest
-# legal width (0.608 um) and a 2.7 um pitch. Each bump then lands on about six
-# M7 straps of its net, and each partition's M5 pins are met every 2.7 um by
-# nine-row V5 arrays. Narrower straps at 5.4 and 10.8 um left 3.5% of static
-# drop at the top and 3.1% flat (run cluster-route-05); the top's signals use
-# under 5% of M6 and M7.
+# legal width (0.608 um) and a 2.16 um pitch. Each bump then lands on seven or
+# eight M7 straps of its net, and each partition's M5 pins are met every
+# 2.16 um by nine-row V5 arrays. Narrower straps at 5.4 and 10.8 um left 3.5%
+# of static drop at the top and 3.1% flat (run cluster-route-05); the top's
+# signals use under 5% of M6 and M7.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
