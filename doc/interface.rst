@@ -38,6 +38,10 @@ the valid bytes are the run of ones in ``rx_tkeep`` that starts at bit 0
    * - Open when ``rst_mac_n`` asserts
      - One error record, code 1 (dropped)
 
+Where two rows apply, the one earlier in this order decides: open when
+``rst_mac_n`` asserts (code 1), more than 256 beats (code 2), ``rx_tuser``
+high on the last beat (code 1), no valid byte (code 3).
+
 The last record of every packet has ``last`` set, so each packet ends with
 exactly one record flagged last. A packet starts when its first beat is taken,
 and ``pkt_start`` pulses for one core cycle at most 16 core cycles later. A packet's
@@ -58,7 +62,7 @@ the last byte.
    * - Length ``L``
      - Stop-bit unsigned, one or two bytes. ``L`` counts the bytes after the length field (the body).
    * - Presence map
-     - First part of the body. One to five bytes, up to the first byte with bit 7 set. The 7-bit groups are joined, first group first, into a 35-bit value ``P`` padded with zeros at the right; field ``i`` is present when ``P[34-i]`` is 1.
+     - First part of the body. One to five bytes, up to the first byte with bit 7 set. The 7-bit groups are joined, first group first, into a 35-bit value ``P`` padded with zeros at the right; field ``i`` is present when ``P[34-i]`` is 1. Bits of fields beyond the template's length are ignored.
    * - Template ID
      - One byte. IDs 0 to 7 select a template.
    * - Fields
@@ -183,10 +187,10 @@ Descriptors and templates
 
 Each partition holds 256 descriptors of 32 bits. Template ``t`` is
 descriptors ``32t`` to ``32t+31``; field ``i`` uses descriptor ``32t+i``. A
-template's length is the position, plus one, of the most recently written
-descriptor of that template whose ``last`` bit is set. Like the descriptors,
-the lengths keep their values through a core reset and are undefined after
-power-up until the template is written.
+template's length is the position, plus one, of the latest descriptor write
+to that template with ``last`` set. A write with ``last`` clear leaves the
+length as it is. Like the descriptors, the lengths keep their values through
+a core reset and are undefined after power-up until the template is written.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -458,7 +462,8 @@ dropped, together with any frame that follows it without a gap.
    * - 4 to 7
      - Data, most significant byte first
 
-Each node passes the hop count on less one. The node that receives hop
+Each node passes the hop count on less one, modulo 256, so a frame sent with
+hop count 0 comes back with ``8'hF7``. The node that receives hop
 count 0 is addressed. The cluster's own node is first (hop 0), then
 ``u_feed0`` to ``u_feed7`` (hops 1 to 8). A broadcast write addresses every
 partition whatever the hop count, and the cluster's node passes it on
