@@ -415,7 +415,12 @@ Cluster ports
 
 The links follow the partition's credit rule: each starts with no credit,
 the order-book block grants its buffer depth after reset, and at most 15
-credits may be outstanding on a link.
+credits may be outstanding on a link. A credit pulse counts when it is high
+at the fourth rising ``clk_core`` edge after ``rst_core_n`` rises or at a
+later one. A pulse at an earlier edge can be lost, and the link is then one
+credit short until its next core reset. A record launched at the last
+``clk_core`` edge before ``rst_core_n`` falls is still valid at the next
+edge, and the receiver may take it or not.
 
 Link order
 ----------

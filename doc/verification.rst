@@ -740,11 +740,10 @@ Open points
   ended``: the reset fell at 1,153.351 ns, and at the core edge of 1,153.437
   ns ``rec1_valid`` still held the record launched at the edge before,
   because the valid register has a synchronous reset. The Checks above treat
-  a record from the assertion on as a fault, while the Interface says only
-  that no record is sent until the sweep ends. reset_credit now asserts the
-  reset in a cycle in which neither link sends, so no run covers this case.
-  Whether that record counts has to be settled in the Interface, or the link
-  valid registers cleared at the assertion.
+  a record from the assertion on as a fault, while the Interface (Cluster
+  ports) has the record still valid at that edge and leaves it to the
+  receiver whether it counts. reset_credit now asserts the reset in a cycle
+  in which neither link sends, so no run covers this case.
 * The write_rate figures decide nothing, so the run passes whatever the
   rate. Row 19 of the Design review keeps the shortfall.
 * In each reset of reset_credit all eight partitions take the same skew,

@@ -134,10 +134,6 @@ Open, with the reason:
   written fields and 18.00 at 24, against 8 and the ingress bound (8.25 and
   11.25). The goal holds up to 13 written fields. Whether the goal is
   narrowed or the design changed is not decided.
-- A record launched in the cycle before `rst_core_n` falls is still on its
-  link at the first core edge after it, which the bench counts as a record
-  in reset and the Interface does not settle; no run covers it now
-  (Verification, Ordering unit runs).
 - The late change (`rev_b`, oldest-message-first bank arbiters) is laid
   out as an ECO on the routed `rev_a` partition (`make eco-mdd_decoder`,
   run partition-rev_b-01): 86 cells removed, 67 added, none moved or
