@@ -65,8 +65,9 @@ Start-up
 1. Start all three clocks, then release ``rst_mac_n``, ``rst_ring_n`` and
    ``rst_core_n``. The core reset must be asserted together with the ring
    reset at power-up.
-2. Wait for the dictionary sweep (256 core cycles). Until it ends, the ring
-   nodes pass frames on without taking them and ``rx_tready`` stays low.
+2. Wait for the dictionary sweep (256 core cycles). Until it ends, the
+   partitions' ring nodes pass frames on without taking them and
+   ``rx_tready`` stays low.
 3. Grant the link credits (the order-book block's buffer depth, at most 15).
 4. Write the templates with broadcast ring writes and repeat any frame that
    comes back with ``missed`` set. Template lengths and descriptors are

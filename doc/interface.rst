@@ -476,9 +476,11 @@ unchanged but for the hop count.
 
 An addressed node that can take the frame sets ``done`` and carries it out.
 It cannot take it while its previous access is still in progress, or while
-its core clock domain is in reset or sweeping the dictionary. It then passes
-the frame on with ``done`` as it came, and a partition that cannot take a
-broadcast write sets ``missed``. The ring master repeats a unicast frame that
+its core clock domain is in reset or sweeping the dictionary. The cluster's
+node, which has no sweep, takes frames once its core reset has ended. A node
+that cannot take a frame passes it on with ``done`` as it came, and a
+partition that cannot take a broadcast write sets ``missed``. The ring
+master repeats a unicast frame that
 comes back without ``done``, and a broadcast that comes back with ``missed``.
 A repeated broadcast write is harmless.
 
@@ -553,7 +555,7 @@ logic behind it is in reset.
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Clears every message in flight, the record queues, the credits, the counters and, at the cluster, the stamp queues, record FIFOs and merges. Keeps the descriptors. Then writes zero to all 1,024 keys in 256 cycles (the sweep). Until the sweep ends, ``rx_tready`` is low, no record is sent and the ring node takes no frame. If a packet was open on the ingress when the reset asserted, its remaining beats are taken and discarded up to and including ``rx_tlast`` after the sweep; otherwise the next beat starts a new packet. No error record is sent for the packet that the reset cut.
+     - Clears every message in flight, the record queues, the credits, the counters and, at the cluster, the stamp queues, record FIFOs and merges. Keeps the descriptors. Then writes zero to all 1,024 keys in 256 cycles (the sweep). Until the sweep ends, ``rx_tready`` is low, no record is sent and a partition's ring node takes no frame. If a packet was open on the ingress when the reset asserted, its remaining beats are taken and discarded up to and including ``rx_tlast`` after the sweep; otherwise the next beat starts a new packet. No error record is sent for the packet that the reset cut.
    * - ``rst_mac_n``
      - Holds ``rx_tready`` low. Ends the open packet, if any, as dropped, so it still gives one error record. Leaves the buffer, the packets already received and the decoding alone. The next beat after the reset starts a new packet.
    * - ``rst_ring_n``
