@@ -112,9 +112,9 @@ module mdd_ingress_read
     end
   end
 
-  // Pointers back to the write side. The free pointer jumps by a whole
-  // packet when one retires, so a copy of it counts up one word a cycle to
-  // keep every Gray step to a single bit.
+  // Pointers back to the write side. The free pointer jumps by several words
+  // at a retire, so a copy of it counts up one word a cycle to keep every
+  // Gray step to a single bit.
   logic [3:0] done_count;
   logic [WORD_ADDR_W:0] free_count;
   logic [WORD_ADDR_W:0] free_count_next;

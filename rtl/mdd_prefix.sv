@@ -81,10 +81,17 @@ module mdd_prefix
 
   assign flush_age = tag_age(flush_tag, tag_head);
 
-  // Free pointer follows the oldest packet's last retire
+  // Buffer words are freed as messages retire. A rewind never reaches back
+  // past the oldest message in flight, so a retire frees the words before its
+  // own message's start word, which is known from its snapshot where the next
+  // message's may not be yet. The packet's last retire frees the rest.
   logic [PACKET_BYTES_W-1:0] head_bytes;
+  logic [WORD_ADDR_W:0] head_word_ptr;
+  logic [WORD_ADDR_W:0] head_end_ptr;
+  logic [WORD_ADDR_W-1:0] retire_word;
 
   assign head_bytes = table_bytes[table_head[2:0]];
+  assign head_end_ptr = head_word_ptr + 9'((head_bytes + 12'd7) >> 3);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -93,6 +100,7 @@ module mdd_prefix
       tag_head <= '0;
       tag_tail <= '0;
       tags_used <= '0;
+      head_word_ptr <= '0;
       free_word_ptr <= '0;
     end else begin
       if (pkt_pop) begin
@@ -103,7 +111,10 @@ module mdd_prefix
       end
       if (retire_valid && retire_last) begin
         table_head <= table_head + 4'd1;
-        free_word_ptr <= free_word_ptr + 9'((head_bytes + 12'd7) >> 3);
+        head_word_ptr <= head_end_ptr;
+        free_word_ptr <= head_end_ptr;
+      end else if (retire_valid) begin
+        free_word_ptr <= head_word_ptr + 9'(retire_word);
       end
       if (flush_valid) begin
         tag_tail <= flush_tag;
@@ -123,6 +134,8 @@ module mdd_prefix
   logic [TAGS-1:0][3:0] snap_packet;
   logic [TAGS-1:0][PACKET_BYTES_W-1:0] snap_offset;
   logic [TAGS-1:0][8:0] snap_index;
+
+  assign retire_word = snap_offset[retire_tag][BYTE_ADDR_W-1:3];
 
   // Read position of the next message
   logic [3:0] read_packet;
