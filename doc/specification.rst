@@ -125,8 +125,10 @@ packet and its index within the packet. A replay of tag ``R`` sets the next
 tag back to ``R`` and the read position back to ``R``'s start, and the
 messages from ``R`` on are dispatched again. Packets stay in a small packet
 table until their last record retires, so a rewind can reach back into a
-packet that has already been fully dispatched. A packet's buffer words are
-freed when its last record retires.
+packet that has already been fully dispatched. Buffer words are freed as
+records retire. A rewind never reaches back before the start of the oldest
+message in flight, so each retire frees the words before its own message's
+start word, and a packet's last record frees the rest of the packet.
 
 Template engine
 ~~~~~~~~~~~~~~~
@@ -566,6 +568,27 @@ one every 11 cycles, while two messages a packet give 8.00. A 25GbE feed
 cannot send that fast, because a packet takes at least 84 bytes on the wire
 (the 64-byte minimum frame, preamble and inter-frame gap), which is at most
 one packet every 31.5 core cycles.
+
+The rate also holds for large packets, as long as the next packet is
+complete before the engines run out of the current one, because a packet is
+decoded only after its last beat. The buffer holds 256 words. While a packet
+of ``W`` words is decoded, the next one arrives into the free words and into
+those that the current packet frees as its records retire, and it is complete
+once ``2W - 256`` words have been freed. Up to 1,024 bytes that is none. A
+1,400-byte packet (175 words, 100 workload messages) lets the next one
+complete after 94 freed words, about half-way through, and the partition
+keeps 8 cycles a message. It does so up to about 1,900 bytes (8.00 at 135
+workload messages, 1,890 bytes, and 8.05 at 140, 1,960 bytes).
+
+A 2,044-byte packet (146 messages) fills all 256 words, so the next one
+completes only after the last record of the current one has retired. From
+the last dispatch of one packet to the first of the next we then measure 84
+cycles: 47 until the last message retires, 5 while the free pointer steps to
+the packet's end, 18 until the next packet's last beat is taken on
+``clk_mac``, and 14 for the packet queue's crossing and the first header. The
+engines cover part of this with the messages they still hold, and a packet
+takes 1,226 cycles instead of 146 x 8 = 1,168, which is 8.40 cycles a
+message.
 
 Four single-port banks give four dictionary accesses a cycle. A field costs
 one read if its operator needs the previous value and one write if it changes
