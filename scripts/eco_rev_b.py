@@ -680,14 +680,15 @@ def edits(args):
 
     # The head and request-slot registers lie far from the arbiters and feed
     # critical paths of their own, so each reaches the new logic through a
-    # buffer of its own, not through the wire alone.
+    # buffer of its own, not through the wire alone. The buffer's output net
+    # must not share the cell's name, which a Verilog reader refuses.
     lines.append("# Buffers on the register inputs")
     for port in sorted(plan["registers"]):
         tap = "eco_rev_b_tap_" + re.sub(r"\W+", "_", port).strip("_")
         lines.append(f"eco_create {TAP_BUFFER} {tcl_name(tap)}")
         lines.append(f"eco_connect {tcl_name(tap)} A {tcl_name(port_nets[port])}")
-        lines.append(f"eco_connect {tcl_name(tap)} Y {tcl_name(tap)}")
-        port_nets[port] = tap
+        lines.append(f"eco_connect {tcl_name(tap)} Y {tcl_name(tap + '_out')}")
+        port_nets[port] = tap + "_out"
     lines.append("")
 
     def net_of(net):
