@@ -6,7 +6,8 @@ DECODER_BUILD ?= build/mdd_decoder
 PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
 .PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
-  model model-broken picture clean signoff layouts partition-layout cluster-layout own-checks
+  model model-broken picture clean signoff layouts partition-layout cluster-layout own-checks \
+  own-checks-rev_b
 
 all: test
 
@@ -58,25 +59,35 @@ early-cluster: flow-decoder
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels from a clean checkout to GDS, the sign-off of each level (the
-# partition first, since the cluster's levels check reads its run), then the
-# project's own checks on the signed-off layouts. The partition's sign-off
-# runs beside the cluster's layout, on the cores that the layout leaves. A
-# failing step does not stop the later ones, but fails the target.
+# Both levels of both steppings from a clean checkout to GDS, then the
+# sign-off of each and the project's own checks on the signed-off layouts.
+# rev_b is the ECO on rev_a's routed partition and the frozen top with its
+# views. The partitions' sign-offs run side by side on the cores that the
+# cluster's layouts leave, and the cluster's one after the other, since each
+# takes most of the machine's memory. A failing step does not stop the later
+# ones, but fails the target.
 SIGNOFF_JOBS ?= 14
-PARTITION_SIGNOFF_JOBS ?= 6
+PARTITION_SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
 
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) partition-layout
+	$(MAKE) synth-rev_b eco-mdd_decoder
 	@status=0; \
 	$(SIGNOFF) run signoff/mdd_decoder.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff-mdd_decoder.log 2>&1 & partition=$$!; \
-	$(MAKE) cluster-layout || status=1; \
+	  > $(SIGNOFF_LOGS)/mdd_decoder.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/mdd_decoder_rev_b.toml -j $(PARTITION_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_LOGS)/mdd_decoder_rev_b.log 2>&1 & partition_rev_b=$$!; \
+	$(MAKE) cluster-layout cluster-rev_b || status=1; \
 	wait $$partition || status=1; \
-	tail -n 3 build/signoff-mdd_decoder.log; \
+	wait $$partition_rev_b || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/mdd_decoder.log $(SIGNOFF_LOGS)/mdd_decoder_rev_b.log; \
 	$(SIGNOFF) run signoff/mdd_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/mdd_cluster_rev_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-rev_b || status=1; \
 	exit $$status
 
 layouts: partition-layout
@@ -95,9 +106,20 @@ cluster-layout:
 own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat flat-ir \
   utilization vt-mix
 
+VT_MIX_DEFS ?= build/mdd_decoder/final/mdd_decoder.def build/mdd_cluster/final/mdd_cluster.def
+
 vt-mix:
-	python3 scripts/vt_mix.py build/mdd_decoder/final/mdd_decoder.def
-	python3 scripts/vt_mix.py build/mdd_cluster/final/mdd_cluster.def
+	for def in $(VT_MIX_DEFS); do python3 scripts/vt_mix.py $$def || exit 1; done
+
+# The same checks on rev_b: its sign-off runs, its partition's netlist and
+# chains, its RTL for the reset check. The top's chains are rev_a's.
+own-checks-rev_b: rtl-rev_b
+	$(MAKE) -k own-checks FLAT_TOP_RUN=mdd_cluster_rev_b FLAT_PARTITION_RUN=mdd_decoder_rev_b \
+	  FLAT_BUILD=build/flat_rev_b SCAN_BUILD=build/scan_rev_b RESET_CHECK_BUILD=build/reset_check_rev_b \
+	  SCAN_DECODER_NETLIST=$(SCAN_REV_B_NETLIST) SCAN_DECODER_STITCH_REPORT=$(SCAN_REV_B_STITCH_REPORT) \
+	  SCAN_CLUSTER_NETLIST=build/mdd_cluster_rev_b/final/mdd_cluster.v \
+	  RESET_CHECK_RTL="$(REV_B_BUILD)/rtl/mdd_pkg.sv $(filter-out $(REV_B_BUILD)/rtl/mdd_pkg.sv,$(sort $(wildcard $(REV_B_BUILD)/rtl/mdd_*.sv)))" \
+	  VT_MIX_DEFS="build/mdd_decoder_rev_b/final/mdd_decoder.def build/mdd_cluster_rev_b/final/mdd_cluster.def"
 
 model:
 	$(MAKE) -C model BUILD=$(abspath build/model)

@@ -8,6 +8,10 @@ FLAT_BUILD ?= build/flat
 FLAT_CORNERS ?= SS FF TT
 FLAT_MODES ?= func shift
 SIGNOFF_OUT ?= build/signoff
+# The sign-off runs read, by configuration name (rev_b: mdd_cluster_rev_b and
+# mdd_decoder_rev_b)
+FLAT_TOP_RUN ?= mdd_cluster
+FLAT_PARTITION_RUN ?= mdd_decoder
 FLAT_SDC_DIR ?= constraints
 
 # Liberty of one corner a session: the platform's cells and the SRAM views
@@ -33,12 +37,12 @@ FLAT_TOP_DEF ?= $(FLAT_DEV)/mdd_cluster.def
 FLAT_PARTITION_DEF ?= $(FLAT_DEV)/mdd_decoder.def
 FLAT_TOP_WIRES ?= estimated
 else
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/mdd_cluster/layout/final.v
-FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/mdd_decoder/layout/final.v
-FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/mdd_cluster/parasitics/$(CORNER).spef
-FLAT_PARTITION_SPEF ?= $(SIGNOFF_OUT)/mdd_decoder/parasitics/$(CORNER).spef
-FLAT_TOP_DEF ?= $(SIGNOFF_OUT)/mdd_cluster/layout/final.def
-FLAT_PARTITION_DEF ?= $(SIGNOFF_OUT)/mdd_decoder/layout/final.def
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION_RUN)/layout/final.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/parasitics/$(CORNER).spef
+FLAT_PARTITION_SPEF ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION_RUN)/parasitics/$(CORNER).spef
+FLAT_TOP_DEF ?= $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/layout/final.def
+FLAT_PARTITION_DEF ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION_RUN)/layout/final.def
 FLAT_TOP_WIRES ?= extracted
 endif
 
@@ -126,9 +130,9 @@ utilization:
 # sign-off runs' (typical corner, 0.7 V).
 FLAT_IR_LIMIT ?= 2.5
 FLAT_IR_VOLTS ?= 0.7
-FLAT_TOP_POWER ?= $(SIGNOFF_OUT)/mdd_cluster/power/instances.tsv
-FLAT_PARTITION_POWER ?= $(SIGNOFF_OUT)/mdd_decoder/power/instances.tsv
-FLAT_IR_CONFIG ?= signoff/mdd_cluster.toml
+FLAT_TOP_POWER ?= $(SIGNOFF_OUT)/$(FLAT_TOP_RUN)/power/instances.tsv
+FLAT_PARTITION_POWER ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION_RUN)/power/instances.tsv
+FLAT_IR_CONFIG ?= signoff/$(FLAT_TOP_RUN).toml
 FLAT_IR_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \

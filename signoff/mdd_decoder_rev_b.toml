@@ -1,10 +1,16 @@
-include = "signoff/mdd_decoder.limits.toml"
+include = ["signoff/mdd_decoder.limits.toml", "$frozen_table"]
 design = "designs/mdd_decoder_rev_b.json"
 
-# Written by the layout ECO of rev_b on the frozen partition, not by make
-# rtl-rev_b, so they do not exist before that stage has run
+# The [frozen] table names the cells that the ECO removed, so the ECO stage
+# writes it (scripts/frozen_table.py). The function checks, which run before
+# any layout, read an empty table in its place.
+[vars]
+frozen_table = "build/mdd_decoder_rev_b/frozen.toml"
+
+# The layout is written by rev_b's ECO on rev_a's routed partition, and the
+# netlist that it must equal is rev_b's RTL synthesized afresh (make synth-rev_b)
 [files]
-synth = "build/mdd_decoder_rev_b/mdd_decoder.v"
+synth = "build/rev_b/synth/mdd_decoder.v"
 def = "build/mdd_decoder_rev_b/final/mdd_decoder.def"
 gds = "build/mdd_decoder_rev_b/final/mdd_decoder.gds"
 
