@@ -81,7 +81,7 @@ lost, or a target missed, and minor where only an estimate was off.
    * - 11
      - The ring has no flow control: during a core reset a node takes one frame, loses the next, and a fetch returns stale data with no mark.
      - serious
-     - A busy node, or one whose core side is in reset or sweeping, passes the frame on without ``done`` and the master repeats it. A fetch returns a valid bit.
+     - A node whose core side is in reset or sweeping passes the frame on without ``done`` and the master repeats it. Otherwise a node takes every frame, back to back, because its access round trip is shorter than a frame (Specification, Ring node). A fetch returns a valid bit.
      - Bench run ``ring_sweep``
    * - 12
      - The locked cell limits are twice the estimates, so the size check passes a netlist of up to 1.5 times that.

@@ -475,22 +475,26 @@ partition whatever the hop count, and the cluster's node passes it on
 unchanged but for the hop count.
 
 An addressed node that can take the frame sets ``done`` and carries it out.
-It cannot take it while its previous access is still in progress, or while
-its core clock domain is in reset or sweeping the dictionary. The cluster's
-node, which has no sweep, takes frames once its core reset has ended. A node
-that cannot take a frame passes it on with ``done`` as it came, and a
-partition that cannot take a broadcast write sets ``missed``. The ring
-master repeats a unicast frame that
-comes back without ``done``, and a broadcast that comes back with ``missed``.
-A repeated broadcast write is harmless.
+It takes every frame addressed to it, also frames that follow without a gap,
+and cannot take one only while its core clock domain is in reset or sweeping
+the dictionary. The cluster's node, which has no sweep, takes frames once
+its core reset has ended. A node that cannot take a frame passes it on with
+``done`` as it came, and a partition that cannot take a broadcast write sets
+``missed``. Taking frames back to back needs ``clk_core`` to run at more than
+twice the frequency of ``clk_ring`` (Specification, Ring node). The ring
+master repeats a unicast frame that comes back without ``done``, and a
+broadcast that comes back with ``missed``. A repeated broadcast write is
+harmless.
 
 A write takes effect in the core clock domain a few ring cycles later. A read
 fetches the register into the node, and a later fetch frame returns it in
 bytes 4 to 7 with ``valid`` set, after which ``valid`` is cleared in the
-node. A fetch that finds no completed read returns ``valid`` clear and data
-zero. An access that is still in progress when the core domain enters reset
-is dropped: a write taken just before a core reset either takes effect or
-not, and the master must check or repeat it.
+node. A new read withdraws a result that was not fetched, so a fetch returns
+only the latest read's result. A fetch that finds no completed read returns
+``valid`` clear and data zero, and so does one that comes before the latest
+read has completed. An access that is still in progress when the core domain
+enters reset is dropped: a write taken just before a core reset either takes
+effect or not, and the master must check or repeat it.
 
 .. list-table:: Partition registers
    :header-rows: 1

@@ -412,11 +412,56 @@ Ring node
 The ring node (``mdd_ring_node``) passes the ring through two register stages
 on ``clk_ring`` (at its input and output pins), decrements the hop count and takes the frames addressed to
 it. An access crosses to ``clk_core`` by a request and acknowledge toggle
-pair with the address and data held in the ring domain. The node takes a
-frame only when no access is in progress and the core side, as seen through a
-synchronizer, is out of reset and not sweeping. Its register block
-(``mdd_decoder_regs``) writes descriptors into all engines' copies, reads
-engine 0's, and holds the counters.
+pair with the address and data held in the ring domain. The node takes every
+frame addressed to it, also frames that follow each other without a gap,
+while the core side, as seen through a synchronizer, is out of reset and not
+sweeping. It has no busy check on the ring, because an access always
+completes before the next frame can launch one (see below). A read that the
+node takes withdraws any read result not yet fetched, including that of an
+older read still in progress, so a fetch never returns a result older than
+the latest read. Its register block (``mdd_decoder_regs``) writes descriptors
+into all engines' copies, reads engine 0's, and holds the counters.
+
+The access round trip is counted from the ``clk_ring`` edge that takes byte 7
+of a frame (E0), where the held access is complete and ``launch`` rises. The
+request toggle changes at the next edge, E1. A frame that follows without a
+gap brings its byte 2, the first byte that overwrites the held access, at E3,
+and toggles the request for its own access at E9. With R the ``clk_ring``
+period and C the ``clk_core`` period, and one extra cycle at each
+synchronizer for a first stage that goes metastable, the latest times are:
+
+.. list-table:: Access round trip
+   :header-rows: 1
+
+   * - Step
+     - Latest
+     - At 0.853 ns and 10 ns
+   * - Core side captures the held access (two stages, then ``start``)
+     - E1 + 4C
+     - E1 + 3.4 ns
+   * - Acknowledge toggles after a write or a register read
+     - E1 + 6C
+     - E1 + 5.1 ns
+   * - Acknowledge toggles after a descriptor read (SRAM read, then its valid)
+     - E1 + 8C
+     - E1 + 6.8 ns
+   * - ``ack_late`` has the acknowledge (two stages and one more register)
+     - fourth ``clk_ring`` edge after the toggle
+     - E5
+   * - ``busy`` clears
+     - one edge later
+     - E6
+
+The held access must be captured before E3, so 4C < 2R. The acknowledge must
+reach ``ack_late`` by E8, so that ``complete`` is high when the next launch
+toggles the request at E9; it must therefore change before E5, so 8C < 4R.
+Both reduce to C < R/2, which the Interface states as a rule (Register ring).
+At the cluster's clocks the access is captured with 16 ns to spare and
+``busy`` clears three ring cycles ahead of the next launch. The node asserts
+(``round_trip``) that no launch finds the previous access still out. The
+posted read data need no such bound: the core side holds it until its next
+access completes, which cannot start before the next launch, while the ring
+side takes it with ``complete``.
 
 Cluster
 -------

@@ -1,9 +1,11 @@
 // One node of the register ring. Every byte is registered at the input pin,
 // modified and registered again at the output pin, so each node delays the
-// ring by two clk_ring cycles. A frame addressed to this node is taken when no
-// access is in progress and the core side is able; its write or read is
-// handed to clk_core by a request toggle with the address and data held here,
-// and the core side answers with an acknowledge toggle and held read data.
+// ring by two clk_ring cycles. A frame addressed to this node is taken
+// whenever the core side is able, back to back; its write or read is handed
+// to clk_core by a request toggle with the address and data held here, and
+// the core side answers with an acknowledge toggle and held read data. The
+// round trip is shorter than a frame, so an access has always completed before
+// the next one launches (Specification, Ring node).
 module mdd_ring_node
   import mdd_pkg::*;
 #(
@@ -106,7 +108,7 @@ module mdd_ring_node
   assign opcode = in_data[1:0];
   assign broadcast_write = in_data[RING_BROADCAST_BIT] && (opcode == RING_WRITE);
   assign addressed = hop_zero || (TAKE_BROADCAST && broadcast_write);
-  assign able = !busy && !launch && able_sync;
+  assign able = able_sync;
 
   always_comb begin
     fetch_byte = '0;
@@ -152,9 +154,13 @@ module mdd_ring_node
   logic access_op;
   logic complete;
   logic pending_read;
+  logic read_taken;
+  logic fetch_taken;
 
   assign access_op = (take_op == RING_WRITE) || (take_op == RING_READ);
   assign complete = busy && able_sync && (ack_late == req_toggle);
+  assign read_taken = in_frame && (position == 3'd1) && addressed && able && (opcode == RING_READ);
+  assign fetch_taken = in_frame && (position == 3'd1) && addressed && able && (opcode == RING_FETCH);
 
   always_ff @(posedge clk_ring) begin
     if (in_frame && (position == 3'd0)) begin
@@ -184,8 +190,10 @@ module mdd_ring_node
       fetch_valid <= posted_valid;
     end
 
-    if (in_frame && (position == 3'd1) && addressed && able) begin
-      write_hold <= (opcode == RING_WRITE);
+    // The held access changes only from byte 2 of the next taken frame on,
+    // which gives the core side two ring cycles to capture it.
+    if (in_frame && (position == 3'd7) && take && access_op) begin
+      write_hold <= (take_op == RING_WRITE);
     end
 
     if (in_frame && take && access_op) begin
@@ -207,7 +215,9 @@ module mdd_ring_node
     end
   end
 
-  // Posted read data
+  // Posted read data. A newly taken read withdraws the posted result and that
+  // of an older read still in flight, so a fetch never returns a result older
+  // than the latest read taken before it.
   always_ff @(posedge clk_ring) begin
     if (!ring_reset_n) begin
       posted_valid <= 1'b0;
@@ -215,13 +225,15 @@ module mdd_ring_node
     end else begin
       if (launch && able_sync) begin
         pending_read <= !write_hold;
-      end else if (complete || !able_sync) begin
+      end else if (complete || !able_sync || read_taken) begin
         pending_read <= 1'b0;
       end
 
-      if (complete && pending_read) begin
+      if (read_taken) begin
+        posted_valid <= 1'b0;
+      end else if (complete && pending_read) begin
         posted_valid <= 1'b1;
-      end else if (in_frame && (position == 3'd1) && addressed && able && (opcode == RING_FETCH)) begin
+      end else if (fetch_taken) begin
         posted_valid <= 1'b0;
       end
     end
@@ -246,6 +258,15 @@ module mdd_ring_node
       busy <= 1'b1;
     end else if (complete) begin
       busy <= 1'b0;
+    end
+  end
+
+  // A launch while the previous access is still out would toggle the request
+  // twice before the core side sees it. The round-trip bound rules that out,
+  // and this check catches a clock ratio that breaks it.
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset_n && launch && able_sync) begin
+      round_trip: assert (!busy || complete);
     end
   end
 
