@@ -2127,6 +2127,216 @@ module mdd_tb;
     end
   endtask
 
+  // Rates over runs of packets
+
+  localparam int RATE_PACKETS = 5;
+  localparam int RATE_SKIP = 2;
+  localparam int LARGE_MESSAGES[4] = '{73, 80, 100, 146};
+  localparam real LARGE_MARGIN = 0.10;
+  localparam int WRITE_HEAVY_MESSAGES = 40;
+  localparam int DELTA_MESSAGES = 30;
+  localparam real WRITE_HEAVY_LIMIT = 12.23;
+  localparam real DELTA_LIMIT = 12.0;
+
+  task automatic rate_begin(input int f);
+    message_times[f].delete();
+    record_times = 1'b1;
+  endtask
+
+  // Record spacing over whole packets, from the last record of packet
+  // RATE_SKIP - 1 to that of the last packet, so that the start from an
+  // empty ingress buffer is left out. Packet periods can repeat in a short
+  // cycle (three packets at 73 messages), so we average three of them.
+  task automatic rate_end(input int f, input int packets, input int messages, input string name,
+                          output real interval);
+    int errors;
+    longint ends[$];
+    string periods;
+    errors = errors_seen[f];
+    drain(packets * messages * 40 + 2000);
+    record_times = 1'b0;
+    if (errors_seen[f] != errors || message_times[f].size() != packets * messages) begin
+      fail($sformatf("%s: feed %0d gave %0d message and %0d error records, expected %0d and 0",
+                     name, f, message_times[f].size(), errors_seen[f] - errors,
+                     packets * messages));
+      interval = -1.0;
+      return;
+    end
+    periods = "";
+    for (int p = 0; p < packets; p++) begin
+      ends.push_back(message_times[f][(p + 1) * messages - 1]);
+      if (p > 0) begin
+        periods = $sformatf("%s %0d", periods, ends[p] - ends[p - 1]);
+      end
+    end
+    interval = real'(ends[packets - 1] - ends[RATE_SKIP - 1]) /
+               real'((packets - RATE_SKIP) * messages);
+    $display("%s: %0d records checked, packet periods%s cycles", name, message_times[f].size(),
+             periods);
+    $display("%s: %0.2f cycles a message over packets %0d to %0d", name, interval, RATE_SKIP,
+             packets - 1);
+  endtask
+
+  // The workload's message: fields 0 to 2 and five of the other 21 present,
+  // one byte each
+  function automatic void workload_message(ref byte_q_t packet, input int message);
+    byte_q_t fields;
+    logic [34:0] present;
+    int first;
+    present = 35'h7;
+    first = (message * 5) % 21;
+    for (int j = 0; j < 5; j++) begin
+      present[3 + (first + j) % 21] = 1'b1;
+    end
+    for (int i = 0; i < 24; i++) begin
+      if (present[i]) begin
+        put_unsigned(fields, 64'(random_range(0, 127)));
+      end
+    end
+    put_message(packet, 0, present, fields, 4);
+  endfunction
+
+  // The workload's 14-byte messages in packets of 1,022 to 2,044 bytes on
+  // feed 0. The rate of 24/E cycles a message has no size condition, so the
+  // 2,044-byte packets, longer than a standard frame's payload, are held to
+  // it too.
+  task automatic test_large_packet_rate();
+    logic [31:0] words[$];
+    int ids[$];
+    real limit;
+    string misses;
+    for (int i = 0; i < 24; i++) begin
+      words.push_back(descriptor(2'd1, 2'd0, RATE_KEY + i, (i < 3) ? 2'(i) : 2'd3, i == 23));
+    end
+    define_template(0, words);
+    ids = '{0};
+    fork
+      load_templates(ids);
+      check_identity(1);
+    join
+    limit = 24.0 / real'(engines) + LARGE_MARGIN;
+
+    misses = "";
+    foreach (LARGE_MESSAGES[s]) begin
+      int message;
+      int bytes;
+      real interval;
+      string name;
+      name = $sformatf("large packet rate %0d", LARGE_MESSAGES[s]);
+      message = 0;
+      bytes = 0;
+      rate_begin(0);
+      for (int p = 0; p < RATE_PACKETS; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < LARGE_MESSAGES[s]; m++) begin
+          workload_message(packet, message);
+          message++;
+        end
+        bytes = packet.size();
+        send(0, packet);
+      end
+      rate_end(0, RATE_PACKETS, LARGE_MESSAGES[s], name, interval);
+      $display("%s: %0d bytes a packet, limit %0.2f", name, bytes, limit);
+      $display("FIGURE large_packet_cycles_%0d %0.2f", LARGE_MESSAGES[s], interval);
+      if (interval > limit) begin
+        misses = $sformatf("%s %0d (%0.2f)", misses, LARGE_MESSAGES[s], interval);
+      end
+    end
+    if (misses != "") begin
+      fail($sformatf("more than %0.2f cycles a message at%s messages a packet", limit, misses));
+    end
+  endtask
+
+  // Fields that a write-heavy message writes: 0 to 15, two of every three,
+  // or 8 to 23
+  function automatic logic [34:0] written_fields(input int placement);
+    logic [34:0] present;
+    present = '0;
+    for (int i = 0; i < 24; i++) begin
+      case (placement)
+        0: present[i] = (i < 16);
+        1: present[i] = (i % 3 != 2);
+        default: present[i] = (i >= 8);
+      endcase
+    end
+    return present;
+  endfunction
+
+  // Template 0 is 24 copy fields, of which each message writes 16 as
+  // written_fields places them. Fields 9, 10 and 12 are written in every
+  // placement and are the recorded ones, so that no field reads. Template
+  // 1 is 24 signed deltas, all present and none recorded.
+  task automatic test_write_heavy_rate();
+    string names[4];
+    logic [31:0] words[$];
+    int ids[$];
+    string misses;
+    names = '{"first", "spread", "last", "delta"};
+    for (int i = 0; i < 24; i++) begin
+      logic [1:0] slot;
+      case (i)
+        9: slot = 2'd0;
+        10: slot = 2'd1;
+        12: slot = 2'd2;
+        default: slot = 2'd3;
+      endcase
+      words.push_back(descriptor(2'd1, 2'd0, RATE_KEY + i, slot, i == 23));
+    end
+    define_template(0, words);
+    words = {};
+    for (int i = 0; i < 24; i++) begin
+      words.push_back(descriptor(2'd3, 2'd1, RATE_KEY + i, 2'd3, i == 23));
+    end
+    define_template(1, words);
+    ids = '{0, 1};
+    fork
+      load_templates(ids);
+      check_identity(1);
+    join
+
+    misses = "";
+    for (int t = 0; t < 4; t++) begin
+      int messages;
+      int bytes;
+      real limit;
+      real interval;
+      string name;
+      messages = (t < 3) ? WRITE_HEAVY_MESSAGES : DELTA_MESSAGES;
+      limit = (t < 3) ? WRITE_HEAVY_LIMIT : DELTA_LIMIT;
+      name = $sformatf("write heavy rate %s", names[t]);
+      bytes = 0;
+      rate_begin(0);
+      for (int p = 0; p < RATE_PACKETS; p++) begin
+        byte_q_t packet;
+        for (int m = 0; m < messages; m++) begin
+          byte_q_t fields;
+          logic [34:0] present;
+          present = (t < 3) ? written_fields(t) : 35'hFF_FFFF;
+          for (int i = 0; i < 24; i++) begin
+            if (present[i] && t < 3) begin
+              put_unsigned(fields, 64'(random_range(0, 127)));
+            end else if (present[i]) begin
+              put_signed(fields, 64'($signed(random_range(-64, 63))));
+            end
+          end
+          put_message(packet, (t < 3) ? 0 : 1, present, fields, 4);
+        end
+        bytes = packet.size();
+        send(0, packet);
+      end
+      rate_end(0, RATE_PACKETS, messages, name, interval);
+      $display("%s: %0d messages, %0d bytes a packet, limit %0.2f", name, messages, bytes,
+               limit);
+      $display("FIGURE write_heavy_cycles_%s %0.2f", names[t], interval);
+      if (interval > limit) begin
+        misses = $sformatf("%s %s (%0.2f, limit %0.2f)", misses, names[t], interval, limit);
+      end
+    end
+    if (misses != "") begin
+      fail($sformatf("message spacing over the limit:%s", misses));
+    end
+  endtask
+
   // Retire into a full record queue
 
   task automatic test_record_stall();
@@ -2538,6 +2748,8 @@ module mdd_tb;
       "record_stall": test_record_stall();
       "flush_tail": test_flush_tail();
       "reset_credit": test_reset_credit();
+      "large_packet_rate": test_large_packet_rate();
+      "write_heavy_rate": test_write_heavy_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
