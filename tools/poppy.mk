@@ -199,3 +199,34 @@ test-flush-grant-check:
 	  echo "test-flush-grant-check: FAIL, the run failed without the monitor's message"; \
 	  exit 1; \
 	fi
+
+# Rate runs of the cluster bench, large packets and write-heavy templates,
+# on the stepping that REPLAY_STEPPING and the folders above name. The bench
+# is the sign-off's build, without the crossbar monitor. Each run passes only
+# with exit 0 and BENCH PASS as the last line, and its FIGURE lines are
+# printed either way.
+RATE_BUILD ?= build/rate
+RATE_TESTS := large_packet_rate write_heavy_rate
+RATE_BENCH = $(sort $(wildcard $(REPLAY_TB_DIR)/macros/*.v)) \
+  $(addprefix $(REPLAY_TB_DIR)/,mdd_ref_pkg.sv mdd_monitor_pkg.sv mdd_tb.sv)
+
+.PHONY: rate-runs
+
+rate-runs:
+	@status=0; \
+	for test in $(RATE_TESTS); do \
+	  folder=$(RATE_BUILD)/$(REPLAY_STEPPING)/$$test; \
+	  mkdir -p $$folder; \
+	  printf '%s\n' --timescale 1ns/1ps $(abspath $(REPLAY_RTL) $(RATE_BENCH)) > $$folder/files.f; \
+	  $(POPPY) sim -f $$folder/files.f $(REPLAY_DEFINES) --top mdd_tb --seed $(REPLAY_SEED) \
+	    --threads 2 --build-threads 2 +test=$$test +period_ns=0.853333 > $$folder/sim.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^FIGURE [a-z_]+_[0-9a-z]+ |^ERROR' $$folder/sim.log; \
+	  if [ $$code = 0 ] && [ "$$(grep -v '^ *$$' $$folder/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$$test ($(REPLAY_STEPPING)): PASS"; \
+	  else \
+	    echo "$$test ($(REPLAY_STEPPING)): FAIL, see $$folder/sim.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
