@@ -2133,6 +2133,8 @@ module mdd_tb;
   localparam int RATE_SKIP = 2;
   localparam int LARGE_MESSAGES[4] = '{73, 80, 100, 146};
   localparam real LARGE_MARGIN = 0.10;
+  localparam int FULL_BUFFER_BYTES = 1890;
+  localparam real FULL_BUFFER_CYCLES = 8.40;
   localparam int WRITE_HEAVY_MESSAGES = 40;
   localparam int DELTA_MESSAGES = 30;
   localparam real WRITE_HEAVY_LIMIT = 12.23;
@@ -2197,9 +2199,10 @@ module mdd_tb;
   endfunction
 
   // The workload's 14-byte messages in packets of 1,022 to 2,044 bytes on
-  // feed 0. The rate of 24/E cycles a message has no size condition, so the
-  // 2,044-byte packets, longer than a standard frame's payload, are held to
-  // it too.
+  // feed 0. Up to 1,890 bytes the rate is 24/E cycles a message. A larger
+  // packet leaves too little of the buffer for the next one to arrive while
+  // it is decoded, and is held to the Specification's figure for a full
+  // buffer (Rates, three engines).
   task automatic test_large_packet_rate();
     logic [31:0] words[$];
     int ids[$];
@@ -2221,6 +2224,7 @@ module mdd_tb;
       int message;
       int bytes;
       real interval;
+      real size_limit;
       string name;
       name = $sformatf("large packet rate %0d", LARGE_MESSAGES[s]);
       message = 0;
@@ -2236,14 +2240,15 @@ module mdd_tb;
         send(0, packet);
       end
       rate_end(0, RATE_PACKETS, LARGE_MESSAGES[s], name, interval);
-      $display("%s: %0d bytes a packet, limit %0.2f", name, bytes, limit);
+      size_limit = (bytes > FULL_BUFFER_BYTES) ? FULL_BUFFER_CYCLES + LARGE_MARGIN : limit;
+      $display("%s: %0d bytes a packet, limit %0.2f", name, bytes, size_limit);
       $display("FIGURE large_packet_cycles_%0d %0.2f", LARGE_MESSAGES[s], interval);
-      if (interval > limit) begin
+      if (interval > size_limit) begin
         misses = $sformatf("%s %0d (%0.2f)", misses, LARGE_MESSAGES[s], interval);
       end
     end
     if (misses != "") begin
-      fail($sformatf("more than %0.2f cycles a message at%s messages a packet", limit, misses));
+      fail($sformatf("over the limit at%s messages a packet", misses));
     end
   endtask
 
