@@ -63,7 +63,6 @@ module mdd_cluster
   logic [63:0] time_reg;
   logic link0_credit;
   logic link1_credit;
-  logic core_able;
 
   always_ff @(posedge clk_core) begin
     time_reg <= time_now;
@@ -79,14 +78,24 @@ module mdd_cluster
     end
   end
 
-  // A partition's own core reset synchronizer can release a cycle or two
-  // after ours, because the reset net is not balanced. The record FIFOs grant
-  // their first credits only once core_able is high, so none is lost.
+  // First grants
+  // A partition's core reset synchronizer can release up to six edges after
+  // ours, and a credit pulse that reaches it still in reset is lost. core_able
+  // starts the record FIFOs' grants, so it rises only at our eighth edge out
+  // of reset, in time for a partition released up to nine edges after us.
+  localparam int CORE_ABLE_DELAY = 8;
+  localparam int ABLE_COUNT_W = $clog2(CORE_ABLE_DELAY);
+
+  logic [ABLE_COUNT_W-1:0] able_count;
+  logic core_able;
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      able_count <= '0;
       core_able <= 1'b0;
-    end else begin
-      core_able <= 1'b1;
+    end else if (!core_able) begin
+      able_count <= able_count + 1'b1;
+      core_able <= (able_count == ABLE_COUNT_W'(CORE_ABLE_DELAY - 1));
     end
   end
 
