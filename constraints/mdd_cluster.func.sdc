@@ -155,6 +155,10 @@ set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 # share to one clk_mac period, from the reset ports to the partitions' reset
 # pins (whose views carry the partition's own bound as a setup time) and to
 # its own synchronizers and the logic behind them.
+# The release takes the same paths. This bound and the partition's own set how
+# far a partition's core reset can end after the top's, and the top's credit
+# hold-off is sized on their sum (Specification, Core reset release), so
+# neither may grow without that hold-off.
 set reset_ports [get_ports {rst_core_n rst_mac_n rst_ring_n}]
 set_max_delay -ignore_clock_latency $mac_period -from $reset_ports
 # rx_tready falls combinationally through the partition when rst_core_n or

@@ -81,7 +81,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9]}]
 # Resets
 # The resets are asynchronous inputs. An assertion is bounded to one core
 # period so that it reaches every synchronizer within one cycle of the
-# fastest clock. Their release is timed by the synchronizers, not at the pin.
+# fastest clock. Their release is timed by the synchronizers, not at the pin,
+# but the same bound limits how late the core reset's release reaches them,
+# which the cluster's credit hold-off counts on (Specification, Core reset
+# release).
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_mac_n rst_ring_n}]
 # rx_tready falls combinationally as soon as a reset asserts. That path is
 # bounded by one clk_mac period, of which the output delay takes its 60%.

@@ -764,6 +764,47 @@ and the record link outputs for 10 ps after it. In the flat run the
 reference is the real one and both allowances are zero, and the port paths
 are judged there too.
 
+Core reset release
+------------------
+
+The top and every partition synchronize ``rst_core_n`` on their own, so the
+release reaches their synchronizers at different times, and a partition can
+leave reset some core edges after the top. A partition counts a credit pulse
+only once its own reset has ended, and a record FIFO grants again only when
+it pops a record, so a first credit sent too early is lost for good. The top
+therefore holds ``core_able``, which starts the record FIFOs' first two
+grants, until its eighth core edge after its own release. Counting the top's
+release as edge 0, the partitions take the two pulses at edges 10 and 11, so
+a partition released up to nine edges after the top still counts both. The
+cluster's ring node waits for ``core_able`` as well.
+
+The constraints of both levels bound the spread of the releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the spread
+     - Bound
+   * - Reset ports to a partition's reset pins (cluster constraints)
+     - 2,560 ps, one ``clk_mac`` period
+   * - Reset pin to the partition's synchronizers (partition constraints)
+     - 853.3 ps, one core period
+   * - ``clk_core`` skew between the top's synchronizer and a partition's (Clock tree budget)
+     - 100 ps
+   * - Earliest release at the top's own synchronizer
+     - 0 ps
+   * - Spread
+     - 3,513.3 ps, 4.12 core periods
+
+A release that comes 3,513.3 ps after the top's falls at most five edges
+later, and a first synchronizer stage that samples it near an edge can
+resolve one edge late. A partition therefore leaves reset at most six core
+edges after the top, and the hold-off covers nine. The reset spread check
+measures the arrival of the release at the first stage of the top's and
+every partition's ``clk_core`` synchronizer on the signed-off layouts, early
+at the top and late at the partitions against each stage's own clock, and
+fails when the spread comes to more than nine edges.
+
 Power
 -----
 
