@@ -103,8 +103,8 @@ cluster-layout:
 	$(MAKE) signoff-parasitics-mdd_cluster eco-signoff-mdd_cluster finish-mdd_cluster
 
 # What the sign-off does not measure
-own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat flat-ir \
-  utilization vt-mix
+own-checks: scan-shift-mdd_decoder scan-shift-mdd_cluster reset-check flat-timing clock-flat reset-spread \
+  flat-ir utilization vt-mix
 
 VT_MIX_DEFS ?= build/mdd_decoder/final/mdd_decoder.def build/mdd_cluster/final/mdd_cluster.def
 

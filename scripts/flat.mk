@@ -159,6 +159,30 @@ flat-ir-VDD flat-ir-VSS: flat-ir-%: flat-ir-inputs
 	  verdict=$$(grep '^flat IR ' $$log); echo "$${verdict:-flat IR $*: FAIL no verdict}"; \
 	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q ': PASS '
 
+# Release spread of the core reset synchronizers, judged against the
+# cluster's credit hold-off, which the script reads from the RTL.
+# RESET_SPREAD_EDGES overrides the covered spread, for the failing case only.
+RESET_SPREAD_RTL ?= rtl/mdd_cluster.sv
+RESET_SPREAD_EDGES ?=
+RESET_SPREAD_TARGETS := $(foreach corner,$(FLAT_CORNERS),reset-spread-$(corner))
+
+.PHONY: reset-spread reset-spread-run
+reset-spread: $(RESET_SPREAD_TARGETS)
+
+$(RESET_SPREAD_TARGETS): reset-spread-%:
+	mkdir -p $(FLAT_BUILD)
+	@$(MAKE) --no-print-directory -f scripts/flat.mk reset-spread-run CORNER=$*
+
+reset-spread-run:
+	@$(call flat-env,$(CORNER),func) FLAT_REPORT_DIR=$(abspath $(FLAT_BUILD))/reset_spread_$(CORNER) \
+	RESET_SPREAD_RTL=$(abspath $(RESET_SPREAD_RTL)) RESET_SPREAD_EDGES=$(RESET_SPREAD_EDGES) \
+	  $(call pnr-script,scripts/reset_spread.tcl,$(FLAT_BUILD)/reset_spread_$(CORNER).log); \
+	  status=$$?; log=$(FLAT_BUILD)/reset_spread_$(CORNER).log; \
+	  grep -E '^(Error|\[ERROR)' $$log; sed -n '1,/^Core reset release/p' $$log | grep -E '^(FAIL|clk_core period)'; \
+	  sed -n '/^Core reset release/,$$p' $$log | grep -v '^reset spread '; \
+	  verdict=$$(grep '^reset spread ' $$log); echo "$${verdict:-reset spread $(CORNER): FAIL no verdict}"; \
+	  [ $$status -eq 0 ] && echo "$$verdict" | grep -q ': PASS '
+
 # The value of a variable, for the failing cases
 flat-print-%:
 	@echo $($*)

@@ -78,6 +78,12 @@ run clock_cluster_inner_share fail "FAIL clk_core inner part of u_feed[0-7] [0-9
 run clock_no_netlist fail "FAIL FLAT_PARTITION_NETLIST: no file" clock-flat-partition-SS \
   FLAT_PARTITION_NETLIST="$build/missing.v" "$@"
 
+# Reset spread
+# No hold-off at all leaves no edge of spread covered, so even the edge of late
+# resolution fails.
+run reset_spread_edges fail "reset spread SS: FAIL .*[0-9]+ core edges, 0 covered" reset-spread-SS \
+  RESET_SPREAD_EDGES=0 "$@"
+
 # Utilization
 run utilization pass "" utilization "$@"
 run utilization_range fail "utilization mdd_decoder: FAIL .* allowed 10% to 20%" utilization \
