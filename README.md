@@ -170,7 +170,7 @@ Open, with the reason:
 | `tools/` | Everything that names the synthesis, placement and routing, simulation and equivalence tools: command lines, synthesis script, versions, log excerpts |
 | `signoff/` | Sign-off configurations; the limits files are the specification's and are locked |
 | `runs/` | Run table, sign-off excerpts and the records of runs that decided something |
-| `scripts/` | The project's own checks: placement and scan targets, scan shift, flat timing, flat clock, flat IR drop, utilization, Vt mix |
+| `scripts/` | The project's own checks: placement and scan targets, scan shift, flat timing, flat clock, reset spread, flat IR drop, utilization, Vt mix |
 | `tests/` | Test inputs: `cases/` written here, `fixtures/` taken from elsewhere |
 
 ## Building and testing
@@ -186,7 +186,7 @@ and rumur (Debian's `rumur` package).
 | `make test` | The test command that CI runs: `.ci/run` calls it |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level, then the own checks (about four hours on 15 cores) |
 | `make layouts` | Both levels to GDS, with the partition's views for the cluster |
-| `make own-checks` | Scan shift, reset check, flat timing, flat clock, flat IR drop, utilization and Vt mix on the signed-off layouts |
+| `make own-checks` | Scan shift, reset check, flat timing, flat clock, reset spread, flat IR drop, utilization and Vt mix on the signed-off layouts |
 | `make model` | The three Murphi models (outside CI, about ten minutes on two threads) |
 | `make model-broken` | Wrong copies of the pipeline and merge models, each of which must fail (outside CI) |
 | `make -f Makefile.flow finish-mdd_decoder` | Partition to GDS (about eight minutes on eight threads) |
