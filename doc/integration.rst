@@ -170,10 +170,24 @@ views of ``rev_b`` are not written yet.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9a106e7, the last change to ``rtl/``. The
-layout and sign-off runs since then (partition-08, cluster-route-01 and
-later) called for no RTL change: every fix was in the flow scripts, the
-constraints or the sign-off configuration. Coverage runs in CI with the
+The RTL was frozen at commit 9a106e7. The layout and sign-off runs since
+then (partition-08, cluster-route-01 and later) called for no RTL change:
+every fix was in the flow scripts, the constraints or the sign-off
+configuration. Coverage runs in CI with the
 bench (100% of lines and 99.8% of branches). A later RTL change needs a
 reason from a report, a review or a failing test, and is listed here with
 it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The cluster's ``core_able``, which starts the record FIFOs' first
+       credits, rises at the eighth core edge after the cluster's core reset
+       release instead of the first (``mdd_cluster``, top only)
+     - The reset_credit run failed with the partitions' core reset forced
+       to end four core edges after the cluster's, since no feed sent a
+       record again, and the constraints allow six (Specification, Core
+       reset release). The partition is unchanged. The cluster layouts up
+       to cluster-route-08 were made before this change.
