@@ -45,6 +45,10 @@ module mdd_tb;
     bit done;
     int fetch_tries;
     realtime sent_at;
+    int sends;
+    int send_limit;
+    bit abandoned;
+    logic [7:0] returned_opcode;
   endclass
 
   // Clocks
@@ -589,6 +593,20 @@ module mdd_tb;
   // A node holds one read result, so each node has one unicast access at a time
   ring_request hop_owner[256];
 
+  // A frame that has to go round again is given up once it has been sent
+  // send_limit times (0 for no limit), so that a test can judge the repeats.
+  task automatic ring_repeat(input ring_request request);
+    ring_retries++;
+    if (request.send_limit > 0 && request.sends >= request.send_limit) begin
+      request.abandoned = 1'b1;
+      if (!request.broadcast) begin
+        hop_owner[request.hop] = null;
+      end
+    end else begin
+      ring_pending.push_back(request);
+    end
+  endtask
+
   task automatic ring_returned();
     ring_request request;
     logic [7:0] opcode;
@@ -601,6 +619,7 @@ module mdd_tb;
     end
     request = ring_flight.pop_front();
     opcode = ring_rx[1];
+    request.returned_opcode = opcode;
     done = opcode[7];
     valid = opcode[6];
     missed = opcode[5];
@@ -618,14 +637,12 @@ module mdd_tb;
     end
     if (request.broadcast) begin
       if (missed) begin
-        ring_retries++;
-        ring_pending.push_back(request);
+        ring_repeat(request);
       end else begin
         request.done = 1'b1;
       end
     end else if (!done) begin
-      ring_retries++;
-      ring_pending.push_back(request);
+      ring_repeat(request);
     end else if (request.op == 2'd1) begin
       request.done = 1'b1;
       hop_owner[request.hop] = null;
@@ -709,6 +726,7 @@ module mdd_tb;
             {ring_tx[4], ring_tx[5], ring_tx[6], ring_tx[7]} = (request.op == 2'd1) ?
                                                                request.wdata : 32'h0;
             request.sent_at = $realtime;
+            request.sends++;
             ring_flight.push_back(request);
             ring_tx_count = 8;
             ring_idle = request.broadcast ? ring_spacing : 0;
@@ -741,6 +759,10 @@ module mdd_tb;
     request.fetching = 1'b0;
     request.done = 1'b0;
     request.fetch_tries = 0;
+    request.sends = 0;
+    request.send_limit = 0;
+    request.abandoned = 1'b0;
+    request.returned_opcode = '0;
     ring_pending.push_back(request);
     return request;
   endfunction
@@ -1649,6 +1671,131 @@ module mdd_tb;
       end
     end
     drain(6000);
+  endtask
+
+  // Broadcast writes back to back, on template 7, which no feed uses here.
+  // The master repeats each missed frame at the next free ring cycle, so the
+  // writes rotate on the ring without a gap, and each must complete within
+  // BROADCAST_REPEATS repeats.
+  localparam int BROADCAST_WRITES = 3;
+  localparam int BROADCAST_REPEATS = 4;
+  localparam logic [15:0] BROADCAST_ADDR = 16'h00E0;
+
+  int broadcast_faults = 0;
+
+  task automatic broadcast_round(input int round, input bit unicast_first);
+    ring_request writes[$];
+    ring_request request;
+    int target;
+    int cycles;
+    int completed;
+    int matched;
+    bit busy;
+    string repeats;
+    string lead;
+    int hops[$];
+    logic [15:0] addrs[$];
+    logic [31:0] values[$];
+    logic [31:0] wants[$];
+
+    // Idle ring and idle nodes
+    ring_wait_all();
+    repeat (20) @(posedge clk_ring);
+
+    // All frames queued at once, so that they leave back to back
+    ring_spacing = 0;
+    target = 0;
+    if (unicast_first) begin
+      target = random_range(1, FEEDS);
+      request = ring_issue(target, 2'd1, 1'b0, BROADCAST_ADDR + 16'(BROADCAST_WRITES),
+                           random32());
+      request.send_limit = 1 + BROADCAST_REPEATS;
+      writes.push_back(request);
+    end
+    for (int k = 0; k < BROADCAST_WRITES; k++) begin
+      request = ring_issue(random_range(0, 255), 2'd1, 1'b1, BROADCAST_ADDR + 16'(k), random32());
+      request.send_limit = 1 + BROADCAST_REPEATS;
+      writes.push_back(request);
+    end
+
+    cycles = 0;
+    do begin
+      @(posedge clk_ring);
+      cycles++;
+      busy = 1'b0;
+      foreach (writes[i]) begin
+        if (!writes[i].done && !writes[i].abandoned) begin
+          busy = 1'b1;
+        end
+      end
+      if (cycles > 2000) begin
+        fail($sformatf("ring broadcast round %0d: writes still on the ring after %0d cycles",
+                       round, cycles));
+      end
+    end while (busy);
+    ring_spacing = 4;
+
+    // Repeats of each write
+    completed = 0;
+    repeats = "";
+    foreach (writes[i]) begin
+      string kind;
+      string outcome;
+      kind = writes[i].broadcast ? "broadcast" : "unicast";
+      outcome = writes[i].done ? "completed with opcode" : "given up, last opcode";
+      $display("ring broadcast round %0d: %s write of %h to hop %0d, %0d repeats, %s %h",
+               round, kind, writes[i].addr, writes[i].hop, writes[i].sends - 1, outcome,
+               writes[i].returned_opcode);
+      repeats = $sformatf("%s %0d", repeats, writes[i].sends - 1);
+      if (writes[i].done) begin
+        completed++;
+      end else begin
+        $display("ERROR ring broadcast round %0d: write of %h not complete after %0d repeats",
+                 round, writes[i].addr, BROADCAST_REPEATS);
+        broadcast_faults++;
+      end
+    end
+
+    // Every partition reads back the broadcast descriptors, and the target
+    // the unicast one
+    foreach (writes[i]) begin
+      for (int h = 1; h <= FEEDS; h++) begin
+        if (writes[i].broadcast || h == target) begin
+          hops.push_back(h);
+          addrs.push_back(writes[i].addr);
+          wants.push_back(writes[i].wdata);
+        end
+      end
+    end
+    ring_read_round(hops, addrs, values);
+    matched = 0;
+    foreach (values[i]) begin
+      if (values[i] === wants[i]) begin
+        matched++;
+      end else begin
+        $display("ERROR ring broadcast round %0d: hop %0d descriptor %h reads %h, written %h",
+                 round, hops[i], addrs[i], values[i], wants[i]);
+        broadcast_faults++;
+      end
+    end
+
+    lead = unicast_first ? $sformatf(", unicast write to hop %0d first", target) : "";
+    $display("ring broadcast round %0d%s: %0d of %0d writes complete within %0d repeats %s",
+             round, lead, completed, writes.size(), BROADCAST_REPEATS,
+             $sformatf("(repeats%s), %0d of %0d reads match", repeats, matched, values.size()));
+  endtask
+
+  task automatic test_ring_broadcast();
+    broadcast_round(0, 1'b0);
+    broadcast_round(1, 1'b1);
+    if (broadcast_faults > 0) begin
+      fail($sformatf("ring broadcast: %0d faults over both rounds", broadcast_faults));
+    end
+
+    // The partitions decode as before
+    simple_templates();
+    traffic(1, 4, 0, 0);
+    drain(4000);
   endtask
 
   task automatic test_errors();
@@ -2744,6 +2891,7 @@ module mdd_tb;
       "reset_mac": test_reset_mac();
       "reset_ring": test_reset_ring();
       "ring_sweep": test_ring_sweep();
+      "ring_broadcast": test_ring_broadcast();
       "errors": test_errors();
       "drain": test_drain();
       "replay_contention": test_replay_contention();
