@@ -2732,6 +2732,28 @@ module mdd_tb;
     release dut.u_feed6.core_reset_n;
     release dut.u_feed7.core_reset_n;
   endtask
+
+  // Records sent at each partition's rec_valid port since the last core reset
+  logic [FEEDS-1:0] partition_valid;
+  int partition_records[FEEDS];
+
+  assign partition_valid = {dut.u_feed7.rec_valid, dut.u_feed6.rec_valid, dut.u_feed5.rec_valid,
+                            dut.u_feed4.rec_valid, dut.u_feed3.rec_valid, dut.u_feed2.rec_valid,
+                            dut.u_feed1.rec_valid, dut.u_feed0.rec_valid};
+
+  always @(posedge clk_core) begin
+    for (int f = 0; f < FEEDS; f++) begin
+      if (rst_core_n !== 1'b1) begin
+        partition_records[f] = 0;
+      end else if (partition_valid[f] === 1'b1) begin
+        partition_records[f]++;
+      end
+    end
+  end
+
+  function automatic int partition_sent(input int f);
+    return partition_records[f];
+  endfunction
 `else
   localparam bit RESETS_FORCED = 1'b0;
 
@@ -2740,15 +2762,64 @@ module mdd_tb;
 
   task automatic release_partition_resets();
   endtask
+
+  function automatic int partition_sent(input int f);
+    return 0;
+  endfunction
 `endif
 
-  // Six core resets under traffic, released at six points of the core
-  // cycle. The partitions leave reset with the cluster, one cycle before it
-  // or one cycle after it. One extra credit pulse on each link comes in the
-  // first cycle after the partitions' reset ends and one in the sweep. The
-  // first pulse of an early reset falls into the cluster's own reset and
-  // must not count.
-  localparam int RESET_SKEWS[6] = '{0, -1, 1, 0, 1, -1};
+  // Eight core resets under traffic, released at six points of the core
+  // cycle. The partitions leave reset with the cluster, one cycle before it,
+  // or one, three or four cycles after it. One extra credit pulse on each
+  // link comes in the first cycle after the partitions' reset ends and one
+  // in the sweep. The first pulse of an early reset falls into the cluster's
+  // own reset and must not count. Without the forcing the skews of three and
+  // four cycles would repeat the run with the cluster, so they are left out.
+  localparam int RESET_SKEWS[8] = '{0, -1, 1, 0, 1, -1, 3, 4};
+  localparam int RECORD_FIFO_CREDITS = 2;
+
+  int credit_faults = 0;
+
+  // Records that each partition has sent beyond those on the links, with the
+  // links withheld. A partition that holds both of its record FIFO's credits
+  // fills the FIFO.
+  task automatic check_partition_credits(input int phase, input string when);
+    int held[FEEDS];
+    int cycles;
+    bit short;
+    string text;
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+      short = 1'b0;
+      for (int f = 0; f < FEEDS; f++) begin
+        held[f] = partition_sent(f) - records_seen[f];
+        if (held[f] < RECORD_FIFO_CREDITS) begin
+          short = 1'b1;
+        end
+      end
+    end while (short && cycles < 3000);
+    text = "";
+    foreach (held[f]) begin
+      text = $sformatf("%s %0d", text, held[f]);
+    end
+    $display("reset %0d, partitions %s: records held per feed without link credit%s (%0d granted)",
+             phase, when, text, RECORD_FIFO_CREDITS);
+    foreach (held[f]) begin
+      if (held[f] < RECORD_FIFO_CREDITS) begin
+        $display("ERROR reset %0d: feed %0d filled %0d of its record FIFO's %0d entries", phase, f,
+                 held[f], RECORD_FIFO_CREDITS);
+        credit_faults++;
+      end
+    end
+    foreach (held[f]) begin
+      if (held[f] == 0) begin
+        fail($sformatf("reset %0d: feed %0d holds no credit, so its records cannot leave", phase,
+                       f));
+      end
+    end
+  endtask
 
   task automatic test_reset_credit();
     simple_templates();
@@ -2756,7 +2827,14 @@ module mdd_tb;
       int skew;
       int granted[LINKS];
       int cycles;
+      string when;
       skew = RESET_SKEWS[phase];
+      if (skew > 1 && !RESETS_FORCED) begin
+        continue;
+      end
+      when = (skew == 0 || !RESETS_FORCED) ? "with the cluster" :
+             (skew == -1) ? "a cycle early" : (skew == 1) ? "a cycle late" :
+             $sformatf("%0d cycles late", skew);
       traffic(2, 6, 0, 0);
       repeat (random_range(80, 240)) @(posedge clk_core);
 
@@ -2771,35 +2849,32 @@ module mdd_tb;
       rst_core_n = 1'b0;
       core_resets++;
       repeat (random_range(3, 6)) @(posedge clk_core);
-      #(core_period * (real'(phase) + 0.5) / 6.0);
+      #(core_period * (real'(phase % 6) + 0.5) / 6.0);
       rst_core_n = 1'b1;
       refill_hold = 1'b1;
       for (int n = 0; n < LINKS; n++) begin
         credit_counted[n] = 0;
+        withhold[n] = RESETS_FORCED;
       end
 
-      // The cluster's synchronizer releases at the second core edge
+      // The cluster's synchronizer releases at the second core edge. A
+      // partition forced early is released from the first edge on, one forced
+      // late is held until edge 2 + skew.
       if (skew < 0) begin
         credit_extra = '{1'b1, 1'b1};
       end
-      @(posedge clk_core);
-      #0.05;
-      if (skew != 0) begin
-        force_partition_resets(skew);
-      end else begin
-        credit_extra = '{1'b1, 1'b1};
-      end
-      @(posedge clk_core);
-      #0.05;
-      if (skew < 0) begin
-        release_partition_resets();
-      end else if (skew > 0) begin
-        credit_extra = '{1'b1, 1'b1};
-      end
-      @(posedge clk_core);
-      #0.05;
-      if (skew > 0) begin
-        release_partition_resets();
+      for (int edges = 1; edges <= ((skew > 1) ? 2 + skew : 3); edges++) begin
+        @(posedge clk_core);
+        #0.05;
+        if (edges == 1 && skew != 0) begin
+          force_partition_resets(skew);
+        end
+        if (edges == 1 + skew) begin
+          credit_extra = '{1'b1, 1'b1};
+        end
+        if (skew != 0 && edges == ((skew < 0) ? 2 : 2 + skew)) begin
+          release_partition_resets();
+        end
       end
       repeat (100) @(posedge clk_core);
       credit_extra = '{1'b1, 1'b1};
@@ -2816,7 +2891,11 @@ module mdd_tb;
         end
         send(f, packet);
       end
+      if (RESETS_FORCED) begin
+        check_partition_credits(phase, when);
+      end
       for (int n = 0; n < LINKS; n++) begin
+        withhold[n] = 1'b0;
         granted[n] = CREDIT_DEPTH + credit_counted[n];
       end
       cycles = 0;
@@ -2830,14 +2909,16 @@ module mdd_tb;
       end
       repeat (200) @(posedge clk_core);
       $display("reset %0d, partitions %s: links took %0d and %0d credits after the release",
-               phase, (skew == 0 || !RESETS_FORCED) ? "with the cluster" :
-               skew < 0 ? "a cycle early" : "a cycle late", granted[0], granted[1]);
+               phase, when, granted[0], granted[1]);
       refill_hold = 1'b0;
       for (int n = 0; n < LINKS; n++) begin
         credit_owed[n] += credit_kept[n];
         credit_kept[n] = 0;
       end
       drain(6000);
+    end
+    if (credit_faults > 0) begin
+      fail($sformatf("%0d record FIFO credits short after core resets", credit_faults));
     end
     check_counters();
   endtask
