@@ -7,7 +7,7 @@ PLACED_DEF = $(DECODER_BUILD)/pnr/results/asap7/mdd_decoder/base/3_place.def
 
 .PHONY: all test function design-decoder flow-decoder early-decoder early-cluster test-vt-mix \
   model model-broken picture clean signoff layouts partition-layout cluster-layout own-checks \
-  own-checks-rev_b
+  own-checks-rev_b reset-data-check test-reset-data-check
 
 all: test
 
@@ -21,7 +21,8 @@ endif
 include flow/handoff/handoff.mk
 
 # What CI runs on every landing
-test: function design-decoder reset-check test-reset-check replay-contention test-oldest-first-check \
+test: function design-decoder reset-check test-reset-check reset-data-check test-reset-data-check \
+  replay-contention test-oldest-first-check \
   reset-skew test-reset-skew flush-grant test-flush-grant-check bench-rev_b \
   test-check-placement test-vt-mix test-handoff-scripts test-eco-count \
   flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
@@ -45,6 +46,39 @@ flow-decoder:
 # The Vt check must fail on a placement with too much SLVT
 test-vt-mix:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix/too_many_slvt.def
+
+# Registers whose next state is computed from a reset synchronizer's output,
+# at both levels. The partition is a black box at the cluster level.
+RESET_DATA_BUILD ?= build/reset_data
+RESET_DATA_CHECK = python3 scripts/reset_data_check.py --lib $(sort $(wildcard tb/macros/*.v))
+
+reset-data-check:
+	@status=0; \
+	$(RESET_DATA_CHECK) --design designs/mdd_decoder.json --out $(RESET_DATA_BUILD)/mdd_decoder || status=1; \
+	$(RESET_DATA_CHECK) --design designs/mdd_cluster.json --blackbox mdd_decoder \
+	  --out $(RESET_DATA_BUILD)/mdd_cluster || status=1; \
+	exit $$status
+
+# The check must fail on a drop event and on a clock gate's enable computed
+# from the synchronizer output, and on a synchronizer with no register
+# behind it, and pass registers that reset, hold or copy the output
+RESET_DATA_CASES := tests/cases/reset_data
+reset-data-case = $(RESET_DATA_CHECK) --top $(1) --files rtl/mdd_reset_sync.sv $(RESET_DATA_CASES)/$(1).sv \
+  --out $(RESET_DATA_BUILD)/cases > $(RESET_DATA_BUILD)/cases/$(1).txt; \
+  echo $$? > $(RESET_DATA_BUILD)/cases/$(1).status; cat $(RESET_DATA_BUILD)/cases/$(1).txt
+
+test-reset-data-check:
+	mkdir -p $(RESET_DATA_BUILD)/cases
+	$(call reset-data-case,event_from_reset)
+	grep -qx 1 $(RESET_DATA_BUILD)/cases/event_from_reset.status
+	grep -q '^FAIL event_from_reset.drops: 4 bits' $(RESET_DATA_BUILD)/cases/event_from_reset.txt
+	grep -q '^FAIL event_from_reset.held: 8 bits' $(RESET_DATA_BUILD)/cases/event_from_reset.txt
+	$(call reset-data-case,unused_reset)
+	grep -qx 1 $(RESET_DATA_BUILD)/cases/unused_reset.status
+	grep -q '^FAIL unused_reset.u_reset: no register' $(RESET_DATA_BUILD)/cases/unused_reset.txt
+	$(call reset-data-case,reset_only)
+	grep -qx 0 $(RESET_DATA_BUILD)/cases/reset_only.status
+	grep -q '^reset_only.u_reset: 18 register bits in 4 registers checked' $(RESET_DATA_BUILD)/cases/reset_only.txt
 
 # Constraints, exceptions and taps before routing, on every level
 early-decoder: flow-decoder
