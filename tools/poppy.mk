@@ -230,3 +230,24 @@ rate-runs:
 	  fi; \
 	done; \
 	exit $$status
+
+# Broadcast writes back to back on the register ring, with the same bench
+# files and steppings as the replay contention run. It passes only with both
+# rounds reported complete and the last line BENCH PASS.
+RING_BROADCAST_BUILD ?= build/ring_broadcast
+
+.PHONY: ring-broadcast
+
+ring-broadcast:
+	@$(call replay-run,$(RING_BROADCAST_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES),ring_broadcast)
+	@log=$(RING_BROADCAST_BUILD)/$(REPLAY_STEPPING)/sim.log; \
+	grep -E '^ring broadcast round|^FIGURE cycles' $$log; \
+	if [ "$$(cat $(RING_BROADCAST_BUILD)/$(REPLAY_STEPPING)/status)" = 0 ] && \
+	   [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	   [ "$$(grep -c '^ring broadcast round [01].*: \([34]\) of \1 writes complete' $$log)" = 2 ]; then \
+	  echo "ring-broadcast ($(REPLAY_STEPPING)): PASS"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "ring-broadcast ($(REPLAY_STEPPING)): FAIL, see $$log"; \
+	  exit 1; \
+	fi
