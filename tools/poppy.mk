@@ -106,19 +106,22 @@ test-oldest-first-check:
 	fi
 
 # reset_credit in Poppy with the partitions' core reset synchronizers forced
-# a cycle early and a cycle late. The sign-off builds the bench without the
-# forcing, because its mutant build is flat.
+# a cycle early, and one, three and four cycles late. The sign-off builds the
+# bench without the forcing, because its mutant build is flat.
 RESET_SKEW_BUILD ?= build/reset_skew
 RESET_SKEW_BENCH := $(sort $(wildcard tb/macros/*.v)) tb/mdd_ref_pkg.sv tb/mdd_monitor_pkg.sv tb/mdd_tb.sv
 
 # $(call reset-skew-run,FOLDER,RTL_FILES)
-# Passes only with exit 0, BENCH PASS as the last line and both skews applied.
+# Passes only with exit 0, BENCH PASS as the last line, every skew applied
+# and the record FIFO credits of all eight resets reported.
 reset-skew-run = mkdir -p $(1) && \
   printf '%s\n' --timescale 1ns/1ps $(abspath $(RESET_SKEW_BENCH) $(2)) > $(1)/files.f && \
   $(POPPY) sim -f $(1)/files.f -DMDD_TB_FORCE_RESETS --top mdd_tb --seed 1 --build-threads 2 \
     +test=reset_credit +period_ns=0.853333 > $(1)/sim.log 2>&1 && \
   tail -n 1 $(1)/sim.log | grep -q '^BENCH PASS' && \
-  grep -q 'partitions a cycle early' $(1)/sim.log && grep -q 'partitions a cycle late' $(1)/sim.log
+  for skew in 'a cycle early' 'a cycle late' '3 cycles late' '4 cycles late'; do \
+    grep -q "partitions $$skew: links took" $(1)/sim.log || exit 1; done && \
+  [ "$$(grep -c '^reset [0-7], partitions .*: records held per feed' $(1)/sim.log)" = 8 ]
 
 .PHONY: reset-skew test-reset-skew
 
@@ -128,7 +131,7 @@ reset-skew:
 	  grep '^reset [0-9]' $(RESET_SKEW_BUILD)/sim.log; \
 	  echo "reset-skew: PASS in $$(( $$(date +%s) - start )) s"; \
 	else \
-	  grep -m 20 -E 'ERROR|BENCH|^reset [0-9]' $(RESET_SKEW_BUILD)/sim.log; \
+	  grep -m 40 -E 'ERROR|BENCH|^reset [0-9]' $(RESET_SKEW_BUILD)/sim.log; \
 	  echo "reset-skew: FAIL, see $(RESET_SKEW_BUILD)/sim.log"; \
 	  exit 1; \
 	fi
