@@ -442,8 +442,9 @@ this order: ``+test=workload``, ``+test=conflicts``, ``+test=backlog``,
 ``+test=drain``, ``+test=random +seed=1`` and ``+test=random +seed=2``.
 The thirteenth and fourteenth runs, ``+test=replay_contention`` and
 ``+test=flush_grant``, are the stimulus of Bank arbitration and stand in
-the cluster's sign-off configuration as a bench of their own. Four more
-runs stand in the sign-off configuration as another (Ordering unit runs).
+the cluster's sign-off configuration as a bench of their own. Five more
+runs stand in the sign-off configuration as another (Ordering unit runs and
+Register ring run).
 
 Run time
 ~~~~~~~~
@@ -577,19 +578,21 @@ checks run that build as well, but the bench check runs only the twelve.
        of every partition must be above zero at the end.
    * - ``test=reset_credit``
      - Six core resets under traffic on every feed, released at six points
-       of the core cycle ((k + 0.5)/6 of it). Each reset is asserted in a
-       cycle in which neither link sends (see Open points below). After the
-       release, one extra credit pulse on each link comes in the first cycle
-       after the partitions' reset ends, and another one 100 cycles into the
-       sweep. A packet of four messages then goes to every feed behind what
-       is left of the earlier traffic, and the links get only the credits
-       granted after the reset until they have used them, as in
-       reset_core.
+       of the core cycle ((k + 0.5)/6 of it), and in the forced build two
+       more (see below). Each reset is asserted in a cycle in which neither
+       link sends (see Open points below). After the release, one extra
+       credit pulse on each link comes in the first cycle after the
+       partitions' reset ends, and another one 100 cycles into the sweep. A
+       packet of four messages then goes to every feed behind what is left
+       of the earlier traffic, and the links get only the credits granted
+       after the reset until they have used them, as in reset_core.
      - A link that sends more records than the credits counted fails the
        credit check, and one that sends fewer within 4,000 cycles fails too.
        The receiver counts a pulse only from the second core edge after the
        release of ``rst_core_n``, where the cluster's own synchronizer has
-       let go. Records, order and drain as everywhere. Counters at the end.
+       let go. In the forced build every partition must also hold both
+       credits of its record FIFO (below). Records, order and drain as
+       everywhere. Counters at the end.
    * - ``test=record_stall``
      - Link 0 spends its eight credits on a packet of feed 1 and then gets
        none for 2,000 cycles, during which feed 0 receives one packet of 20
@@ -607,22 +610,35 @@ same ``rst_core_n``. With ``MDD_TB_FORCE_RESETS`` defined, reset_credit
 forces the output net of the core reset synchronizer in all eight
 partitions (``dut.u_feedN.core_reset_n``): to 1 from the first core edge
 after the release to the second (a cycle early), or to 0 from the first to
-the third (a cycle late). Resets 1 and 5 release early, 2 and 4 late, and 0
-and 3 with the cluster. Forcing reaches inside the design, and the sign-off's
-mutant check builds the bench on a flat netlist in which these nets do not
-exist, so the sign-off's build runs reset_credit without the define. The
-partitions then follow their own synchronizers in all six resets, and the
-run still checks the six release points and the extra pulses. The forced
-run is an own check, ``make reset-skew`` in CI, with ``make
-test-reset-skew`` as its failing case (the simulator's notes in ``tools/``).
+edge 2 + k (k cycles late). Resets 1 and 5 release early, 2 and 4 a cycle
+late, 6 three cycles and 7 four cycles late, and 0 and 3 with the cluster.
+
+The Interface (Resets) has a partition come out of reset with no credit and
+the cluster's record FIFOs grant theirs after reset, so a partition must
+hold both credits of its two-entry FIFO whatever the skew of its release.
+The forced build therefore withholds the links from each release until
+every partition has sent two records beyond those that left on the links,
+counted at each partition's ``rec_valid`` port, and prints the count per
+feed. A feed that is still short after 3,000 cycles fails, at once if it
+has sent nothing.
+
+Forcing reaches inside the design, and the sign-off's mutant check builds
+the bench on a flat netlist in which these nets do not exist, so the
+sign-off's build runs reset_credit without the define. The partitions then
+follow their own synchronizers, resets 6 and 7 are left out because they
+would repeat a release with the cluster, and the run still checks the six
+release points and the extra pulses. The forced run is an own check, ``make
+reset-skew`` in CI, with ``make test-reset-skew`` as its failing case (the
+simulator's notes in ``tools/``).
 
 Results
 ~~~~~~~
 
 The runs were made on ``rev_a`` as it stands in the repository, in the
-four-state event simulator with seed 1 and ``+period_ns=0.853333``, and all
-four pass. reset_credit is given as the forced build. The unforced build
-also passes, with the same credit counts.
+four-state event simulator with seed 1 and ``+period_ns=0.853333``. Three
+pass. reset_credit is given as the forced build, which fails at the two new
+skews. The unforced build passes, with the same credit counts and cycles as
+before.
 
 .. list-table::
    :header-rows: 1
@@ -641,10 +657,14 @@ also passes, with the same credit counts.
      - 480 (0)
      - 32 replays in 32 scenarios, at least one in every partition
    * - reset_credit
-     - 6,835
-     - 525 (0)
-     - Both links took 9 credits after the early releases, whose first pulse
-       falls into the cluster's reset, and 10 after the others
+     - 13,091 (fails)
+     - not counted
+     - Every feed held 2 records after the releases with the cluster and a
+       cycle early or late, and both links took 9 credits after the early
+       releases, whose first pulse falls into the cluster's reset, and 10
+       after the others. At three cycles late every feed held 1, and at four
+       none, where the run stops (``reset 7: feed 0 holds no credit``). The
+       unforced build passes in 6,835 cycles with 525 records
    * - record_stall
      - 4,739
      - 28 (0)
@@ -723,7 +743,7 @@ RTL in the build folder.
      - The cluster's link credit registers take ``rec0_credit`` and
        ``rec1_credit`` during reset
      - Fails at the first early release, ``link 0: record without credit``
-       at core cycle 2,480
+       at core cycle 2,394
    * - record_stall
      - The record queue reports room when it is full
      - Fails, ``feed 0: record mismatch`` at core cycle 3,356
@@ -749,12 +769,106 @@ Open points
 * In each reset of reset_credit all eight partitions take the same skew,
   and the MAC-domain copy of the core reset is not moved. The sign-off's
   build does not force at all.
+* A partition whose core reset ends three or more cycles after the
+  cluster's loses record FIFO credits: the FIFOs grant from ``core_able``,
+  one cycle after the cluster's own release, and a pulse that reaches a
+  partition still in reset is lost. At three cycles late each feed keeps
+  one credit and at four none, so that feed sends no record until the next
+  core reset. The forced reset_credit run fails on it.
 * In record_stall the bench cannot see that the record queue was full. By
   the depths, feed 0's record FIFO takes two records, the record queue four
   and the six tags six more, so 12 of the 20 messages can be decoded while
   the link is held.
 * No run measures how far records leave from receive-time order across the
   feeds of a link (row 23 of the Design review).
+
+Register ring run
+-----------------
+
+The Interface (Register ring) lets frames follow each other without a gap,
+and has the master repeat a broadcast that comes back with ``missed``. A
+broadcast write must therefore complete after a bounded number of repeats,
+however closely the frames follow each other. ``test=ring_broadcast`` stands
+with the ordering unit runs in the sign-off configuration and runs in the
+simulator on both steppings (``make ring-broadcast``, and ``make
+bench-rev_b``).
+
+After the sweep, with no traffic, the master sends three broadcast writes
+to descriptors ``16'h00E0`` to ``16'h00E2`` (template 7, which no feed
+uses), with random data and hop counts, one frame after the other with no
+idle ring cycle. A frame comes back 18 ring cycles after it left. A frame
+that comes back with ``missed`` is sent again at the next free ring cycle,
+so at most one frame of each write is on the ring, and the write is given
+up after four repeats. A second round puts a unicast write of descriptor
+``16'h00E3`` to one partition in front of the three. After each round every
+partition reads the broadcast descriptors back by unicast reads, and the
+target partition the unicast one. The run prints the repeats of each write
+and one line per round, and fails on any write given up and any read that
+differs. A short decode of two templates follows, so that records are
+checked too.
+
+On ``rev_a`` and ``rev_b`` alike the first round completes with 0, 1 and 0
+repeats, and in the second the unicast write completes and each broadcast
+is given up, every copy coming back with opcode ``b1`` (done and missed):
+
+.. code-block:: text
+
+   ring broadcast round 1, unicast write to hop 6 first: 1 of 4 writes complete within 4 repeats (repeats 0 4 4 4), 25 of 25 reads match
+   ERROR ring broadcast round 1: write of 00e0 not complete after 4 repeats
+
+Allowed 80 repeats, the three writes were still rotating after 2,000 ring
+cycles. The reads match, so the writes took effect, but the master cannot
+learn that: each copy is taken by the partitions that are idle and missed by
+those still busy with the copy before it. The same run with four idle ring
+cycles after each broadcast frame passes (repeats 0 0 0, then 0 1 0 0).
+
+Reset synchronizer fan-out
+--------------------------
+
+The Specification (Clocks, resets and test) has every register use a
+synchronizer's output as a synchronous reset. The output falls
+asynchronously, so the registers behind it can see the assertion in
+different cycles, which settles for a register that only resets but not for
+an event or state computed from the output. ``make reset-data-check``
+elaborates each level with the open synthesis tool, the partition as a black
+box at the cluster level, holds each synchronizer output low in turn and
+follows the constants and pass-through values through its forward cone to
+the registers, a clock gate's enable included. A register passes when it
+loads a constant, keeps its own value, or is a plain copy of the output
+through buffers and inverters. The check fails on a register that does
+anything else, and on a synchronizer with no register behind it. Pins of
+SRAMs in the cone are listed and not judged. ``make test-reset-data-check``
+runs three cases of its own: a drop counter and a clock gate enable computed
+from the output, and a synchronizer with no register behind it, must fail,
+and registers that reset, hold and copy the output must pass.
+
+.. list-table:: make reset-data-check on rev_a
+   :header-rows: 1
+
+   * - Synchronizer
+     - Register bits checked
+     - Failing registers
+   * - partition ``u_core_reset``
+     - 1,578, all constant
+     - none
+   * - partition ``u_mac_core_reset``
+     - 136 (61 constant, 74 holding)
+     - ``u_ingress.u_write.discard``
+   * - partition ``u_mac_reset``
+     - 271 (4 constant, 74 holding)
+     - the drop event of the open packet: ``write_ptr``, ``queue_write_ptr``,
+       ``queue_write_gray`` and the packet queue entries of
+       ``u_ingress.u_write``
+   * - partition and cluster ``u_ring_reset``
+     - 28 each (26 constant)
+     - ``u_ring_node.busy`` and ``u_ring_node.req_toggle``
+   * - cluster ``u_core_reset``
+     - 248 (247 constant, 1 plain copy)
+     - none
+
+The holding bits are the data, keep, last and user registers of the
+ingress beat, whose load is gated by ``rx_tready`` and which ``beat_valid``
+qualifies. A stricter rule that fails holding registers would add them.
 
 Results
 -------
