@@ -42,7 +42,8 @@ if not top or not files:
 
 # Single-bit gates and flops, with the synchronizers, macros and cells kept as
 # instances. Nothing is optimized beyond constant folding, so that every
-# register stays in the netlist.
+# register stays in the netlist. Immediate assertions hold no state, so they
+# are taken out.
 os.makedirs(args.out, exist_ok=True)
 netlist_path = os.path.join(args.out, f"{top}.json")
 commands = []
@@ -55,6 +56,7 @@ commands += [
     f"hierarchy -top {top}",
     "proc",
     "flatten",
+    "chformal -remove",
     "memory",
     "opt_expr",
     "setattr -set register_output 1 t:$dff %co:+[Q] w:* %i",
