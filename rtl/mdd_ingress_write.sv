@@ -2,7 +2,9 @@
 // pin, written at the write pointer and closed into the packet queue on
 // rx_tlast; dropped and oversize packets roll the pointer back to their first
 // word. The ready register looks two beats ahead, because a beat can already
-// sit in the pin register when it is computed.
+// sit in the pin register when it is computed. Both reset synchronizer
+// outputs fall at any instant in the cycle, so the packet state reads them
+// only through one registered copy of each.
 module mdd_ingress_write
   import mdd_pkg::*;
 (
@@ -85,6 +87,19 @@ module mdd_ingress_write
     end
   end
 
+  // Registered copies of the resets
+  // Two registers that sample a synchronizer output as data can see its
+  // assertion one edge apart. Every register that takes part in closing,
+  // dropping or discarding a packet reads these copies instead, so that
+  // they all see the reset at the same edge.
+  logic mac_reset_copy_n;
+  logic mac_core_reset_copy_n;
+
+  always_ff @(posedge clk) begin
+    mac_reset_copy_n <= mac_reset_n;
+    mac_core_reset_copy_n <= mac_core_reset_n;
+  end
+
   // Pin registers
   logic ready_q;
   logic beat_valid;
@@ -105,8 +120,9 @@ module mdd_ingress_write
     end
   end
 
+  // Loaded without the resets, so that a beat that is taken always has its data
   always_ff @(posedge clk) begin
-    if (rx_tvalid && rx_tready) begin
+    if (rx_tvalid && ready_q) begin
       beat_data <= rx_tdata;
       beat_keep <= rx_tkeep;
       beat_last <= rx_tlast;
@@ -138,7 +154,6 @@ module mdd_ingress_write
   // Beat decode
   logic first_beat;
   logic over_beat;
-  logic take_first;
   logic close_packet;
   logic mac_drop;
   logic push;
@@ -156,9 +171,8 @@ module mdd_ingress_write
   always_comb begin
     first_beat = beat_valid && !packet_open;
     over_beat = beat_valid && packet_open && beat_count[WORD_ADDR_W];
-    take_first = first_beat && mac_core_reset_n;
     close_packet = beat_valid && beat_last && !discard;
-    buffer_write = beat_valid && !discard && !over_beat && mac_core_reset_n
+    buffer_write = beat_valid && !discard && !over_beat && mac_core_reset_copy_n
                    && !(beat_last && (last_bytes == 4'd0));
     packet_start = first_beat ? write_ptr : start_ptr;
 
@@ -178,8 +192,8 @@ module mdd_ingress_write
       end
     end
 
-    // A MAC reset ends the open packet as dropped, in its first cycle
-    mac_drop = !mac_reset_n && open_next && !discard_next;
+    // A MAC reset ends the open packet as dropped, in the copy's first cycle
+    mac_drop = !mac_reset_copy_n && open_next && !discard_next;
 
     push_status = STATUS_OK;
     if (mac_drop) begin
@@ -202,7 +216,7 @@ module mdd_ingress_write
     end else if (buffer_write) begin
       write_ptr_next = write_ptr + 9'd1;
     end
-    first_count_next = first_count + 4'(take_first);
+    first_count_next = first_count + 4'(first_beat);
     queue_write_ptr_next = queue_write_ptr + 4'(push);
   end
 
@@ -212,10 +226,10 @@ module mdd_ingress_write
   // Only the MAC reset clears the open packet. A core reset turns it into
   // a packet that is discarded through its last beat.
   always_ff @(posedge clk) begin
-    if (!mac_reset_n) begin
+    if (!mac_reset_copy_n) begin
       packet_open <= 1'b0;
       discard <= 1'b0;
-    end else if (!mac_core_reset_n) begin
+    end else if (!mac_core_reset_copy_n) begin
       packet_open <= open_next;
       discard <= open_next;
     end else begin
@@ -241,7 +255,7 @@ module mdd_ingress_write
       first_count <= first_count_next;
       queue_write_ptr <= queue_write_ptr_next;
       queue_write_gray <= queue_write_ptr_next ^ (queue_write_ptr_next >> 1);
-      if (take_first) begin
+      if (first_beat) begin
         start_toggle <= !start_toggle;
       end
     end

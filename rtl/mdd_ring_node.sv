@@ -248,12 +248,16 @@ module mdd_ring_node
   // Request toggle. It keeps its value through a ring reset so that an
   // access already handed over is finished by the core and not repeated; it
   // returns to zero whenever the core side is not able, which also covers
-  // power-up because the core is then in reset.
+  // power-up because the core is then in reset. A launch is handed over even
+  // if the ring reset asserts in its cycle: launch was set only at an edge
+  // that did not see the reset, and both registers here must follow that one
+  // sample rather than the synchronizer output, which can fall just before
+  // the edge and reach one of them and not the other.
   always_ff @(posedge clk_ring) begin
     if (!able_sync) begin
       req_toggle <= 1'b0;
       busy <= 1'b0;
-    end else if (launch && ring_reset_n) begin
+    end else if (launch) begin
       req_toggle <= !req_toggle;
       busy <= 1'b1;
     end else if (complete) begin
