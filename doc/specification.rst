@@ -522,13 +522,25 @@ Clocks, resets and test
 
 The three clocks are asynchronous to one another. Each reset is synchronized
 into every domain that it clears by ``mdd_reset_sync``, which asserts
-asynchronously and releases after two edges. All other registers use the
-synchronizer's output as a synchronous reset, because no ASAP7 scan flop has
-an asynchronous reset. The MAC domain has two: its own and the core reset's,
-which clears the state that the core side reads across the crossing (the
-packet queue, the in-flight count and the packet-start toggle). ``rx_tready``
-is the AND of a register and both of those synchronizers' outputs, so it falls
-as soon as either reset asserts.
+asynchronously and releases after two edges. Other registers use the
+synchronizer's output as a synchronous reset to a constant, because no ASAP7
+scan flop has an asynchronous reset. The MAC domain has two: its own and the
+core reset's, which clears the state that the core side reads across the
+crossing (the packet queue, the in-flight count and the packet-start toggle).
+``rx_tready`` is the AND of a register and both of those synchronizers'
+outputs, so it falls as soon as either reset asserts.
+
+Because a synchronizer's output can fall just before an edge, two registers
+that sample it can see the assertion one edge apart. That is harmless for a
+register that only resets, but not for an event that happens once. The
+ingress write side therefore keeps one registered copy of each of its two
+synchronizer outputs, and the drop record that a MAC reset gives an open
+packet, the clearing of the packet-open flag and the discard of a packet cut
+by a core reset read only these copies. The drop, its queue entry, the queue
+pointer and its Gray code then always change at the same edge, the first
+after the copy shows the reset. The ring node hands an access over to the
+core domain on its launch register alone, which has already sampled the
+ring reset.
 
 Single signals cross through ``mdd_sync`` (two flops). The packet queue and
 the in-flight count cross as Gray-coded pointers, and the buffer words and
@@ -585,6 +597,10 @@ inverting (the bit shifted out is the complement of the bit shifted in) and
 every other chain at both levels is true. The counts are those of the
 stitched netlists of runs partition-08 and cluster-06; the scan shift check
 reads them from the netlist itself.
+
+The two reset copies of the ingress write side add two flops to chain 8,
+so the next stitched netlists will hold 332 flops on it in the partition and
+2,656 at the cluster.
 
 In ``rev_b`` the rotating pointers of the bank arbiters are gone, and with
 them eight flops of the partition. They sat on chains 1 and 2, four on
