@@ -131,8 +131,8 @@ lost, or a target missed, and minor where only an estimate was off.
    * - 21
      - A core reset in mid-traffic whose release reaches a partition's synchronizer a cycle before or after the cluster's, with a link credit pulse in the first cycle after the partition's reset ends and another during the sweep. Credits granted into a domain still in reset are lost, or counted where they should not be, and a feed stalls or a link sends without credit.
      - serious
-     - None needed. The record FIFOs grant their credits only once ``core_able`` is high, a cycle after the cluster's release, and the link credit registers count from the cluster's own release. The run passes at six release points: each link takes exactly the credits the receiver counted (9 when the partitions leave reset early, whose first pulse falls in the cluster's reset, 10 otherwise), and every later record arrives in order.
-     - Bench run ``reset_credit``
+     - The record FIFOs grant their credits only once ``core_able`` is high, and the link credit registers count from the cluster's own release. ``core_able`` first rose a cycle after the cluster's release, which lost a partition's credits when it left reset three or more edges after the top (row 32), so it now rises at the eighth edge. The run passes at eight release points, the partitions up to four cycles late: each link takes exactly the credits the receiver counted (9 when the partitions leave reset early, whose first pulse falls in the cluster's reset, 10 otherwise), every partition holds both of its record FIFO's credits, and every later record arrives in order.
+     - Bench run ``reset_credit`` (forced build in ``make reset-skew``)
    * - 22
      - Link credits are withheld for 2,000 cycles during a 20-message packet on one feed, so the head retires into a full record queue. A retire that does not wait for room overwrites or repeats a record.
      - serious

@@ -477,8 +477,8 @@ unchanged but for the hop count.
 An addressed node that can take the frame sets ``done`` and carries it out.
 It takes every frame addressed to it, also frames that follow without a gap,
 and cannot take one only while its core clock domain is in reset or sweeping
-the dictionary. The cluster's node, which has no sweep, takes frames once
-its core reset has ended. A node that cannot take a frame passes it on with
+the dictionary. The cluster's node, which has no sweep, takes frames from
+the eighth ``clk_core`` edge after its core reset has ended. A node that cannot take a frame passes it on with
 ``done`` as it came, and a partition that cannot take a broadcast write sets
 ``missed``. Taking frames back to back needs ``clk_core`` to run at more than
 twice the frequency of ``clk_ring`` (Specification, Ring node). The ring
