@@ -103,7 +103,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
 
-# Clock-domain crossings (Specification, Clocks and resets)
+# Clock-domain crossings (Specification, Clocks, resets and test)
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_ready", "u_ingress.u_read.done_gray", "u_ingress.u_read.free_gray", "u_ingress.u_read.queue_read_gray", "u_ingress.u_write.queue_write_gray", "u_ingress.u_write.start_toggle", "u_ring_node.ack_toggle", "u_ring_node.req_toggle", "u_mac_core_reset.stage2"]
@@ -145,7 +145,29 @@ from = ["u_ring_node.core_rdata"]
 to = ["u_ring_node.posted_data"]
 reason = "read data is held in the core domain before ack_toggle changes and taken into the ring domain on the synchronized toggle"
 
+# A reset synchronizer's output falls at any instant in the cycle. The only
+# registers that take one as data, rather than as a synchronous reset to a
+# constant, are the write side's two copies below, which come first.
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_mac_n", "rst_ring_n"]
-reason = "reset assertion is asynchronous at each synchronizer and reaches the domain's synchronous resets through its last stage, which then stays low for at least two more edges, so a register that samples the assertion late settles into reset on the next edge; release is synchronous"
+from = ["rst_mac_n", "rst_core_n"]
+to = ["u_ingress.u_write.mac_reset_copy_n", "u_ingress.u_write.mac_core_reset_copy_n"]
+reason = "each copy is the one register of the MAC domain that samples its reset synchronizer's output as data; every register of a one-time event on that reset (the drop record with its pointer, Gray pointer and queue entry, packet_open and discard, the buffer write) reads the copy alone, so all of them see the assertion at the same edge, and a copy that catches it one edge late moves the whole event one cycle later while the output stays low for at least two more edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_mac_n"]
+to = ["u_ingress.u_write.beat_valid", "u_ingress.u_write.ready_q"]
+reason = "reset assertion is asynchronous at each synchronizer and reaches the domain's synchronous resets through its last stage, which then stays low for at least two more edges; every register named here takes a constant while its reset is asserted, so one that samples the assertion late settles into reset on the next edge; release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["core_ready", "g_engine*", "u_ingress.*", "u_order.*", "u_prefix.*", "u_regs.*", "u_ring_node.*", "u_xbar.*"]
+reason = "reset assertion is asynchronous at each synchronizer and reaches the domain's synchronous resets through its last stage, which then stays low for at least two more edges; every register named here takes a constant while its reset is asserted, so one that samples the assertion late settles into reset on the next edge; release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ring_n"]
+to = ["u_ring_node.*"]
+reason = "reset assertion is asynchronous at each synchronizer and reaches the domain's synchronous resets through its last stage, which then stays low for at least two more edges; every register named here takes a constant while its reset is asserted, so one that samples the assertion late settles into reset on the next edge; release is synchronous"
