@@ -16,6 +16,11 @@ was written. Each got a directed bench run on ``rev_a`` as it stands, and
 the Fix column gives what that run found (Verification, section Ordering
 unit runs).
 
+Rows 30 to 34 are faults of both steppings as laid out at cluster-route-08,
+found by reading the RTL against the Interface and by bench runs. Each was
+mended in the RTL (and for row 32 in the constraints' derivation), and each
+has a run or check that fails on the design before the mend.
+
 Severity is serious where a record, a stamp or a transfer would be wrong or
 lost, or a target missed, and minor where only an estimate was off.
 
@@ -173,3 +178,23 @@ lost, or a target missed, and minor where only an estimate was off.
      - minor
      - Documented in the Interface (Outcomes of the two steppings). The order-book block must not assume an order across feeds in either stepping.
      - Every run checks per-feed order and values on ``rev_b``, and all pass. The order across feeds is not checked (Verification, Link order).
+   * - 30
+     - After start-up, the ring master keeps three broadcast writes on the ring back to back, after a unicast write to one partition, and repeats each that comes back ``missed``. A node took a frame only with ``busy`` clear, which came about five ring cycles after its launch, so it took at most every other frame without a gap, the partitions missed different frames, and no write ever came back complete.
+     - serious
+     - A node takes every frame addressed to it while its core domain is able, and the access round trip fits between two frames whenever ``clk_core`` runs at more than twice the frequency of ``clk_ring`` (Specification, Ring node, and the Interface's rule). An assertion (``round_trip``) fails a launch while the previous access is out.
+     - Bench run ``ring_broadcast`` on both steppings (before the mend, round 1 gave up on three writes after four repeats each)
+   * - 31
+     - A MAC reset whose synchronizer output fell just before a ``clk_mac`` edge reached ``packet_open`` before that edge and the drop event (queue entry, pointer and Gray pointer) after it, so an open packet lost its drop record or got two, and every later record of the feed carried the wrong receive time. The ring node's ``busy`` and request toggle read the ring reset's output the same way.
+     - serious
+     - The write side samples each reset synchronizer output once, and every register of a one-time event reads that copy. The ring node's registers follow the launch register alone. The crossing waiver names only registers that take a constant in reset.
+     - ``make reset-data-check``: every register behind a synchronizer output must load a constant, keep its value or copy the output while that reset is asserted (nine registers failed before the mend); ``make test-reset-data-check`` shows it failing on its own bad cases
+   * - 32
+     - A partition whose core reset synchronizer releases three or more ``clk_core`` edges after the cluster's, within what the constraints allow, lost the first of the record FIFO's two credit pulses, and at four edges both, so its feed ran on one credit or sent no record again until the next core reset.
+     - serious
+     - The cluster holds ``core_able`` until its eighth edge after its own release, so a partition released up to nine edges later takes both credits. The constraints of both levels bound the spread to six edges (Specification, Core reset release), and an own check measures it on the signed-off layouts.
+     - Bench run ``reset_credit`` in ``make reset-skew`` with partitions three and four cycles late (every partition must hold both credits); own check ``reset-spread``
+   * - 33
+     - Packets of 1,120 to 2,044 bytes of the Rates workload message, back to back on one feed: 9.44 to 13.55 cycles a message against 8, because a packet's buffer words were freed only when its last record retired, so the next packet could not finish arriving while the current one was decoded.
+     - serious
+     - Buffer words are freed as each message retires, up to the start of the oldest message still in flight. Up to 1,890 bytes the rate is 8.00. A 2,044-byte packet fills all 256 words, so the next one completes only after the last record of the current one, which gives 8.40 (Specification, Rates). That figure is listed as a miss.
+     - Bench run ``large_packet_rate`` at 73, 80, 100 and 146 messages a packet
