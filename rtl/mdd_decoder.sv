@@ -182,6 +182,7 @@ module mdd_decoder
   logic [ENGINES-1:0] done_valid;
   logic [ENGINES-1:0][TAG_W-1:0] done_tag;
   record_t [ENGINES-1:0] done_record;
+  logic [TAGS-1:0] access_left;
   logic desc_we;
   logic desc_re;
   logic [DESC_ADDR_W-1:0] desc_addr;
@@ -223,6 +224,7 @@ module mdd_decoder
       .done_valid(done_valid[e]),
       .done_tag(done_tag[e]),
       .done_record(done_record[e]),
+      .access_left({access_left[e + ENGINES], access_left[e]}),
       .flush_mask(flush_mask),
       .desc_we(desc_we),
       .desc_re(desc_re && (e == 0)),
@@ -297,6 +299,7 @@ module mdd_decoder
     .done_valid(done_valid),
     .done_tag(done_tag),
     .done_record(done_record),
+    .access_left(access_left),
     .drain_valid(drain_valid),
     .drain_addr(drain_addr),
     .drain_value(drain_value),

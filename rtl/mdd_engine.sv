@@ -47,6 +47,7 @@ module mdd_engine
   output logic done_valid,
   output logic [TAG_W-1:0] done_tag,
   output record_t done_record,
+  output logic [1:0] access_left,
 
   input  logic [TAGS-1:0] flush_mask,
 
@@ -495,6 +496,21 @@ module mdd_engine
 
   assign head = fq_entry[0];
   assign head_valid = fq_valid[0];
+
+  // Dictionary accesses still ahead of each message: fields not yet issued,
+  // in the issue stages, queued with a read or a write, or a write in the
+  // operator stage. A queued read has had its forward match once it leaves
+  // the queue, because it leaves only with its operand.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      access_left[s] = message_valid[s]
+                       && (!message_issued[s] || (b_valid && b_slot == 1'(s)) || (c_valid && c_slot == 1'(s))
+                           || (x2_busy && x2_writes && x2_slot == 1'(s)));
+      for (int i = 0; i < FQ_DEPTH; i++) begin
+        access_left[s] |= fq_valid[i] && (fq_entry[i].slot == 1'(s)) && (fq_entry[i].reads || fq_entry[i].writes);
+      end
+    end
+  end
 
   // Operand slots are handed out in issue order to the fields that read, and
   // freed in the same order as those fields leave the queue head.

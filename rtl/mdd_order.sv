@@ -30,6 +30,7 @@ module mdd_order
   input  logic [ENGINES-1:0] done_valid,
   input  logic [ENGINES-1:0][TAG_W-1:0] done_tag,
   input  record_t [ENGINES-1:0] done_record,
+  input  logic [TAGS-1:0] access_left,
 
   output logic [BANKS-1:0] drain_valid,
   output logic [BANKS-1:0][BANK_ADDR_W-1:0] drain_addr,
@@ -70,7 +71,6 @@ module mdd_order
   logic [TAGS-1:0] in_flight_next;
   logic [TAGS-1:0][TAGS-1:0] older;
   logic [TAGS-1:0][TAGS-1:0] older_next;
-  logic head_committing;
   logic undrained_left;
 
   // Tags dropped, dispatched and retired this cycle
@@ -121,7 +121,6 @@ module mdd_order
       head <= '0;
       tail <= '0;
       in_flight <= '0;
-      head_committing <= 1'b0;
       for (int t = 0; t < TAGS; t++) begin
         for (int u = 0; u < TAGS; u++) begin
           older[t][u] <= (u < t);
@@ -132,11 +131,56 @@ module mdd_order
       tail <= tail_next;
       in_flight <= in_flight_next;
       older <= older_next;
-      head_committing <= !retire && (head_committing || !undrained_left);
     end
   end
 
   assign head_tag = head;
+
+  // Commit
+  // Messages commit in tag order. The commit passes to the next message when
+  // the committing one retires, or before that once the committing one has
+  // had no dictionary access left for three cycles. By then the conflict
+  // checks of its last write have flushed whatever they hit, and no older
+  // message reads or writes again, so the next message can no longer be
+  // flushed and no older read can see its values.
+  logic [TAG_W-1:0] commit_tag;
+  logic [TAG_W-1:0] commit_following;
+  logic committing;
+  logic commit_pass;
+  logic [1:0] quiet_cycles;
+  logic head_committed;
+
+  // The commit stays between the head and the youngest message in flight:
+  // with all six tags in flight the tag after the youngest is the head, so
+  // the early pass must not take it. A head that is not the committing
+  // message has therefore committed already.
+  always_comb begin
+    commit_following = next_tag(commit_tag);
+    commit_pass = committing
+                  && ((retire && head == commit_tag)
+                      || (quiet_cycles == 2'd3 && live_tag[commit_following]
+                          && commit_following != head));
+    head_committed = committing || (commit_tag != head);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_tag <= '0;
+      committing <= 1'b0;
+      quiet_cycles <= '0;
+    end else if (commit_pass) begin
+      commit_tag <= commit_following;
+      committing <= 1'b0;
+      quiet_cycles <= '0;
+    end else begin
+      committing <= committing || !undrained_left;
+      if (access_left[commit_tag] || !live_tag[commit_tag]) begin
+        quiet_cycles <= '0;
+      end else if (quiet_cycles != 2'd3) begin
+        quiet_cycles <= quiet_cycles + 2'd1;
+      end
+    end
+  end
 
   // Writes accepted
   logic [ENGINES-1:0] wr_accept;
@@ -151,8 +195,8 @@ module mdd_order
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .head(head),
-    .head_committing(head_committing),
+    .commit_tag(commit_tag),
+    .committing(committing),
     .older(older),
     .flush_valid(flush_valid),
     .flush_mask(flush_mask),
@@ -352,7 +396,7 @@ module mdd_order
 
   always_comb begin
     head_record = record_table[head];
-    retire = in_flight[head] && done[head] && head_committing && room;
+    retire = in_flight[head] && done[head] && head_committed && room;
   end
 
   always_ff @(posedge clk) begin

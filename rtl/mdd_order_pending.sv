@@ -11,8 +11,8 @@ module mdd_order_pending
   input  logic reset_n,
   input  logic scan_en,
 
-  input  logic [TAG_W-1:0] head,
-  input  logic head_committing,
+  input  logic [TAG_W-1:0] commit_tag,
+  input  logic committing,
   input  logic [TAGS-1:0][TAGS-1:0] older,
   input  logic flush_valid,
   input  logic [TAGS-1:0] flush_mask,
@@ -109,12 +109,12 @@ module mdd_order_pending
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       wr_upper[e] = (wr_tag[e] >= TAG_W'(ENGINES));
-      commit_write[e] = head_committing && (wr_tag[e] == head);
+      commit_write[e] = committing && (wr_tag[e] == commit_tag);
       for (int k = 0; k < PART; k++) begin
         // Superseded entries are committed too, so that a later flush of the
         // same tag number never counts them in its cut.
-        commit_now[e][k] = head_committing && pending[e][k]
-                           && (upper[e][k] ? (head == TAG_W'(e + ENGINES)) : (head == TAG_W'(e)));
+        commit_now[e][k] = committing && pending[e][k]
+                           && (upper[e][k] ? (commit_tag == TAG_W'(e + ENGINES)) : (commit_tag == TAG_W'(e)));
         at_offer[e][k] = (offer_slot[e] == SLOT_W'(k));
         at_second[e][k] = (offer_slot[e] == SLOT_W'((k + PART - 1) % PART));
         write_here[e][k] = wr_accept[e] && (tail_slot[e] == SLOT_W'(k));
@@ -123,7 +123,7 @@ module mdd_order_pending
   end
 
   // Offer the entry at the offer pointer and the one after it. An entry of
-  // the head is offered in the cycle that commits it.
+  // the committing message is offered in the cycle that commits it.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       first_ready[e] = |(at_offer[e] & pending[e] & matchable[e] & (settled[e] | commit_now[e]));
