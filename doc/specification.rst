@@ -309,15 +309,18 @@ or leaves the head after its drain.
 
 A read of key ``K`` by message ``M`` takes the youngest live entry of ``K``
 written by ``M`` itself or by an older message, else the bank value.
-Committed entries count as older than every message in flight. There is never
+Committed entries count as older than every reader, because a message
+commits only once every older message has made its last dictionary access
+(Retire, commit and drain). There is never
 more than one live entry of one key for one message, because a second write
 of a key by the same message drops the first entry. The forward match
 therefore only has to find the highest age that is not above the reader's.
 
 Among committed entries, at most one live entry of a key waits for its drain,
-because only the head's entries wait (see the commit rule below) and the
-head's second write of a key drops its first. Entries that are draining, that
-is, in the two-cycle window after their grant, may be live next to it. Every
+because only the committing message's entries wait (see the commit rule
+below) and its second write of a key drops its first. Entries that are
+draining, that is, in the two-cycle window after their grant, may be live
+next to it. Every
 entry keeps a count of the window cycles it has left: 2 in the cycle after its
 grant, then 1, and 0 while it waits. Among committed matches of one key the
 forward match takes, in this order:
@@ -339,9 +342,27 @@ value and a hit bit to its engine.
 
 An engine stalls when fewer than two of its entries are free. An entry is
 free only once it has left the head, so a superseded entry keeps its place
-until the drain has passed it. The oldest message always has room in the end,
-because its entries are committed and drain, so no reserve is needed. A
-younger message that writes more than 14 keys waits until it is the oldest.
+until the drain has passed it. The committing message always has room in the
+end, because its entries drain, so no reserve is needed. A message that
+writes more than 14 keys waits until it commits, which happens once every
+older message has made its last dictionary access (Retire, commit and
+drain). A message that writes its first fields and then decodes absent ones
+therefore lets the next message commit while it is still decoding, so the
+rate does not depend on where the written fields lie as long as every
+message writes the same fields (Rates).
+
+We met the write-heavy rate this way rather than with more entries, because
+the partition's outline is at its goal and an entry costs about 610 cells,
+most of them in the forward match and the three forward selects. A copy of
+the RTL with two more entries for each engine (16) retired a message every
+9.00 cycles at 16 written fields, but added 3,664 cells and 454 um2 to the
+partition's synthesis, which at 50%
+utilization would widen the outline by about 900 um2. Sharing the 42 entries
+among the engines would need a tag and a three-way write select in every
+entry and a reserve that only the committing message may take. The earlier
+commit adds 257 cells and 15.5 um2 (70,998 against 70,741 cells, two
+threads): the commit tag, a three-cycle count and each engine's report of
+the accesses it still has to make.
 
 Read logs and replay
 ~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +377,7 @@ dropped, and the prefix pass dispatches them again from the oldest one's
 start. The check runs one cycle after the write so that a read matched in the
 same cycle as the write is already in its log. A read matched after that sees
 the entry. The oldest message is never flushed, so decoding always makes
-progress.
+progress, and neither is any other committed message.
 
 Retire, commit and drain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,18 +386,40 @@ A message is done three cycles after its engine hands over the record, when
 the conflict checks of all its writes have resolved. The head retires when it
 is done and committed, and its record enters the four-entry record queue.
 
-A message commits when it is the head and every committed entry of an
-earlier message has been granted its drain or passed over. Entries that are
-still in their two-cycle window do not hold the commit back. The decision is
-registered, so the head commits in the second cycle after the last such
-grant. Its entries then become committed at once, and its later writes are
-committed as they are written.
+Messages commit one at a time in tag order, starting from the head. The
+commit passes from a message to the next one when the message retires, or
+earlier, once its engine has reported for three cycles that the message has
+no dictionary access left: no field still to issue, no queued field that
+reads or writes, and no write in the operator stage. A read leaves the field
+queue only with its operand, so its forward match has been made by then. The
+three cycles cover the conflict check of the last write and the flush that it
+may cause, and the commit passes only to a message that survives that flush.
+From then on no older message reads or writes, so the next message can no
+longer be flushed (a flush victim is always younger than the writer that hit
+it), and no older read can see its values. The head tag, the ages and the
+read logs are unchanged by this, only the commit runs ahead of the head.
+
+A message then commits once every committed entry of an earlier message has
+been granted its drain or passed over. Entries that are still in their
+two-cycle window do not hold the commit back. The decision is registered, so
+the message commits in the second cycle after the last such grant. Its
+entries then become committed at once, and its later writes are committed as
+they are written. A head that is not the committing message has committed
+already and retires as soon as it is done.
+
+For example, with the first 16 of 24 copy fields written, a message fills
+14 entries and waits. The message before it makes its last write at field
+15 and decodes eight absent fields after that. Three cycles after that write
+the waiting message commits, drains and goes on, while the message before it
+still decodes. A message whose last field writes lets the next one commit
+only when it is done.
 
 Committed entries drain to their banks in FIFO order, ahead of reads. The
 engine of the committing message offers the first two of its entries that
 have not yet drained, and each goes to its own bank's drain port. An entry of
-the head is offered in the cycle that commits it. The second entry drains
-only when the first drains in the same cycle from another bank, or when the
+the committing message is offered in the cycle that commits it. The second
+entry drains only when the first drains in the same cycle from another bank,
+or when the
 first is superseded and passed over. Two entries of one key always share a
 bank, so the later one waits for the next cycle and the drains of a key stay
 in program order. A superseded entry is passed over
@@ -657,9 +700,28 @@ the dictionary, and an absent copy field that the record does not take costs
 nothing. The workload's messages (8 present copy fields, 16 absent copy
 fields that are not recorded) cost 8 writes in 8 cycles, a quarter of the
 banks' capacity. The committing message's engine drains two values a cycle,
-so the drains keep up with one write a cycle. A delta field, and an absent increment, cost two accesses,
-so a template of nothing but deltas is bank-bound at 2 cycles a field over
-the four engines.
+so the drains keep up with one write a cycle. A delta field, and an absent
+increment, cost two accesses, so a 24-field message of nothing but deltas
+needs 48 accesses, 12 cycles of the four banks. That bound holds only while
+the messages in flight use different keys. In a run of one delta template
+every message reads the keys that the message before it writes, most of its
+reads come before those writes, and it is replayed, about once a message:
+with one-byte values and 30 messages a packet such a run takes 24.83 cycles a
+message in
+``rev_a`` and 22.67 in ``rev_b``. The pending entries do not set this, and
+a copy of the RTL with 48 entries for each engine still takes 22.42 cycles.
+
+A message that writes more than 14 fields waits for its commit (Pending-update
+buffer). When every message of a template writes the same ``W`` of its 24
+copy fields, with one-byte values, a partition retires a message every
+``W - 6`` cycles for ``W`` from 15 to 24, whether the written fields come
+first or last: 10.00 cycles at 16 written fields (also when they are spread
+evenly), against the 8.25 that the ingress allows, and 18.00 with all 24
+written. Where the written fields move from message to message, a message
+whose last field writes holds the next commit until it is done, and the
+``write_rate`` run, whose window of written fields moves by five fields a
+message, gives 10.77 at 16. Up to 14 written fields a message retires about
+every 8 cycles, the goal.
 
 An operand arrives six cycles after its key, and key issue may run up to 8
 reads and 16 fields ahead of execution. A template that reads in every field
