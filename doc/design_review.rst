@@ -56,7 +56,7 @@ lost, or a target missed, and minor where only an estimate was off.
    * - 5
      - A 48-entry pending buffer is too small when every field writes: in cycle 19 of the oldest message the four messages hold 40 entries and the younger engines stall at 12 to 14 cycles a message.
      - serious
-     - The oldest message's values commit as they are written, and each engine has 14 entries of its own. A younger message that writes more than 14 keys waits until it is the oldest; the cost is measured, not required.
+     - The committing message's values commit as they are written, and each engine has 14 entries of its own. A message that writes more than 14 keys waits until it commits, which is once every older message has made its last dictionary access; the cost is measured, not required.
      - Bench run ``backlog``
    * - 6
      - With the forward selects in the engines, 48 x 64 = 3,072 wires cross each end of the bank pairs against about 3,930 tracks.
@@ -126,8 +126,8 @@ lost, or a target missed, and minor where only an estimate was off.
    * - 19
      - A template of 24 present copy fields on 24 keys over the four banks (one-byte values, 30-byte messages), sent back to back. The statement of work promises 24/E cycles a message, 8 at three engines, but pending entries drain two a cycle from the committing engine only and each engine holds 14, so a message that writes more than 12 keys waits until it is the oldest. The review expected about 20 cycles a message.
      - serious
-     - None in ``rev_a``. Measured on two feeds: 8.00 cycles a message with 8 written fields (the goal), 12.23 with 16 and 18.00 with 24, against 8.25 and 11.25 that the ingress alone allows at those message lengths. A one-off sweep of the same run gave 8.00 up to 13 writes and 8.15 at 14. The rate is therefore not met at the 16- and 24-write points, nor from 14 writes on, and the Specification's 8 cycles hold only for templates of up to 13 written fields. Whether the goal is narrowed or the design changed is open.
-     - Bench run ``write_rate`` (records checked, rate reported and not judged)
+     - The commit passes to the next message once the committing one has had no dictionary access left for three cycles, not only at its retire (Specification, Retire, commit and drain), so a message whose written fields come first does not hold the next one until it is done. Measured on two feeds: 8.00 cycles a message with 8 written fields (the goal), 10.77 with 16 and 18.00 with 24, against 8.25 and 11.25 that the ingress alone allows at those message lengths. With the same fields written in every message, ``W`` written fields of 15 to 24 give ``W - 6`` cycles wherever they lie (Verification, write_rate), and the write_heavy_rate run gives 10.00 with 16 written fields first, spread or last. The rate is therefore still not met from 15 written fields on, and the Specification's 8 cycles hold, to within 0.06, for templates of up to 14 written fields. Whether the goal is narrowed is open.
+     - Bench runs ``write_rate`` (records checked, rate reported and not judged) and ``write_heavy_rate`` (judged)
    * - 20
      - Tag 0, the head on engine 0, executes and has written pending entries 0 to 9 of engine 0. Tag 3, also on engine 0, has issued its reads but written nothing, and tag 1 writes a key that tag 3 read, so tags 3 to 5 are flushed. A flush that moves engine 0's tail back to where it stood at tag 3's dispatch drops tag 0's later entries, also when tag 0 writes in the flush cycle.
      - serious

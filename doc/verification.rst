@@ -649,7 +649,7 @@ before.
      - Records (with ``error``)
      - Figures
    * - write_rate
-     - 8,673
+     - 8,527
      - 576 (0)
      - See the table below.
    * - flush_tail
@@ -688,10 +688,10 @@ before.
      - 65.6%
    * - 16
      - 22
-     - 12.23
+     - 10.77
      - 8.25
-     - 95.3%
-     - 67.5%
+     - 100.0%
+     - 76.6%
    * - 24
      - 30
      - 18.00
@@ -700,17 +700,64 @@ before.
      - 62.5%
 
 The goal is 24/3 = 8 cycles a message, or the ingress time where that is
-longer. It is met at 8 written fields and missed at 16 (12.23 against 8.25)
+longer. It is met at 8 written fields and missed at 16 (10.77 against 8.25)
 and at 24 (18.00 against 11.25), so the rate falls short of the statement of
-work for write-heavy templates, though by less than the review's estimate of
-about 20 cycles. A one-off run of an edited copy of the bench, with 10 to 14
-and 20 written fields, gave 8.00 cycles a message up to 13 writes, 8.15 at
-14 and 15.50 at 20, so the rate starts to fall at 14 written fields. We did
-not trace the cause. The likely limit is the engine's 14 pending entries,
-of which a younger message may fill 12 before it stalls until it is the
-oldest (Specification, section Pending-update buffer). The ``rx_tready`` share over the burst is high because the
-buffer takes most of the 12 packets. The line-rate share is the ingress time
-over the measured spacing, which a source that never stops would see.
+work for write-heavy templates. A message that writes more than 14 keys
+waits for its commit, which comes once the message before it has made its
+last dictionary access (Specification, sections Pending-update buffer and
+Retire, commit and drain). The run moves its window of written fields by
+five fields a message, so some messages write their last field and hold the
+next commit until they are done. The ``rx_tready`` share over the burst is
+high because the buffer takes most of the 12 packets. The line-rate share is
+the ingress time over the measured spacing, which a source that never stops
+would see.
+
+One-off runs of an edited copy of the bench sent one template on one feed
+in packets of 40 messages (24 at 20 written fields and more), every message
+writing the same fields. The rates below are the record spacing over the
+middle half, with the written fields first (then absent ones), spread evenly
+or last. They are the same in ``rev_b``.
+
+.. list-table:: Write-heavy templates, one-off runs
+   :header-rows: 1
+
+   * - Written fields
+     - First
+     - Spread
+     - Last
+   * - 8
+     - 8.06
+     - 8.06
+     - 8.06
+   * - 14
+     - 8.02
+     -
+     - 8.04
+   * - 15
+     - 9.00
+     -
+     - 9.00
+   * - 16
+     - 10.00
+     - 10.00
+     - 10.00
+   * - 20
+     - 14.00
+     -
+     - 14.00
+   * - 24
+     - 18.00
+     -
+     - 18.00
+
+A run of one template of 24 signed delta fields on distinct keys (one-byte
+values, 30 messages a packet) takes 24.83 cycles a message in ``rev_a`` and
+22.67 in ``rev_b``, against the banks' 12, because nearly every message is
+replayed once: it reads the keys that the message before it writes, mostly
+before the writes (Specification, section Rates). The bench's
+write_heavy_rate run sends the same template and gives the same figures, so
+it fails on its delta part against its limit of 12; its three copy parts
+give 10.00 cycles a message each.
 
 The bench cannot see from the ports whether a flush_tail scenario met the
 timing of row 20. A one-off run with a probe module bound into every
@@ -1314,7 +1361,7 @@ existing traffic has drained, so the stimulus before them is unchanged.
   with every field present, and a single all-absent message after each
   packet. The reader carries only its header and a one-byte field 31 but
   needs about 32 cycles, so the writer behind it reaches 14 pending entries
-  and has to stall until it is the oldest. The bench had no message that
+  and has to stall until it commits. The bench had no message that
   writes more than 13 keys before.
 * Drain adds template 4, a copy of key 740 recorded in slot A. Key 740 is in
   bank 0 with key 612, and the two addresses differ only in bit 5. Three
