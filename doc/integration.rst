@@ -191,3 +191,13 @@ it.
        record again, and the constraints allow six (Specification, Core
        reset release). The partition is unchanged. The cluster layouts up
        to cluster-route-08 were made before this change.
+   * - The commit of the ordering unit passes to the next message once the
+       committing one has had no dictionary access left for three cycles,
+       not only at its retire (``mdd_order``, ``mdd_order_pending``,
+       ``mdd_engine`` with a two-bit output of the accesses still ahead of
+       each message, and its wiring in ``mdd_decoder``)
+     - Write-heavy templates ran one message at a time when their written
+       fields came first (Design review, row 19; Specification, Retire,
+       commit and drain). No port changes, and synthesis grows by 257 cells.
+       The partition's layouts, its sign-off runs and the ``rev_b`` ECO were
+       made before this change.

@@ -42,7 +42,7 @@ checks); bench figures come from the bench at 2e3dd0d.
 | Hold at FF (and SS), uncertainty 8 ps | partition: +7.6 ps; cluster: +8.3 ps; flat register-to-register +7.6 ps, port paths +5.0 ps at FF and +0.2 ps at SS against the cluster's insertion figure | sign-off, own checks; cluster-route-08 |
 | Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 499.7 ps and 47.4 ps at SS, 355.2 ps and 48.5 ps at FF; top part 218.6 to 226.3 ps at the partitions' pins (share 250 ps, judged); inside the partitions up to 275.4 ps (share 310 ps, judged); insertion figure for neighbours 472.6 ps at SS, 380.0 ps at TT, 331.4 ps at FF | own checks, cluster-route-08 |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
-| The same with write-heavy templates (24 copy fields, 8, 16 or 24 of them present) | 8.00, 12.23 and 18.00 cycles a message: met at 8 writes, not met from 14 writes on | bench `write_rate` |
+| The same with write-heavy templates (24 copy fields, 8, 16 or 24 of them present) | 8.00, 10.77 and 18.00 cycles a message with the written fields moving from message to message; 10.00 at 16 when every message writes the same 16, first, spread or last; about 8 up to 14 writes, not met from 15 on | bench `write_rate` and `write_heavy_rate` on the RTL with the commit rule of Specification, Retire, commit and drain; one-off runs (Verification) |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 70,732 synthesized (the size check allows 78,000) | sign-off |
 | Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,719 placed with buffers | sign-off |
@@ -129,11 +129,25 @@ Open, with the reason:
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
-- Write-heavy templates miss the rate goal (Design review, row 19): with
-  one-byte values a partition retires a message every 12.23 cycles at 16
-  written fields and 18.00 at 24, against 8 and the ingress bound (8.25 and
-  11.25). The goal holds up to 13 written fields. Whether the goal is
-  narrowed or the design changed is not decided.
+- Write-heavy templates miss the rate goal (Design review, row 19): a
+  message that writes more than 14 keys waits for its commit, which comes
+  once the message before it has made its last dictionary access. With
+  one-byte values and the same `W` of 24 fields written in every message,
+  a partition retires a message every `W - 6` cycles from 15 written fields
+  on, wherever they lie (10.00 at 16, 18.00 at 24), and the `write_rate`
+  run gives 10.77 at 16, against 8 and the ingress bound (8.25 and 11.25).
+  Up to 14 written fields the rate is about 8 (8.00 to 8.06). Whether the
+  goal is narrowed is not decided.
+- A run of one template of 24 delta fields takes 24.83 cycles a message
+  (22.67 in `rev_b`), not the banks' 12 (Specification, Rates): each
+  message reads the keys that the one before it writes, mostly before the
+  writes, and is replayed about once. The bench's `write_heavy_rate` run
+  therefore fails on its delta part, in both steppings.
+- The commit rule of the ordering unit changed after the RTL freeze
+  (Integration, RTL freeze). The signed-off layouts, the `rev_b` ECO and
+  their records are of the RTL before it; the partition has not been laid
+  out again, and the sign-off's coverage and mutant checks have not been
+  run on it.
 - The late change (`rev_b`, oldest-message-first bank arbiters) is laid
   out as an ECO on the routed `rev_a` partition (`make eco-mdd_decoder`,
   run partition-rev_b-01): 86 cells removed, 67 added, none moved or
