@@ -27,7 +27,7 @@ The pipeline model follows a key from the engine's request register to the
 operand slot, and a value from the engine's write to the bank. Every step is
 one core cycle, in which every register takes its next value from the
 current ones. The model uses the RTL's names where it can (``matchable``,
-``settled``, ``offer_slot``, ``head_committing``, ``flush_mask``).
+``settled``, ``offer_slot``, ``commit_tag``, ``committing``, ``flush_mask``).
 
 For a key issued into the request register in cycle 0, and a field that
 fires in the engine's second execution stage in cycle ``F``:
@@ -63,13 +63,20 @@ fires in the engine's second execution stage in cycle ``F``:
 The pending-update buffer is a FIFO of ``ENTRIES`` entries for each engine
 with head, offer and tail pointers, as in ``mdd_order_pending``. A write goes
 in at the tail and supersedes the live entry of its own tag and key. The
-engine whose head message commits offers the entries at the offer pointer
+engine whose message commits offers the entries at the offer pointer
 and the one after it, and the second drains only when the first is a
 superseded entry that is passed over or drains from another bank in the same
 cycle. A drain blocks its bank's arbiter for that cycle, so committed values
 go ahead of reads. A passed entry stays matchable for two cycles and leaves
 the head in the third, which is when ``used`` falls. A flush cuts the dropped
 entries off the tail, and spares committed ones.
+
+The commit is modelled as in ``mdd_order``. It passes to the next tag when
+the committing message retires, or when the committing message has had no
+dictionary access left for three cycles, the next tag is in flight and it is
+not the head. A message has an access left while a field is still to issue,
+an issued field has not left the field queue, or a write waits in the
+second stage.
 
 Tags run from 0 to ``2E-1`` and tag ``t`` goes to engine ``t mod E``. The
 age of a tag is its distance from the head, which is what the RTL's
@@ -125,8 +132,10 @@ when it is decided, as with 14.
 Each message runs a program from the library below (``a`` and ``b`` are the
 two keys). Message 0 keeps ``a`` = 0, because the keys are interchangeable.
 Messages 1 and 2 take either key as ``a``, and message 3 keeps ``a`` = 0 to
-hold the run to about five minutes. Message 4 runs program 1 on key 0. Together
-with the choice of one bank or two, this gives 32,768 start states.
+hold the run to about five minutes. Message 1 may also run programs 8 and 9,
+whose second field makes no access, so that the next message can commit
+while message 1 still decodes. Message 4 runs program 1 on key 0. Together
+with the choice of one bank or two, this gives 40,960 start states.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +167,12 @@ with the choice of one bank or two, this gives 32,768 start states.
    * - 7
      - update a, update a
      - own read after write, then a second write
+   * - 8
+     - write a, then a field with no access
+     - a commit that passes before the message is done
+   * - 9
+     - read a, then a field with no access
+     - the same after a read
 
 A value is written as the identity of the field that produced it (message
 ``m``, field ``f`` gives ``2m+f+1``, and 0 is the value after the sweep), so
@@ -196,7 +211,8 @@ Properties
      - From every reachable state the run can still reach the end (a liveness property)
 
 The model also stops on an event that the design is built never to produce:
-a flush of the head, a forward select that picks two entries, two engines
+a flush of the head or of another committed message, a forward select that
+picks two entries, two engines
 that offer drains, two drains into one bank, a write into a full pending
 buffer, an operand for a message that its engine does not hold, a second
 operand for one field, a dispatch to a tag in flight and a flush of a tag
@@ -206,8 +222,9 @@ Every run must also reach each of these covers: a flush, a tag given out a
 second time, two drains in one cycle, a second entry that waits for its bank,
 a superseded entry passed over, a read forwarded from an entry in its drain
 window, a read forwarded from a committed entry that waits, a write that
-waits for two free entries, a key held for its message's earlier write and a
-conflict found through a full read log.
+waits for two free entries, a key held for its message's earlier write, a
+conflict found through a full read log and a message that commits before it
+is the head.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,10 +237,18 @@ What the model leaves out
   the flush also drops committed entries (``BROKEN`` 20) ends with no error,
   and we list it as a miss. A message of 24 fields whose eight writes drain
   in four or more cycles can reach the case in the RTL.
-* The commit rule's wait for earlier committed entries. ``head_committing``
-  and ``undrained_left`` are modelled as built, but for the same reason the
+* The commit rule's wait for earlier committed entries. ``committing`` and
+  ``undrained_left`` are modelled as built, but for the same reason the
   wait never decides a value at this size. A draft copy in which the head
   committed without waiting ended with no error.
+* A read of the committing message that waits for its bank for more than
+  three cycles after the message's last other access. The RTL counts such a
+  read as an access left until its operand arrives, so that the next
+  message cannot commit under it. In the RTL a read can wait that long
+  behind the committing message's own drains and the rotating arbiter, but
+  here a message has at most two entries, which drain in one cycle. A copy
+  that does not count queued reads (``BROKEN`` 23) ends with no error, and
+  we list it as a miss.
 * The engine's issue stages ``a`` and ``b``, the rewind bubble after a hold,
   and the skid entry of the request register. Issue takes one field a cycle
   from the cycle after dispatch, and a key that meets a full request register
@@ -293,22 +318,27 @@ draws from the eight two-field programs above, and messages 1 and 2 from the
 same eight with the keys swapped or not, which is 2,048 combinations.
 
 The events are dispatch in order, the forward match of a read, execution of
-one field, the conflict check of one write, commit, drain and retire. Reads
-of one engine match in field order, because each engine has one request
-register. A read waits while an earlier field of its message that writes the
-same key has not executed. The conflict check is a separate event after the
-write, so other events can fall between the write and its check, and a
-message retires only when all its checks are done. The model checks the
-data, the final dictionary, retirement order, that a live entry belongs to
-one message on its own engine, at most one live committed entry of a key,
-progress, and rumur's check for a state with no rule enabled. A first version
+one field, the conflict check of one write, commit, drain and retire. A
+message commits once every older one has retired, or has executed its
+fields, seen its checks through and committed, and once no older entry is
+left to drain. Reads of one engine match in field order, because each engine
+has one request register. A read waits while an earlier field of its message
+that writes the same key has not executed. The conflict check is a separate
+event after the write, so other events can fall between the write and its
+check, and a message retires only when all its checks are done. The model
+checks the data, the final dictionary, retirement order, that a live entry
+belongs to one message on its own engine, at most one live committed entry
+of a key, that a committed message has only such messages ahead of it,
+progress, and rumur's check for a state with no rule enabled. Every run must
+reach a message that commits before it is the head. A first version
 that drew every field freely (six kinds of field, two fields, three messages)
 had more than 45 million states, so it was cut to the program library.
 
 Results
 -------
 
-The figures below are from ``make model`` at commit 741005e, on two threads.
+The figures below are from ``make model`` with the commit rule of the
+Specification (section Retire, commit and drain), on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -319,41 +349,42 @@ The figures below are from ``make model`` at commit 741005e, on two threads.
      - Time
      - Result
    * - speculation
-     - 4,125,084
-     - 15,860,531
-     - 224 s
-     - no error
+     - 4,554,044
+     - 17,662,867
+     - 219 s
+     - no error, its cover reached
    * - pipeline
-     - 2,833,745
-     - 5,634,260
-     - 311 s
+     - 3,322,770
+     - 6,603,838
+     - 259 s
      - no error, every cover reached
    * - merge
      - 71,770
      - 378,472
-     - 20 s
+     - 14 s
      - no error, every cover reached
 
-The whole target took 9 minutes 44 seconds with the compiles. The sizes were
+The whole target took 8 minutes 18 seconds with the compiles. The sizes were
 cut to reach that time. An earlier draft of the pipeline model with a key
 swap for message 3 as well, message 4 on program 0 with either key, and no
 liveness property explored 14,420,786 states in 1,178 s.
 
 Neither the pipeline nor the merge model found a fault in the RTL as
-modelled. The least reached covers were two drains in one cycle (10,022
-times) and a read forwarded from a committed entry that waits (17,886 times).
+modelled. The least reached covers were two drains in one cycle (12,244
+times) and a read forwarded from a committed entry that waits (18,654 times).
+A message committed before it was the head 153,966 times in the pipeline
+model and 218,304 times in the speculation model.
 
 Wrong builds
 ~~~~~~~~~~~~
 
 Each line is a copy of the model with one rule broken through its
 ``BROKEN`` constant. The pipeline's copies keep ``a`` = 0 in every message,
-which gives 8,192 start states. The error column gives the text that the log
+which gives 10,240 start states. The error column gives the text that the log
 must show, or the property that fails. Build 12 breaks the same rule as
 build 9 but is built without rumur's deadlock check, so that the liveness
-property has to find the stuck state itself. ``make model-broken`` at commit
-741005e ran all 24 copies in 11 minutes 55 seconds on two threads, and each
-ended in its error.
+property has to find the stuck state itself. ``make model-broken`` ran all 25
+copies in 6 minutes 52 seconds on two threads, and each ended in its error.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +449,9 @@ ended in its error.
    * - pipeline 19
      - A flush does not drop a read in the return crossbar
      - operand for a message that its engine does not hold
+   * - pipeline 22
+     - The commit passes as soon as the committing message has no access left, without the three cycles
+     - flush of a committed message
    * - merge 1
      - The merge waits one cycle after a head change
      - oldest ready
@@ -434,7 +468,7 @@ ended in its error.
      - The stamp queue pops at every record
      - stamp
 
-Two copies end without the error they aim at, and we list them as misses.
+Three copies end without the error they aim at, and we list them as misses.
 With ``BROKEN`` 20 a flush also drops committed entries, which is the
 reused-tag case under What the model leaves out, and the run finds no error.
 With ``BROKEN`` 21 a passed entry stops matching at once. The run then
@@ -442,7 +476,9 @@ fails only because the cover of a read forwarded from an entry in its drain
 window is never reached, and every read still returns the right value. At
 this timing, with the match in the cycle of the bank read, the drain window
 is margin, as the first version of this model found for its second cycle. It
-is needed once the match moves later than the bank read.
+is needed once the match moves later than the bank read. With ``BROKEN`` 23
+queued reads do not count as accesses left, which is the long bank wait
+under What the model leaves out, and the run finds no error.
 
 The drain-priority error of build 1 is the rule itself. Its consequence at
 this size is a drain that comes late, which no other property sees. Two of
@@ -476,3 +512,8 @@ Open points
   argued from the RTL and not checked by any model.
 * The commit rule's wait is needed in the speculation model, but the
   pipeline model at two fields never takes it.
+* A read of the committing message that waits more than three cycles for
+  its bank is reached neither by the pipeline model nor by a bench run, so
+  the term that counts queued reads as accesses left is argued and not
+  checked. The speculation model commits a message only once every older
+  read is done, but it has no bank waits.

@@ -41,6 +41,7 @@ EXPECT_pipeline-broken-16 := a drain out of program order, or twice
 EXPECT_pipeline-broken-17 := forward select picks two entries
 EXPECT_pipeline-broken-18 := dispatch to a tag in flight
 EXPECT_pipeline-broken-19 := operand for a message that its engine does not hold
+EXPECT_pipeline-broken-22 := flush of a committed message
 EXPECT_merge-broken-1 := a record sent ahead of an older ready one
 EXPECT_merge-broken-2 := a record sent ahead of an older ready one
 EXPECT_merge-broken-3 := two feeds chosen

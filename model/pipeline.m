@@ -9,7 +9,8 @@ const
   BANKS: 2;
   ENTRIES: 3;
   LOG_DEPTH: 1;
-  PROGRAMS: 8;
+  PROGRAMS: 10;
+  FIRST_PROGRAMS: 8;
   SWAPS: 2;
   VALUES: MESSAGES * FIELDS + 1;
 
@@ -33,7 +34,7 @@ type
   window_t: 0..2;
   advance_t: 0..2;
 
-  kind_t: enum { READ, WRITE, UPDATE };
+  kind_t: enum { READ, WRITE, UPDATE, NONE };
 
   field_program_t: record
     kind: kind_t;
@@ -144,7 +145,9 @@ var
   tag_state: array [tag_t] of tag_state_t;
   head: tag_t;
   tail: tag_t;
-  head_committing: boolean;
+  commit_tag: tag_t;
+  committing: boolean;
+  quiet_cycles: 0..3;
   retire_valid: boolean;
   flush_valid: boolean;
   flush_tag: tag_t;
@@ -184,12 +187,12 @@ end;
 
 function reads(t: tag_t; f: field_t): boolean;
 begin
-  return field_kind(t, f) != WRITE;
+  return field_kind(t, f) = READ | field_kind(t, f) = UPDATE;
 end;
 
 function writes(t: tag_t; f: field_t): boolean;
 begin
-  return field_kind(t, f) != READ;
+  return field_kind(t, f) = WRITE | field_kind(t, f) = UPDATE;
 end;
 
 function written_value(m: sequence_t; f: field_t): value_t;
@@ -211,7 +214,7 @@ begin
       if n = m & g = f then
         result := dictionary[program[n][g].key];
       end;
-      if program[n][g].kind != READ then
+      if program[n][g].kind = WRITE | program[n][g].kind = UPDATE then
         dictionary[program[n][g].key] := written_value(n, g);
       end;
     end;
@@ -226,7 +229,7 @@ begin
   value := 0;
   for n: sequence_t do
     for g: field_t do
-      if program[n][g].kind != READ & program[n][g].key = k then
+      if (program[n][g].kind = WRITE | program[n][g].kind = UPDATE) & program[n][g].key = k then
         value := written_value(n, g);
       end;
     end;
@@ -348,6 +351,23 @@ begin
          endexists;
 end;
 
+-- Dictionary accesses still ahead of a message: fields not issued, issued
+-- fields still queued (a read leaves the queue only with its operand), or a
+-- write in the second stage
+function access_left(t: tag_t): boolean;
+begin
+  if !message[t].valid then
+    return false;
+  end;
+  return message[t].next_issue < FIELDS
+         | (exists g: field_t do
+              g >= message[t].next_pop & g < message[t].next_issue
+              & (writes(t, g) | (reads(t, g) & BROKEN != 23))
+            endexists)
+         | (execute[engine_of(t)].valid & execute[engine_of(t)].tag = t
+            & writes(t, execute[engine_of(t)].field));
+end;
+
 function in_window(e: engine_t; s: slot_t): boolean;
 begin
   return (s + ENTRIES - buffer[e].head_slot) % ENTRIES < buffer[e].used;
@@ -448,6 +468,7 @@ end;
 -- 1 write a, read a       5 update a, write b
 -- 2 read a, write a       6 read b, update a
 -- 3 write a, write a      7 update a, update a
+-- 8 write a, none         9 read a, none
 procedure set_program(m: sequence_t; p: 0..PROGRAMS - 1; swap: 0..1);
 var
   a: key_t;
@@ -463,7 +484,9 @@ begin
     case 4: set_field(m, 0, UPDATE, a); set_field(m, 1, UPDATE, b);
     case 5: set_field(m, 0, UPDATE, a); set_field(m, 1, WRITE, b);
     case 6: set_field(m, 0, READ, b); set_field(m, 1, UPDATE, a);
-    else set_field(m, 0, UPDATE, a); set_field(m, 1, UPDATE, a);
+    case 7: set_field(m, 0, UPDATE, a); set_field(m, 1, UPDATE, a);
+    case 8: set_field(m, 0, WRITE, a); set_field(m, 1, NONE, b);
+    else set_field(m, 0, READ, a); set_field(m, 1, NONE, b);
   end;
 end;
 
@@ -490,7 +513,9 @@ begin
   retired := 0;
   head := 0;
   tail := 0;
-  head_committing := false;
+  commit_tag := 0;
+  committing := false;
+  quiet_cycles := 0;
   retire_valid := false;
   flush_valid := false;
   undefine flush_tag;
@@ -540,8 +565,8 @@ end;
 -- Message 0 keeps key a = 0, because the two keys are interchangeable, and
 -- message 3 does too, to keep the run short. The last message reuses tag 0
 -- and writes and then reads key 0.
-ruleset p0: 0..PROGRAMS - 1; p1: 0..PROGRAMS - 1; p2: 0..PROGRAMS - 1;
-        p3: 0..PROGRAMS - 1; swap1: 0..SWAPS - 1; swap2: 0..SWAPS - 1;
+ruleset p0: 0..FIRST_PROGRAMS - 1; p1: 0..PROGRAMS - 1; p2: 0..FIRST_PROGRAMS - 1;
+        p3: 0..FIRST_PROGRAMS - 1; swap1: 0..SWAPS - 1; swap2: 0..SWAPS - 1;
         one_bank: boolean do
 startstate "programs"
   set_program(0, p0, 0);
@@ -568,6 +593,10 @@ var
   live: array [tag_t] of boolean;
   dropping: array [engine_t] of boolean;
   retire: boolean;
+  head_committed: boolean;
+  commit_following: tag_t;
+  commit_pass: boolean;
+  commit_quiet: boolean;
   dispatch: boolean;
   in_flight_next: array [tag_t] of boolean;
 
@@ -650,6 +679,10 @@ begin
     if flushed[u] & tag_state[u].in_flight & u = head then
       error "flush of the oldest message";
     end;
+    if flushed[u] & tag_state[u].in_flight
+       & (age(u) < age(commit_tag) | (u = commit_tag & committing)) then
+      error "flush of a committed message";
+    end;
   end;
   for e: engine_t do
     dropping[e] := exists u: tag_t do
@@ -666,7 +699,18 @@ begin
       rewind_sequence := rewind_sequence + 1;
     end;
   end;
-  retire := tag_state[head].in_flight & tag_state[head].done & head_committing;
+  -- The commit never falls behind the head, so a head that is not the
+  -- committing message has committed already
+  head_committed := committing | commit_tag != head;
+  retire := tag_state[head].in_flight & tag_state[head].done & head_committed;
+  commit_following := (commit_tag + 1) % TAGS;
+  commit_quiet := live[commit_tag] & !access_left(commit_tag);
+  commit_pass := committing
+                 & ((retire & head = commit_tag)
+                    | ((quiet_cycles = 3 | (BROKEN = 22 & commit_quiet))
+                       & live[commit_following] & commit_following != head));
+  cover "a message commits before it is the head"
+    commit_pass & !(retire & head = commit_tag);
   cover "a flush" flush_valid;
   dispatch := !flush_valid & next_sequence < MESSAGES & (tags_used() < TAGS | BROKEN = 18);
   cover "a tag given out a second time" dispatch & next_sequence >= TAGS;
@@ -677,8 +721,8 @@ begin
   -- Drain offer: the entry at the offer pointer and the one after it
   for e: engine_t do
     for s: slot_t do
-      commit_now[e][s] := head_committing & buffer[e].entry[s].pending
-                          & entry_tag(e, s) = head;
+      commit_now[e][s] := committing & buffer[e].entry[s].pending
+                          & entry_tag(e, s) = commit_tag;
     end;
     first_slot[e] := buffer[e].offer_slot;
     second_slot[e] := (buffer[e].offer_slot + 1) % ENTRIES;
@@ -933,7 +977,7 @@ begin
   -- Writes accepted
   for e: engine_t do
     accept[e] := write[e].valid & live[write[e].tag];
-    commit_write[e] := accept[e] & head_committing & write[e].tag = head;
+    commit_write[e] := accept[e] & committing & write[e].tag = commit_tag;
   end;
 
   -- Pending entries
@@ -1225,8 +1269,22 @@ begin
   end;
   tail := tail_next;
 
+  -- Commit, which passes to the next message when the committing one
+  -- retires or has been quiet for three cycles
+  if commit_pass then
+    commit_tag := commit_following;
+    committing := false;
+    quiet_cycles := 0;
+  else
+    committing := committing | !undrained_left;
+    if !commit_quiet then
+      quiet_cycles := 0;
+    elsif quiet_cycles < 3 then
+      quiet_cycles := quiet_cycles + 1;
+    end;
+  end;
+
   -- Head
-  head_committing := !retire & (head_committing | !undrained_left);
   if retire then
     head := (head + 1) % TAGS;
   end;

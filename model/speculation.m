@@ -171,6 +171,16 @@ begin
   return forall k: key_t do !message[m].check_pending[k] endforall;
 end;
 
+-- Every older message has retired, or has made its last access, seen its
+-- checks through and committed
+function older_quiet(m: message_t): boolean;
+begin
+  return forall n: message_t do
+           n < m -> (message[n].stage = RETIRED
+                     | (executed(n) & checks_clear(n) & message[n].committed))
+         endforall;
+end;
+
 function older_committed_left(m: message_t): boolean;
 begin
   return exists n: message_t do
@@ -411,11 +421,12 @@ end;
 
 ruleset m: message_t do
 rule "commit"
-  head_exists() & m = head()
+  head_exists() & older_quiet(m)
   & message[m].stage = ACTIVE & !message[m].committed
   & !older_committed_left(m)
 ==>
 begin
+  cover "a message commits before it is the head" m != head();
   message[m].committed := true;
   for k: key_t do
     if pending[m][k].live then
@@ -504,9 +515,9 @@ invariant "one committed entry per key"
     endforall
   endforall;
 
-invariant "committed only from the head on"
+invariant "committed only behind quiet messages"
   forall m: message_t do
-    (message[m].stage = ACTIVE & message[m].committed) -> m = head()
+    (message[m].stage = ACTIVE & message[m].committed) -> older_quiet(m)
   endforall;
 
 liveness "all retire"
