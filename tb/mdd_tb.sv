@@ -2417,8 +2417,10 @@ module mdd_tb;
   // Template 0 is 24 copy fields, of which each message writes 16 as
   // written_fields places them. Fields 9, 10 and 12 are written in every
   // placement and are the recorded ones, so that no field reads. Template
-  // 1 is 24 signed deltas, all present and none recorded.
-  task automatic test_write_heavy_rate();
+  // 1 is 24 signed deltas, all present and none recorded. Cases 0 to 2 are
+  // the three placements (run write_heavy_rate), case 3 the deltas (run
+  // delta_rate).
+  task automatic test_write_heavy_rate(input int first_case, input int last_case);
     string names[4];
     logic [31:0] words[$];
     int ids[$];
@@ -2447,7 +2449,7 @@ module mdd_tb;
     join
 
     misses = "";
-    for (int t = 0; t < 4; t++) begin
+    for (int t = first_case; t <= last_case; t++) begin
       int messages;
       int bytes;
       real limit;
@@ -2983,7 +2985,8 @@ module mdd_tb;
       "flush_tail": test_flush_tail();
       "reset_credit": test_reset_credit();
       "large_packet_rate": test_large_packet_rate();
-      "write_heavy_rate": test_write_heavy_rate();
+      "write_heavy_rate": test_write_heavy_rate(0, 2);
+      "delta_rate": test_write_heavy_rate(3, 3);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d records checked in %0d packets, %0d with error set, %0d ring retries",
