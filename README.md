@@ -141,8 +141,10 @@ Open, with the reason:
 - A run of one template of 24 delta fields takes 24.83 cycles a message
   (22.67 in `rev_b`), not the banks' 12 (Specification, Rates): each
   message reads the keys that the one before it writes, mostly before the
-  writes, and is replayed about once. The bench's `write_heavy_rate` run
-  therefore fails on its delta part, in both steppings.
+  writes, and is replayed about once. The bench's `delta_rate` run, which
+  holds it to 12, therefore fails in both steppings and is kept as a
+  listed miss outside CI and the sign-off's bench
+  (`make -f tools/poppy.mk rate-runs RATE_TESTS=delta_rate`).
 - The commit rule of the ordering unit changed after the RTL freeze
   (Integration, RTL freeze). The signed-off layouts, the `rev_b` ECO and
   their records are of the RTL before it; the partition has not been laid
