@@ -28,10 +28,11 @@ export ADDITIONAL_LIBS = \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 
 # Floorplan
-# A 1:2 core sized for 50% utilization of cells and macros together.
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN = 1.08
+# The outline frozen at the RTL freeze: a 1:2 core that the netlist of that
+# time filled to 50% with cells and macros, and a 1.08 um margin. Later RTL
+# changes fill the same core a little more, so the cluster keeps its size.
+export DIE_AREA = 0 0 125.855 249.55
+export CORE_AREA = 1.08 1.08 124.74 248.40
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/mdd_decoder/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
