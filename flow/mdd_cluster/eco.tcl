@@ -221,23 +221,6 @@ proc midway_location {driver worst_pin} {
   return [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
 }
 
-# Check of an edited database
-# With ECO_CHECK_ONLY=1 the stage only extracts ECO_IN and judges it. The
-# round on the sign-off's parasitics needs that: a net that the edit splits
-# keeps the whole wire's parasitics from the sign-off's files on the half
-# that keeps its name, and this session's extraction does not replace them
-# (on the first build with the commit rule, a slew buffer midway along a
-# 243 um net left the far-end slew at the same 383.4 ps to the tenth).
-if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
-  extract
-  set after [summary "After the ECO, extracted in a session of its own"]
-  if {$after > 0} {
-    fail "$after limit or slack misses remain"
-  }
-  close $report
-  exit [expr {$failures > 0}]
-}
-
 extract_before
 set before [summary "Before the ECO"]
 report_checks -path_delay min -group_path_count 10 -format end > [file join [file dirname $::env(ECO_REPORT)] eco_hold_before.rpt]
@@ -657,8 +640,13 @@ filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L D
 global_connect
 check_placement
 
+# A net that the edit splits keeps the sign-off's parasitics of the whole
+# wire on the half that keeps its name, and this session's extraction does
+# not replace them (a slew buffer midway along a 243 um net left its far-end
+# slew at the same 383.4 ps to the tenth), so a round on the sign-off's
+# parasitics is judged by the next round, which extracts its own.
 if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-  note "After the ECO ($count slew buffers): judged in a session of its own"
+  note "After the ECO ($count slew buffers): judged by the next round on its own extraction"
 } else {
   extract
   set after [summary "After the ECO ($count slew buffers)"]
