@@ -128,8 +128,7 @@ own registers. Shift runs at 100 MHz with every clock at 10 ns and
 ``scan_en`` and ``test_mode`` high. ``test_mode`` hands the reset inputs
 straight to the registers.
 Chain lengths and polarity are listed in the Specification (Clocks, resets
-and test). Chain 10 is inverting, so a pattern generator must complement
-what it expects on ``scan_out[10]``.
+and test). Every chain of the cluster is true in both steppings.
 
 .. list-table:: Chain lengths of the cluster by stepping (scan shift check)
    :header-rows: 1
@@ -138,23 +137,20 @@ what it expects on ``scan_out[10]``.
      - ``rev_a``
      - ``rev_b``
    * - 0, 3 to 6
-     - 16,448
-     - 16,448
+     - 16,464
+     - 16,464
    * - 1, 2
-     - 16,448
-     - 16,416
+     - 16,464
+     - 16,448 and 16,416
    * - 7
-     - 16,400
-     - 16,400
+     - 16,424
+     - 16,424
    * - 8, 9, 10, 11, 12
-     - 2,640, 944, 4,283, 4,282, 86
+     - 2,656, 944, 4,284, 4,284, 86
      - the same
 
-In ``rev_b`` the arbiters' eight pointer flops are gone, four from chain 1
-and four from chain 2 of every partition. The ``rev_b`` figures come from
-the scan shift check of the partition's ECO netlist (run
-partition-rev_b-01), multiplied out over the eight partitions; the cluster
-at ``rev_b`` is not built yet.
+In ``rev_b`` the arbiters' eight pointer flops are gone, two from chain 1
+and six from chain 2 of every partition.
 
 Steppings
 ---------
@@ -164,8 +160,18 @@ partition: ``rev_b`` grants the oldest requesting message, as the
 Specification describes. Pins, outline, macros, clock tree and the top are
 the same, and ``rev_b``'s partition is an ECO of ``rev_a``'s routed
 database. No record or dictionary value differs between them; the replay
-count register and the interleaving of feeds on a link can. The timing
-views of ``rev_b`` are not written yet.
+count register and the interleaving of feeds on a link can.
+``make cluster-rev_b`` builds the cluster of ``rev_b``: rev_a's top database
+as it stands, with the partition's views written again from ``rev_b``'s
+partition, one corner a session, and the GDS merged with ``rev_b``'s
+partition. The top's DEF is byte for byte ``rev_a``'s, and its sign-off
+configuration holds the whole top frozen. The partition's timing views of
+the two steppings have the same pins and arcs and the same LEF abstract.
+Their values differ only where the ECO routed three clock leaf nets again:
+by at most 0.5 ps at SS, and at TT and FF by up to 6 ps on the setup
+constraint of ``rst_core_n``, which reaches registers on those leaves
+(``rev_b`` is the easier one), and in the cell area (18,015.5 against
+18,019.4 um2 at SS). Run cluster-route-09 compares them.
 
 RTL freeze
 ----------

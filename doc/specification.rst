@@ -611,16 +611,16 @@ synchronizer's first stage.
      - Flops at the cluster
    * - 0 to 6
      - ``clk_core``
-     - 2,056 each
-     - 16,448 each, through all eight partitions
+     - 2,058 each
+     - 16,464 each, through all eight partitions
    * - 7
      - ``clk_core``
-     - 2,050
-     - 16,400
+     - 2,053
+     - 16,424
    * - 8
      - ``clk_mac``
-     - 330
-     - 2,640
+     - 332
+     - 2,656
    * - 9
      - ``clk_ring``
      - 118
@@ -628,28 +628,25 @@ synchronizer's first stage.
    * - 10 and 11
      - ``clk_core``
      - none
-     - 4,283 and 4,282, the cluster's own flops
+     - 4,284 each, the cluster's own flops
    * - 12
      - ``clk_ring``
      - none
      - 86
 
 Each scan flop has only an inverting output, so a chain's polarity depends
-on its length and the inverters of its path. Chain 10 at the cluster is
-inverting (the bit shifted out is the complement of the bit shifted in) and
-every other chain at both levels is true. The counts are those of the
-stitched netlists of runs partition-08 and cluster-06; the scan shift check
-reads them from the netlist itself.
-
-The two reset copies of the ingress write side add two flops to chain 8,
-so the next stitched netlists will hold 332 flops on it in the partition and
-2,656 at the cluster.
+on its length and the inverters of its path. Chain 7 of the partition is
+inverting (the bit shifted out is the complement of the bit shifted in),
+and every other chain of the partition and every chain of the cluster is
+true: chain 7 at the cluster passes eight inverting partition chains. The
+counts are those of the stitched netlists of runs partition-11 and
+cluster-route-09; the scan shift check reads them from the netlist itself.
 
 In ``rev_b`` the rotating pointers of the bank arbiters are gone, and with
-them eight flops of the partition. They sat on chains 1 and 2, four on
-each, so those chains hold 2,052 flops in the partition and 16,416 at the
-cluster. The chains keep their polarity, because each loses an even number
-of flops. No flop is added.
+them eight flops of the partition, two from chain 1 and six from chain 2,
+so those chains hold 2,056 and 2,052 flops in the partition and 16,448 and
+16,416 at the cluster. The chains keep their polarity, because each loses
+an even number of flops. No flop is added.
 
 Rates
 -----
