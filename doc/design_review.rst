@@ -198,3 +198,8 @@ lost, or a target missed, and minor where only an estimate was off.
      - serious
      - Buffer words are freed as each message retires, up to the start of the oldest message still in flight. Up to 1,890 bytes the rate is 8.00. A 2,044-byte packet fills all 256 words, so the next one completes only after the last record of the current one, which gives 8.40 (Specification, Rates). That figure is listed as a miss.
      - Bench run ``large_packet_rate`` at 73, 80, 100 and 146 messages a packet
+   * - 34
+     - Write-heavy templates on one feed: 16 written copy fields of 24 took 18.00 cycles a message when they came first (10.00 spread or last), and a template of 24 signed deltas 25.25, against the stated 12.23 and the banks' 12. A message that writes more than 14 keys waits for its commit, which came only when the message before it retired.
+     - serious
+     - The commit passes to the next message once the committing one has no dictionary access left (row 19): 10.00 cycles a message at 16 written fields wherever they lie, 18.00 at 24. The delta template stays at 24.83 (22.67 in ``rev_b``): each message reads the 24 keys that the message before it writes, mostly before those writes, and is replayed, which no number of pending entries changes. That figure is listed as a miss (Specification, Rates).
+     - Bench run ``write_heavy_rate`` (first, spread, last, judged at 12.23, pass); run ``delta_rate`` (judged at 12.0, fails, a listed miss outside CI and the sign-off's bench)
