@@ -18,8 +18,9 @@ unit runs).
 
 Rows 30 to 34 are faults of both steppings as laid out at cluster-route-08,
 found by reading the RTL against the Interface and by bench runs. Each was
-mended in the RTL (and for row 32 in the constraints' derivation), and each
-has a run or check that fails on the design before the mend.
+mended in the RTL (and for row 32 in the constraints' derivation) but the
+delta template of row 34, which stays a listed miss, and each has a run or
+check that fails on the design before the mend.
 
 Severity is serious where a record, a stamp or a transfer would be wrong or
 lost, or a target missed, and minor where only an estimate was off.
