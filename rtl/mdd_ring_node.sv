@@ -267,12 +267,25 @@ module mdd_ring_node
 
   // A launch while the previous access is still out would toggle the request
   // twice before the core side sees it. The round-trip bound rules that out,
-  // and this check catches a clock ratio that breaks it.
+  // and this check catches a clock ratio that breaks it. The check waits for
+  // the node's first ring reset, because a simulation that starts from a
+  // random state would otherwise judge the power-up values; it is left out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_ring) begin
-    if (ring_reset_n && launch && able_sync) begin
+    if (!ring_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (reset_seen && ring_reset_n && launch && able_sync) begin
       round_trip: assert (!busy || complete);
     end
   end
+`endif
 
   // Core side
   logic req_sync;
