@@ -1,0 +1,58 @@
+Sign-off of partition-11 and cluster-route-09, both steppings
+=============================================================
+
+The layouts of both steppings were built with ``make layouts``, ``make
+synth-rev_b eco-mdd_decoder`` and ``make cluster-rev_b`` in a fresh clone
+with ``build/`` an empty folder (the tree of 9268838; runs partition-11 and
+cluster-route-09). Each level was then signed off with ``signoff run
+SIGNOFF.toml --record`` in that clone. The machine's 47 GB of memory held
+two sign-offs side by side but not three: two earlier starts (the cluster's
+and rev_b's partition) were stopped when free memory fell under 2.5 GB, and
+started again.
+
+Partition, rev_a
+----------------
+
+The first run, on the tree of 9268838, passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 5853 s
+         fail synth/test=workload: fails from seed1: %Error: mdd_ring_node.sv:273: Assertion failed in mdd_tb.dut.u_ring_node.round_trip
+   SIGNOFF FAIL mdd_decoder (not signed off): 27 passed; failed: gatesim
+
+The gate-level runs start from a random state, and the ring node's new
+round-trip assertion judged the power-up values of ``launch``, ``busy`` and
+the synchronized ring reset at the first ``clk_ring`` edge, before the
+reset synchronizer had seen its reset. The assertion now waits for the
+node's first ring reset and stands outside synthesis (785a51b); the
+synthesized netlist is byte for byte the same, so the layout stands. The
+second full run, on 785a51b, is in progress.
+
+Figures of the first run (the layout is the same in the second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS, hold slack at FF and SS
+     - +43.7 ps, +6.3 ps, +20.6 ps
+   * - Die area (goal at most 31,500 um2)
+     - 31,407 um2, utilization 59.6%
+   * - Static IR drop
+     - 0.21% (1.44 mV)
+   * - Power on the workload, of it macros
+     - 79.7 mW, 59.6 mW
+   * - Coverage, mutants
+     - lines 100%, branches 99.8%; 93.3% (all), 85.0% (control)
+
+Partition, rev_b; cluster, rev_a and rev_b
+------------------------------------------
+
+In progress at the time of this record: rev_b's partition (frozen, LVS and
+crossings passed on the stopped start), and the cluster at rev_a, which
+started on the tree of 9268838 and reads 785a51b's RTL in its simulation
+checks (passed so far: lock, size, structure, placement, design, crossings,
+equiv, parasitics, electrical, slack, corners, LVS, grid). The cluster at
+rev_b is built and not yet signed off.

@@ -11,167 +11,157 @@ read a key an older one wrote later, and retires 190-bit records in order.
 
 ![Cluster after routing: eight partitions, the top's M6 and M7 wiring](doc/images/mdd_cluster_routed.png)
 
-Both levels of `rev_a` are signed off by the project's sign-off command:
-`make signoff` ran from a fresh clone at 9b44799 to its end in one go
-(`runs/signoff-05.rst`), both levels SIGNOFF PASS. The closure work since
-then (run cluster-route-08) gives the cluster one clock arrival at its ports:
-the partitions' clock pins now come within the top's 250 ps share on the
-sign-off's parasitics, the top's flops are balanced to the partitions' mean
-sink arrival, flat skew fell from 80.7 to 47.4 ps, and the flat timing check
-judges the port paths. In `make signoff` from a fresh clone at 78fa89c
-(`runs/signoff-06.rst`) the partition ended SIGNOFF PASS; the cluster's
-full sign-off could not finish within the session, and the cluster passed
-28 checks without the design rule check, which is still to run on this
-layout. The late change
-`rev_b` is laid out as an ECO on the routed partition and proved equal to
-its RTL, but not signed off.
-See Status.
+The current build carries five mends made after cluster-route-08 (Design
+review, rows 30 to 34): the ring node takes frames back to back, the ingress
+write side takes its one-time reset events from registered copies of the
+reset, the record FIFOs' first credits wait eight core edges after the
+cluster's release, buffer words are freed as records retire, and the commit
+passes to the next message once the committing one has no dictionary
+access left. Both levels of both steppings were laid out again from a fresh
+clone (runs partition-11 and cluster-route-09), and their sign-off is
+signoff-07 (`runs/signoff-07.rst`), which is still running at the commit of
+this README; what it has judged so far is in Status. The figures below name
+their runs.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
-9b44799 (`runs/signoff-05.rst`; partition-10, own checks in
-`runs/own-checks-05.rst`), except where the run column names
-cluster-route-08 (`runs/cluster-route-08.rst`, the working tree of 78fa89c,
-judged by the sign-off's parasitics and slack checks and the own flat
-checks); bench figures come from the bench at 2e3dd0d.
+Figures of partition-11 and cluster-route-09 come from signoff-07 and the
+own checks on its files (`runs/signoff-07.rst`, `runs/own-checks-07.rst`);
+where a row names cluster-route-08, the figure is of the previous layout
+(`runs/signoff-06.rst`) and the new one is not judged yet. Bench figures come
+from the bench at the commit of this README.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +29.1 ps at SS; cluster: +47.2 ps; flat register-to-register +27.3 ps, port paths +26.2 ps | sign-off, own checks; cluster-route-08 |
-| Hold at FF (and SS), uncertainty 8 ps | partition: +7.6 ps; cluster: +8.3 ps; flat register-to-register +7.6 ps, port paths +5.0 ps at FF and +0.2 ps at SS against the cluster's insertion figure | sign-off, own checks; cluster-route-08 |
-| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 499.7 ps and 47.4 ps at SS, 355.2 ps and 48.5 ps at FF; top part 218.6 to 226.3 ps at the partitions' pins (share 250 ps, judged); inside the partitions up to 275.4 ps (share 310 ps, judged); insertion figure for neighbours 472.6 ps at SS, 380.0 ps at TT, 331.4 ps at FF | own checks, cluster-route-08 |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: see Status | signoff-07 |
+| Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS | signoff-07 |
+| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | 499.7 ps and 47.4 ps at SS on cluster-route-08; partition-11 and cluster-route-09 not yet judged | own checks, cluster-route-08 |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
-| The same with write-heavy templates (24 copy fields, 8, 16 or 24 of them present) | 8.00, 10.77 and 18.00 cycles a message with the written fields moving from message to message; 10.00 at 16 when every message writes the same 16, first, spread or last; about 8 up to 14 writes, not met from 15 on | bench `write_rate` and `write_heavy_rate` on the RTL with the commit rule of Specification, Retire, commit and drain; one-off runs (Verification) |
+| The same for packets up to 2,048 bytes | 8.00 cycles a message up to 1,890 bytes; 8.40 at 2,044 bytes, a listed miss | bench `large_packet_rate` |
+| The same with write-heavy templates | 10.00 cycles a message at 16 written fields of 24 wherever they lie, 18.00 at 24; 24 deltas 24.83, a listed miss | benches `write_heavy_rate`, `write_rate`, `delta_rate` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
-| Partition cells: planned 26,000, limit 52,000 | 70,732 synthesized (the size check allows 78,000) | sign-off |
-| Cluster top cells: planned 14,000, limit 28,000 | 16,661 synthesized, 33,719 placed with buffers | sign-off |
-| Partition 1:2 | 125.9 x 249.6 um, 59.4% of the core in cells and macros | sign-off, own checks |
-| Channels between partitions at most 12 um | 9.98 um (columns), 11.76 um (rows); die 535.7 x 559.4 um | cluster-route-07 |
-| Partition layers M1 to M5, cluster to M7 | routed within them at both levels, no router violation left (the cluster's ECO stage routed one V6 violation of its main route again) | sign-off |
-| SLVT at most 32% of cells | partition 2.8%, cluster top 15.6% | own checks |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.23%; cluster 0.90% (VDD) and 1.23% (VSS) | sign-off |
-| Static IR drop at most 2.5% per rail, both levels | 0.68% (VDD) and 1.61% (VSS), every cell of both levels at its place | own check (flat) |
-| Slew and capacitance limits | both levels pass at every corner (the cluster after its two ECO rounds) | sign-off |
-| DRC and LVS | pass at both levels (the cluster's DRC on 605 of its 3,024 windows, as the command draws them; 2,402,505 markers of the 16 rules that stock blocks break too are not judged) | sign-off |
-| Scan: every chain shifts | 10 of 10 partition chains, 13 of 13 cluster chains | own checks |
-| Bench, coverage, mutants | 12 runs pass, and the replay contention run with its crossbar monitor (rev_a: 216 cycles lost to a younger message); lines 100%, branches 518 of 519 (partition) and 558 of 559 (cluster); mutants 27 of 30 and 17 of 20 (control) at both levels | sign-off, CI |
+| Partition cells: planned 26,000, limit 52,000 | 71,689 synthesized (the size check allows 78,000) | signoff-07 |
+| Partition 1:2, die-area goal 31,500 um2 | 125.855 x 249.55 um (31,407 um2), 59.6% of the core in cells and macros | signoff-07 |
+| Cluster die-area goal 300,000 um2 | 535.464 x 559.44 um (299,560 um2), the same die as cluster-route-08, since the partition's outline is unchanged | cluster-route-09 (final DEF) |
+| Partition layers M1 to M5, cluster to M7 | partition routed within M1 to M5 | signoff-07 |
+| SLVT at most 32% of cells | partition 4.3% (rev_a and rev_b), cluster top 10.8% | own checks, partition-11, cluster-route-09 |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.21% | signoff-07 |
+| Power on the workload | partition 79.7 mW, of it 59.6 mW in the macros | signoff-07 |
+| DRC and LVS | partition: pass (the deck on 65 of the die's 325 windows, as the command draws them) | signoff-07 |
+| Scan: every chain shifts | 10 of 10 partition chains and 13 of 13 cluster chains, both steppings | own checks, partition-11, cluster-route-09 |
+| Bench, coverage, mutants | partition: lines 100%, branches 99.8%, mutants 93.3% (all) and 85.0% (control) | signoff-07 |
 
 ## Status
 
 The plan is in the Specification (with its floorplan, clocking, power and
 port budgets), the ports and registers in the Interface, the review of the
 plan in the Design review, the bench in Verification, the Murphi models in
-Models and the notes for chip integration, with the RTL freeze, in
-Integration (all in `doc/`).
+Models and the notes for chip integration in Integration (all in `doc/`).
 
-Closed: the RTL of both levels at three engines, frozen at 9a106e7 (see
-Integration, RTL freeze); the self-checking cluster bench (twelve runs,
-about 30 s) against the in-order reference model, with coverage and
-mutants in CI; the three Murphi models (speculation, ordering pipeline as built,
-link merge); the partition from RTL to GDS with scan,
-clock tree, power grid, routing, output buffers beside its pins, hand-off
-views (abstract LEF, GDS, and Liberty and SPEF for each corner, each corner
-written in a session of its own from an SDC without the driving cells) and
-its full sign-off (SIGNOFF PASS); the cluster from RTL to GDS on the
-partition's views, with the partitions' clock pins on a trunk of their own
-whose buffers are fixed on their rows, a grid of 0.608 um M6 and M7 straps
-on a 2.16 um pitch fed at the specification's bumps, and an ECO stage on
-the routed database in two rounds (the first on its own extraction, the
-second on the sign-off command's parasitics of the finished layout) that
-buffers slew (clock nets too), repairs setup, pads hold, routes the nets
-around a router violation again and fails on any miss left; its full sign-off (SIGNOFF PASS, 28 checks, 126 minutes), with static IR drop at the top at 0.90% (VDD) and 1.23% (VSS);
-the own checks (scan shift, flat timing, flat clock, flat IR drop of both
-levels, utilization, Vt mix) and the reset check on the sign-off runs'
-files, all passing. The partition's clock buffers above the leaves are
-BUFx16f, which brought its own tree to 281.3 ps at SS within its 310 ps
-share. `make signoff SIGNOFF_FLAGS=--record` ran from a fresh clone at
-9b44799 to its end in one go, without a hand-made step
-(`runs/signoff-05.rst`). A second build of the same content on another
-machine gave the same ECO result, the same slack at both levels and the
-same own-check figures (the flat IR drop was not repeated). `.ci/run` passed from a
-fresh clone at 9b44799 with an empty HOME (30 minutes), and again at
-3bdcb5e on another machine (15 minutes).
+Closed before this build: the RTL of both levels at three engines; the
+self-checking cluster bench against the in-order reference model, with
+coverage and mutants in CI; the three Murphi models (speculation, ordering
+pipeline as built, link merge); the partition from RTL to GDS with scan,
+clock tree, power grid, routing, output buffers beside its pins and
+hand-off views (abstract LEF, GDS, and Liberty and SPEF for each corner,
+each corner written in a session of its own from an SDC without the driving
+cells); the cluster from RTL to GDS on the partition's views, with the
+partitions' clock pins on a trunk of their own, a grid of M6 and M7 straps
+on a 2.16 um pitch fed at the specification's bumps, and an ECO stage on the
+routed database that buffers slew, balances the partitions' pins and the
+top's flops to the partitions' mean sink arrival, repairs setup, pads hold
+and fails on any miss left; the own checks (scan shift, flat timing, flat
+clock with both shares, flat IR drop of both levels, utilization, Vt mix)
+and the reset check. Both levels were signed off on the RTL before this
+build's mends (signoff-05; the partition again in signoff-06).
 
-Closed since signoff-05 (cluster-route-08): the trunk to the partitions'
-clock pins got three times the spacing on M6 and M7 and the north pins hang
-on their feed directly, so the pins reach 218.6 to 226.3 ps at SS on the
-sign-off's parasitics (were 238.4 to 271.4 ps); the layout's ECO stage pads
-early pins and balances the top's flops to the partitions' mean sink
-arrival on each round's parasitics; the cluster's insertion figure for
-neighbours is stated per corner in Integration; the cluster's port budgets
-carry hold allowances for the difference between corners; the flat checks
-judge the port paths, both clock shares and the 595 ps and 100 ps limits,
-each with a failing case; flat skew is 47.4 ps at SS (was 80.7 ps). The
-ordering unit as built was reviewed from the statement of work and the
-Specification and Interface alone (Design review, rows 19 to 23) and its
-Murphi model brought in line (Models). The rev_b RTL is a patch in `eco/`
-with a shared age order (60 cells, no register, against rev_a's 68 arbiter
-cells with 8 registers), its bench check and flush-cycle run, and its
-review (Design review).
+Closed in this build (Design review, rows 30 to 34, each with a run or
+check that fails on the design before its mend):
+
+- Broadcast writes kept on the ring back to back complete: a node takes
+  every frame addressed to it while its core domain is able, which holds
+  while `clk_core` runs at more than twice `clk_ring` (bench
+  `ring_broadcast`, both steppings).
+- A MAC reset in mid-packet gives exactly one drop record: the write side's
+  one-time events read a registered copy of the reset, the ring node's
+  handshake registers follow its launch register, and the reset ports'
+  crossing waiver names only registers that take a constant in reset
+  (`make reset-data-check`, in CI, with its own failing cases).
+- The record FIFOs' credits reach partitions that leave core reset up to
+  nine edges after the top, against six that the constraints allow
+  (`make reset-skew` with partitions three and four cycles late; own check
+  `reset-spread`, not yet run on these layouts).
+- Packets up to 1,890 bytes keep 8.00 cycles a message (bench
+  `large_packet_rate`).
+- 16 written copy fields of 24 take 10.00 cycles a message wherever they
+  lie (bench `write_heavy_rate`).
+- The partition's outline stays the one frozen at the RTL freeze
+  (125.855 x 249.55 um), and the cluster's die with it.
+- rev_b's sign-off configurations hold `[frozen]` tables (the partition's
+  written by the ECO stage from its plan), and `make signoff` builds and
+  signs off both steppings (`make cluster-rev_b` builds rev_b's cluster
+  from the frozen top and rev_b's partition views). rev_b's ECO on
+  partition-11: 76 cells removed, 43 added, 18 spares rewired, none moved,
+  setup +32.96 ps at SS and hold +7.41 ps at FF on the stage's extraction.
+- The cluster's ECO stage judges its round on the sign-off's parasitics by a
+  third round on its own extraction, since nets that the edit splits keep
+  stale parasitics in that session (run cluster-route-09).
+
+State of signoff-07, in a fresh clone (the tree of 9268838 for the
+layouts; 785a51b for the sign-off runs, whose RTL differs only in a
+simulation-only guard of an assertion, with an identical netlist):
+
+- Partition `rev_a`: the first run passed 27 checks and failed gatesim,
+  because the ring node's new assertion fired on the random power-up state
+  of the gate-level runs. The assertion now waits for the node's first ring
+  reset (785a51b). The second full run is in progress.
+- Partition `rev_b`: in progress (frozen, LVS and crossings passed on an
+  earlier start that was stopped for memory).
+- Cluster `rev_a`: in progress; passed so far: lock, size, structure,
+  placement, design, crossings, equiv, parasitics, electrical, slack,
+  corners, LVS and grid. Its run started before the assertion's mend and
+  reads the mended RTL in its simulation checks.
+- Cluster `rev_b`: built (`make cluster-rev_b`, its frozen check passed on
+  the earlier layouts), not signed off in this session.
+- Own checks on these layouts: scan shift (10 of 10 and 13 of 13 chains in
+  both steppings), Vt mix and the reset check pass; flat timing, flat
+  clock, flat IR drop, utilization and reset spread wait for the sign-off
+  runs' files.
 
 Open, with the reason:
 
-- `make signoff` from a fresh clone at 78fa89c (`runs/signoff-06.rst`)
-  signed off the partition (SIGNOFF PASS, 28 checks, the die-area goal
-  in: 31,407 um2) and built the cluster, but the cluster's full sign-off
-  could not finish within the working session and was stopped; the
-  cluster was then judged in the same clone by every check but the design
-  rule check, which takes most of its two hours: 28 checks pass, the
-  die-area goal among them (299,560 um2), IR drop 1.23%, setup +47.2 ps,
-  hold +8.3 ps. The cluster's DRC on cluster-route-08 is not judged, so the
-  cluster at rev_a is not signed off on this layout.
-- The flat port hold at SS is +0.2 ps, the thinnest margin of the layout.
-- CI time: `make test` grew this session by the ordering-unit, replay,
-  flush-grant and rev_b bench runs and their failing cases; it has not
-  been timed since, so its time against the 20-minute aim is not known.
-- Size: the partition is 2.7 times the planned 26,000 cells and holds nine
+- The sign-off of this build is not complete (above), so no level of this
+  build is signed off yet. The last signed-off layouts are those of
+  signoff-05 and signoff-06 (the RTL before these mends).
+- Packets of 2,044 bytes take 8.40 cycles a message, not 8: such a packet
+  fills all 256 words of the buffer, so the next one completes only after
+  the last record of the current one, and packets are decoded only after
+  their last beat (Specification, Rates).
+- Write-heavy templates miss the rate goal from 15 written fields on: a
+  message that writes more than 14 keys waits for its commit, so `W`
+  written fields of 15 to 24 take `W - 6` cycles a message (18.00 at 24);
+  the `write_rate` run gives 10.77 at 16. Whether the goal is narrowed is
+  not decided.
+- A run of one template of 24 delta fields takes 24.83 cycles a message
+  (22.67 in `rev_b`), not the banks' 12: each message reads the keys that
+  the one before it writes, mostly before the writes, and is replayed about
+  once. The bench's `delta_rate` run, which holds it to 12, fails in both
+  steppings and is kept as a listed miss outside CI and the sign-off's
+  bench (`make -f tools/poppy.mk rate-runs RATE_TESTS=delta_rate`).
+- CI time: `make test` grew again (ring, reset data, reset skew and rate
+  runs); it has not been timed on this build.
+- Size: the partition is 2.8 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
-- Write-heavy templates miss the rate goal (Design review, row 19): a
-  message that writes more than 14 keys waits for its commit, which comes
-  once the message before it has made its last dictionary access. With
-  one-byte values and the same `W` of 24 fields written in every message,
-  a partition retires a message every `W - 6` cycles from 15 written fields
-  on, wherever they lie (10.00 at 16, 18.00 at 24), and the `write_rate`
-  run gives 10.77 at 16, against 8 and the ingress bound (8.25 and 11.25).
-  Up to 14 written fields the rate is about 8 (8.00 to 8.06). Whether the
-  goal is narrowed is not decided.
-- A run of one template of 24 delta fields takes 24.83 cycles a message
-  (22.67 in `rev_b`), not the banks' 12 (Specification, Rates): each
-  message reads the keys that the one before it writes, mostly before the
-  writes, and is replayed about once. The bench's `delta_rate` run, which
-  holds it to 12, therefore fails in both steppings and is kept as a
-  listed miss outside CI and the sign-off's bench
-  (`make -f tools/poppy.mk rate-runs RATE_TESTS=delta_rate`).
-- The commit rule of the ordering unit changed after the RTL freeze
-  (Integration, RTL freeze). The signed-off layouts, the `rev_b` ECO and
-  their records are of the RTL before it; the partition has not been laid
-  out again, and the sign-off's coverage and mutant checks have not been
-  run on it.
-- The late change (`rev_b`, oldest-message-first bank arbiters) is laid
-  out as an ECO on the routed `rev_a` partition (`make eco-mdd_decoder`,
-  run partition-rev_b-01): 86 cells removed, 67 added, none moved or
-  resized, 11 spare gates rewired (67 against the limit of 250), no router
-  violation, setup +19.98 ps at SS and hold +7.95 ps at FF on the stage's
-  own extraction. Its routed netlist is proved equal to `rev_b`'s RTL
-  (Tools, Equivalence of rev_b) and its ten chains shift, chains 1 and 2
-  four flops shorter. rev_b's RTL passes the bench, coverage and mutant
-  checks of the sign-off (`make function-rev_b`: 12 runs, 27 of 30 and 17 of
-  20 mutants, no replayed read lost to a younger message). Not done:
-  rev_b's sign-off configurations have no `[frozen]` table or layout files
-  yet, so neither level of `rev_b` has been through the sign-off command;
-  rev_b's partition views, the cluster at `rev_b`, their hand-off views and
-  the ECO as a stage of `make signoff` are not built. The statement of
-  work's five age flops are not used: the age order is computed from the
-  tags and the head tag, which is already a register (Specification,
-  rev_b).
 - Listed misses: a one-off conflicts-run mismatch on an early build that
-  never repeated (Verification); three mutants of the partition's draw
-  survive (two unreachable from any input, one argued unreachable, not
-  proved), and three in each level's draw of this run's sign-off (see
-  `runs/signoff-05.rst` and `runs/partition-10.rst`).
+  never repeated (Verification); surviving mutants in each level's draw
+  (see the sign-off records); the read-withdrawal logic of the ring node is
+  reached by no run of the committed bench, so mutants drawn there would
+  likely survive; the reset_ring run sends frames inside the four ring
+  cycles after `rst_ring_n` rises and passes only because the bench sends
+  dropped frames again; the credit hold-off's counter could be shortened by
+  a mutant that no bench run sees (only the reset spread check would).
 
 ## Layout of the repository
 
