@@ -30,7 +30,7 @@ the trigger block share one-cycle paths on ``clk_core`` with the cluster and
 must balance their trees to the cluster's insertion figure, the mean clock
 arrival over all of the cluster's sinks after its clock pin:
 
-.. list-table:: ``clk_core`` at the cluster's sinks (run cluster-route-08, flat, sign-off parasitics)
+.. list-table:: ``clk_core`` at the cluster's sinks (run cluster-route-09, flat, sign-off parasitics of signoff-07)
    :header-rows: 1
 
    * - Corner
@@ -39,23 +39,23 @@ arrival over all of the cluster's sinks after its clock pin:
      - Latest
      - Skew
    * - SS
-     - 472.6 ps
-     - 452.3 ps
-     - 499.7 ps
-     - 47.4 ps
+     - 461.6 ps
+     - 432.2 ps
+     - 489.7 ps
+     - 57.6 ps
    * - TT
-     - 380.0 ps
-     - 357.4 ps
-     - 404.2 ps
-     - 46.8 ps
+     - 371.2 ps
+     - 342.6 ps
+     - 400.1 ps
+     - 57.5 ps
    * - FF
-     - 331.4 ps
-     - 306.7 ps
-     - 355.2 ps
-     - 48.5 ps
+     - 323.6 ps
+     - 296.0 ps
+     - 352.8 ps
+     - 56.8 ps
 
-The top's port registers sit with its other flops, 3.3 ps after the figure at
-SS and 15.3 ps after it at FF, and the cluster's own constraints allow for
+The top's port registers sit with its other flops, 4.4 ps after the figure at
+SS, 11.0 ps at TT and 14.7 ps after it at FF, and the cluster's own constraints allow for
 that (Specification, Port budgets). The flat timing check judges the port
 paths against the figure itself, at every corner.
 

@@ -811,11 +811,11 @@ other long wires had added 22 fF of coupling to the north feed and made it
 north pins hang on their feed directly. The layout's ECO stage then pads
 early pins and balances the mean arrival at the top's flops to the
 partitions' mean sink arrival on the sign-off's parasitics. That mean is the
-cluster's insertion figure, 472.6 ps at SS, 380.0 ps at TT and 331.4 ps at FF
-(run cluster-route-08). The partitions' pins come at 218.6 to 226.3 ps at SS.
+cluster's insertion figure, 461.6 ps at SS, 371.2 ps at TT and 323.6 ps at FF
+(run cluster-route-09). The partitions' pins come at 215.1 to 221.8 ps at SS.
 
 The two trees scale differently between corners, so the top's flops lie
-3.3 ps after the cluster's figure at SS but 15.3 ps after it at FF. The
+4.4 ps after the cluster's figure at SS but 14.7 ps after it at FF. The
 top's port budgets therefore carry hold allowances (Port budgets).
 
 Port budgets
