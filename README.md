@@ -33,15 +33,15 @@ from the bench at the commit of this README.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: see Status | signoff-07 |
-| Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS | signoff-07 |
-| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | 499.7 ps and 47.4 ps at SS on cluster-route-08; partition-11 and cluster-route-09 not yet judged | own checks, cluster-route-08 |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: passed (slack check of an unfinished run); flat register-to-register and port paths +2.4 ps at SS | signoff-07, own checks |
+| Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS; flat +6.4 ps at FF, ports included | signoff-07, own checks |
+| Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 489.7 ps and 57.6 ps at SS, 352.8 ps and 56.8 ps at FF; top part 215.1 to 221.8 ps at the partitions' pins (share 250 ps); inside the partitions up to 272.4 ps (share 310 ps); insertion figure for neighbours 461.6 ps at SS, 371.2 ps at TT, 323.6 ps at FF | own checks (`runs/own-checks-07.rst`) |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | The same for packets up to 2,048 bytes | 8.00 cycles a message up to 1,890 bytes; 8.40 at 2,044 bytes, a listed miss | bench `large_packet_rate` |
 | The same with write-heavy templates | 10.00 cycles a message at 16 written fields of 24 wherever they lie, 18.00 at 24; 24 deltas 24.83, a listed miss | benches `write_heavy_rate`, `write_rate`, `delta_rate` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
 | Partition cells: planned 26,000, limit 52,000 | 71,689 synthesized (the size check allows 78,000) | signoff-07 |
-| Partition 1:2, die-area goal 31,500 um2 | 125.855 x 249.55 um (31,407 um2), 59.6% of the core in cells and macros | signoff-07 |
+| Partition 1:2, die-area goal 31,500 um2 | 125.855 x 249.55 um (31,407 um2), 59.6% of the core in cells and macros; cluster core 86.7% | signoff-07, own checks |
 | Cluster die-area goal 300,000 um2 | 535.464 x 559.44 um (299,560 um2), the same die as cluster-route-08, since the partition's outline is unchanged | cluster-route-09 (final DEF) |
 | Partition layers M1 to M5, cluster to M7 | partition routed within M1 to M5 | signoff-07 |
 | SLVT at most 32% of cells | partition 4.3% (rev_a and rev_b), cluster top 10.8% | own checks, partition-11, cluster-route-09 |
@@ -117,16 +117,20 @@ simulation-only guard of an assertion, with an identical netlist):
   reset (785a51b). The second full run is in progress.
 - Partition `rev_b`: in progress (frozen, LVS and crossings passed on an
   earlier start that was stopped for memory).
-- Cluster `rev_a`: in progress; passed so far: lock, size, structure,
-  placement, design, crossings, equiv, parasitics, electrical, slack,
-  corners, LVS and grid. Its run started before the assertion's mend and
-  reads the mended RTL in its simulation checks.
+- Cluster `rev_a`: two starts were stopped when free memory fell under
+  2.5 GB beside the partitions' runs and the flat checks; the second had
+  passed lock, size, structure, placement, design, crossings, equiv,
+  parasitics, electrical, slack, corners, LVS and grid. A third full run,
+  on 785a51b, started at the end of the session.
 - Cluster `rev_b`: built (`make cluster-rev_b`, its frozen check passed on
   the earlier layouts), not signed off in this session.
-- Own checks on these layouts: scan shift (10 of 10 and 13 of 13 chains in
-  both steppings), Vt mix and the reset check pass; flat timing, flat
-  clock, flat IR drop, utilization and reset spread wait for the sign-off
-  runs' files.
+- Own checks on these layouts (`runs/own-checks-07.rst`): scan shift (10
+  of 10 and 13 of 13 chains in both steppings), Vt mix, the reset check,
+  flat timing (thinnest +2.4 ps of setup at SS, from a partition's
+  `pkt_start` register to a stamp queue clock gate at the top), flat clock
+  with both shares, reset spread (two core edges against nine covered) and
+  utilization pass on rev_a; flat IR drop and the flat checks of rev_b wait
+  for the power tables and rev_b's sign-off runs.
 
 Open, with the reason:
 
