@@ -50,9 +50,20 @@ Figures of the first run (the layout is the same in the second):
 Partition, rev_b; cluster, rev_a and rev_b
 ------------------------------------------
 
-In progress at the time of this record: rev_b's partition (frozen, LVS and
-crossings passed on the stopped start), and the cluster at rev_a, which
-started on the tree of 9268838 and reads 785a51b's RTL in its simulation
-checks (passed so far: lock, size, structure, placement, design, crossings,
-equiv, parasitics, electrical, slack, corners, LVS, grid). The cluster at
-rev_b is built and not yet signed off.
+rev_b's partition passed design, frozen (6 of 6 items, 86 placement and 8
+clock tree changes allowed on the earlier layouts, 76 and 8 here), LVS,
+crossings, equiv, slack and corners on starts that were each stopped for
+memory; it has no complete run in this record.
+
+The cluster at rev_a was started three times. The second start, on the tree
+of 9268838, passed 13 checks in three hours before it was stopped for
+memory beside the partition's run and the flat checks:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, crossings, equiv,
+         parasitics, electrical, slack (42 of 42), corners, lvs, grid
+
+The third start, on 785a51b, began at the end of the session. The cluster
+at rev_b is built (``make cluster-rev_b``: the top's DEF equals rev_a's) and
+not yet signed off.
