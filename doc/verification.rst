@@ -755,9 +755,10 @@ values, 30 messages a packet) takes 24.83 cycles a message in ``rev_a`` and
 22.67 in ``rev_b``, against the banks' 12, because nearly every message is
 replayed once: it reads the keys that the message before it writes, mostly
 before the writes (Specification, section Rates). The bench's
-write_heavy_rate run sends the same template and gives the same figures, so
-it fails on its delta part against its limit of 12; its three copy parts
-give 10.00 cycles a message each.
+delta_rate run sends the same template, gives the same figures and fails
+against its limit of 12; it is a listed miss and stands outside CI and the
+sign-off's bench. The write_heavy_rate run judges the three placements of
+16 written copy fields against 12.23 and gives 10.00 cycles a message each.
 
 The bench cannot see from the ports whether a flush_tail scenario met the
 timing of row 20. A one-off run with a probe module bound into every
