@@ -27,9 +27,24 @@ the synchronized ring reset at the first ``clk_ring`` edge, before the
 reset synchronizer had seen its reset. The assertion now waits for the
 node's first ring reset and stands outside synthesis (785a51b); the
 synthesized netlist is byte for byte the same, so the layout stands. The
-second full run, on 785a51b, is in progress.
+second full run, on 785a51b, passed every check:
 
-Figures of the first run (the layout is the same in the second):
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 5232 s
+   PASS  mutants      2 of 2 items passed, 5582 s
+         note: survivor 14 (all): rtl/mdd_prefix_header.sv:99: bit 14 of '15'(length) + 15'd1' stuck at 0
+         note: survivor 19 (all): rtl/mdd_sram_descriptor.sv:12: u_regs.desc_wdata[21] inverted at pin wd_in
+         note: survivor 93 (control): rtl/mdd_engine.sv:391: g_engine[0].u_engine.rq_push stuck at 1
+         note: survivor 97 (control): rtl/mdd_order_output.sv:96: u_order.u_output.count_records[14] inverted
+         note: survivor 99 (control): rtl/mdd_bank_arbiter.sv:53: '|grant' stuck at 1
+   SIGNOFF PASS mdd_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the first run below, written to
+``runs/signoff.csv`` by ``--record``. The five surviving mutants are listed
+misses; none of them was looked into in this session.
+
+Figures (the same in both runs):
 
 .. list-table::
    :header-rows: 1

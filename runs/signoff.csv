@@ -17,20 +17,20 @@ mdd_cluster,synth_cells,16661
 mdd_cluster,timed_endpoints,39586
 mdd_cluster,wire_length_um,919834
 mdd_decoder,bench_backlog_cycles,21.34
-mdd_decoder,bench_cycles,7467
+mdd_decoder,bench_cycles,7479
 mdd_decoder,bench_engines,3
 mdd_decoder,bench_message_cycles,8
-mdd_decoder,cell_area_um2,13640.6
+mdd_decoder,cell_area_um2,13685.1
 mdd_decoder,core_area_um2,30583.6
 mdd_decoder,die_area_um2,31407.1
 mdd_decoder,engine_cycles_per_message,24
-mdd_decoder,excepted_endpoints,8233
+mdd_decoder,excepted_endpoints,7273
 mdd_decoder,exceptions,23
-mdd_decoder,hold_slack_ns,0.007591
+mdd_decoder,hold_slack_ns,0.006308
 mdd_decoder,max_delays_ns,13.4133
 mdd_decoder,period_ns,0.853333
-mdd_decoder,power_mw,79.9333
-mdd_decoder,setup_slack_ns,0.029118
-mdd_decoder,synth_cells,70732
-mdd_decoder,timed_endpoints,71802
-mdd_decoder,wire_length_um,665103
+mdd_decoder,power_mw,79.7181
+mdd_decoder,setup_slack_ns,0.043691
+mdd_decoder,synth_cells,71689
+mdd_decoder,timed_endpoints,71760
+mdd_decoder,wire_length_um,653931

@@ -111,10 +111,11 @@ State of signoff-07, in a fresh clone (the tree of 9268838 for the
 layouts; 785a51b for the sign-off runs, whose RTL differs only in a
 simulation-only guard of an assertion, with an identical netlist):
 
-- Partition `rev_a`: the first run passed 27 checks and failed gatesim,
-  because the ring node's new assertion fired on the random power-up state
-  of the gate-level runs. The assertion now waits for the node's first ring
-  reset (785a51b). The second full run is in progress.
+- Partition `rev_a`: SIGNOFF PASS, 28 checks, on 785a51b (the second full
+  run). The first run had passed 27 checks and failed gatesim, because the
+  ring node's new assertion fired on the random power-up state of the
+  gate-level runs; the assertion now waits for the node's first ring reset
+  and stays out of synthesis, and the netlist did not change.
 - Partition `rev_b`: in progress (frozen, LVS and crossings passed on an
   earlier start that was stopped for memory).
 - Cluster `rev_a`: two starts were stopped when free memory fell under
@@ -134,9 +135,9 @@ simulation-only guard of an assertion, with an identical netlist):
 
 Open, with the reason:
 
-- The sign-off of this build is not complete (above), so no level of this
-  build is signed off yet. The last signed-off layouts are those of
-  signoff-05 and signoff-06 (the RTL before these mends).
+- The sign-off of this build is not complete (above): the partition at
+  `rev_a` is signed off; the cluster at `rev_a`, and both levels of `rev_b`,
+  are not.
 - Packets of 2,044 bytes take 8.40 cycles a message, not 8: such a packet
   fills all 256 words of the buffer, so the next one completes only after
   the last record of the current one, and packets are decoded only after
