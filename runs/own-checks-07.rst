@@ -38,5 +38,13 @@ the top, +2.4 ps at SS: the partition's sink is clocked at 484.1 ps and the
 top's gate at 406.8 ps, and the gate's enable needs 70.7 ps of setup. The
 cluster's own sign-off judges that path on the partition's timing view.
 
-Not yet run: flat IR drop, which reads the power tables of both sign-off
-runs, and the own checks on rev_b's sign-off files.
+Flat IR drop, every cell of both levels at its place, on the power tables
+of the partition's and the cluster's runs:
+
+.. code-block:: text
+
+   flat IR VDD: PASS 0.69% (4.8 mV) against 2.50%
+   flat IR VSS: PASS 1.60% (11.2 mV) against 2.50%
+
+Not run: the flat checks on rev_b's sign-off files, since rev_b's runs did
+not finish in the session.
