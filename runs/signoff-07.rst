@@ -79,6 +79,25 @@ memory beside the partition's run and the flat checks:
    PASS  lock, size, structure, placement, design, crossings, equiv,
          parasitics, electrical, slack (42 of 42), corners, lvs, grid
 
-The third start, on 785a51b, began at the end of the session. The cluster
+The third start, on 785a51b with 10 jobs, passed every check it reached
+in 5,496 s, among them bench, coverage, gatesim (24 of 24 items) and
+mutants:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3810 s
+   PASS  gatesim      24 of 24 items passed, 4141 s
+   PASS  routing      6 of 6 items passed, 4692 s
+   PASS  mutants      2 of 2 items passed, 5496 s
+         note: survivor 13 (all): rtl/mdd_cluster_regs.sv:48: g_feed[0].u_record_fifo.reset_n stuck at 1
+         note: survivor 16 (all): rtl/mdd_cluster.sv:92: able_count[2] inverted
+         note: survivor 23 (all): rtl/mdd_decoder_regs.sv:67: u_feed6.u_ring_node.access_valid stuck at 1
+         note: survivor 28 (all): rtl/mdd_sram_bank.sv:12: u_feed4.u_xbar.g_bank[0].u_bank.addr[0] inverted
+         note: survivor 93 (control): rtl/mdd_prefix.sv:358: 'chunk_issue && (stream_left != '0)' stuck at 1
+
+Survivor 16 is the credit hold-off's counter, which no bench run can see
+(the reset spread check covers the hold-off's length). Its design rule
+check had run 392 windows in an hour and was still running at the end of
+the session, so the run has no verdict. The cluster
 at rev_b is built (``make cluster-rev_b``: the top's DEF equals rev_a's) and
 not yet signed off.
