@@ -96,8 +96,25 @@ mutants:
          note: survivor 93 (control): rtl/mdd_prefix.sv:358: 'chunk_issue && (stream_left != '0)' stuck at 1
 
 Survivor 16 is the credit hold-off's counter, which no bench run can see
-(the reset spread check covers the hold-off's length). Its design rule
-check had run 392 windows in an hour and was still running at the end of
-the session, so the run has no verdict. The cluster
-at rev_b is built (``make cluster-rev_b``: the top's DEF equals rev_a's) and
-not yet signed off.
+(the reset spread check covers the hold-off's length). The run then ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6854 s
+         note: the deck ran on 605 of the die's 3024 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail mdd_decoder: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mdd_cluster (not signed off): 28 passed; failed: levels
+   figures: synth_cells=16702 die_area_um2=2.9956e+05 setup_slack_ns=0.001475 hold_slack_ns=0.007654
+
+The cluster's run started while the partition's second run was in progress,
+so the partition's run folder held no finished PASS for that GDS when the
+cluster's run read it. ``signoff run signoff/mdd_cluster.toml --only levels``
+after both had ended passed (1 of 1 items). The cluster is not signed off by
+one run on this layout; its run has to be repeated after the partition's,
+which is the order of ``make signoff``. Its setup slack, +1.5 ps at SS, is
+the path from a partition's ``pkt_start`` register to a stamp queue clock
+gate that the flat check also reads as the thinnest (+2.4 ps).
+
+rev_b's partition run had passed frozen, LVS, crossings and equiv when the
+session ended; rev_b's cluster was not run.

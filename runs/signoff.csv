@@ -1,21 +1,21 @@
 name,figure,value
 mdd_cluster,bench_backlog_cycles,21.34
-mdd_cluster,bench_cycles,7467
+mdd_cluster,bench_cycles,7479
 mdd_cluster,bench_engines,3
 mdd_cluster,bench_message_cycles,8
-mdd_cluster,cell_area_um2,6431.44
+mdd_cluster,cell_area_um2,6089.66
 mdd_cluster,core_area_um2,297200
 mdd_cluster,die_area_um2,299560
-mdd_cluster,excepted_endpoints,1134
+mdd_cluster,excepted_endpoints,1132
 mdd_cluster,exceptions,21
-mdd_cluster,hold_slack_ns,0.006119
+mdd_cluster,hold_slack_ns,0.007654
 mdd_cluster,max_delays_ns,13.4133
 mdd_cluster,period_ns,0.853333
-mdd_cluster,power_mw,648.988
-mdd_cluster,setup_slack_ns,0.024283
-mdd_cluster,synth_cells,16661
-mdd_cluster,timed_endpoints,39586
-mdd_cluster,wire_length_um,919834
+mdd_cluster,power_mw,9.45551
+mdd_cluster,setup_slack_ns,0.001475
+mdd_cluster,synth_cells,16702
+mdd_cluster,timed_endpoints,39512
+mdd_cluster,wire_length_um,927271
 mdd_decoder,bench_backlog_cycles,21.34
 mdd_decoder,bench_cycles,7479
 mdd_decoder,bench_engines,3

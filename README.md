@@ -33,7 +33,7 @@ from the bench at the commit of this README.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: slack check passed (run without its DRC result); flat register-to-register and port paths +2.4 ps at SS | signoff-07, own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: +1.5 ps (signoff-07, levels failed on run order); flat register-to-register and port paths +2.4 ps at SS | signoff-07, own checks |
 | Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS; flat +6.4 ps at FF, ports included | signoff-07, own checks |
 | Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 489.7 ps and 57.6 ps at SS, 352.8 ps and 56.8 ps at FF; top part 215.1 to 221.8 ps at the partitions' pins (share 250 ps); inside the partitions up to 272.4 ps (share 310 ps); insertion figure for neighbours 461.6 ps at SS, 371.2 ps at TT, 323.6 ps at FF | own checks (`runs/own-checks-07.rst`) |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
@@ -45,10 +45,10 @@ from the bench at the commit of this README.
 | Cluster die-area goal 300,000 um2 | 535.464 x 559.44 um (299,560 um2), the same die as cluster-route-08, since the partition's outline is unchanged | cluster-route-09 (final DEF) |
 | Partition layers M1 to M5, cluster to M7 | partition routed within M1 to M5 | signoff-07 |
 | SLVT at most 32% of cells | partition 4.3% (rev_a and rev_b), cluster top 10.8% | own checks, partition-11, cluster-route-09 |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.21%; cluster: ir check passed (run without its DRC result) | signoff-07 |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.21%; cluster: ir check passed (signoff-07) | signoff-07 |
 | Static IR drop at most 2.5% per rail, both levels | 0.69% (VDD) and 1.60% (VSS), every cell of both levels at its place | own check (flat) |
 | Power on the workload | partition 79.7 mW, of it 59.6 mW in the macros | signoff-07 |
-| DRC and LVS | partition: pass (the deck on 65 of the die's 325 windows, as the command draws them) | signoff-07 |
+| DRC and LVS | pass at both levels (the deck on 65 of the partition's 325 windows and 605 of the cluster's 3,024, as the command draws them) | signoff-07 |
 | Scan: every chain shifts | 10 of 10 partition chains and 13 of 13 cluster chains, both steppings | own checks, partition-11, cluster-route-09 |
 | Bench, coverage, mutants | partition: lines 100%, branches 99.8%, mutants 93.3% (all) and 85.0% (control) | signoff-07 |
 
@@ -119,13 +119,15 @@ simulation-only guard of an assertion, with an identical netlist):
   and stays out of synthesis, and the netlist did not change.
 - Partition `rev_b`: in progress (frozen, LVS and crossings passed on an
   earlier start that was stopped for memory).
-- Cluster `rev_a`: the third full run, on 785a51b, passed every check it
-  reached (lock, size, structure, placement, design, crossings, equiv,
-  parasitics, electrical, slack, corners, LVS, rtl, grid, bench, macros,
-  power, coverage, clocks, constrained, exceptions, sdc, IR drop, gatesim,
-  routing and mutants); its design rule check was still running at the end
-  of the session, so the cluster is not signed off on this layout. Two
-  earlier starts had been stopped when free memory fell under 2.5 GB.
+- Cluster `rev_a`: the third full run, on 785a51b, passed 28 checks, the
+  design rule check among them (605 of 3,024 windows), and failed one,
+  levels, because it started while the partition's second run was still
+  in progress and found no finished partition run on that GDS; `--only
+  levels` afterwards passes. The cluster is therefore not signed off on
+  this layout by one run; the whole run must be repeated after the
+  partition's (as `make signoff` orders them). Setup +1.5 ps at SS, hold
+  +7.7 ps, die 299,560 um2. Two earlier starts had been stopped when free
+  memory fell under 2.5 GB.
 - Cluster `rev_b`: built (`make cluster-rev_b`, its frozen check passed on
   the earlier layouts), not signed off in this session.
 - Own checks on these layouts (`runs/own-checks-07.rst`): scan shift (10
