@@ -91,7 +91,7 @@ check that fails on the design before its mend):
 - The record FIFOs' credits reach partitions that leave core reset up to
   nine edges after the top, against six that the constraints allow
   (`make reset-skew` with partitions three and four cycles late; own check
-  `reset-spread`, not yet run on these layouts).
+  `reset-spread`: two core edges against nine covered, on this build).
 - Packets up to 1,890 bytes keep 8.00 cycles a message (bench
   `large_packet_rate`).
 - 16 written copy fields of 24 take 10.00 cycles a message wherever they
