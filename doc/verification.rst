@@ -611,7 +611,10 @@ forces the output net of the core reset synchronizer in all eight
 partitions (``dut.u_feedN.core_reset_n``): to 1 from the first core edge
 after the release to the second (a cycle early), or to 0 from the first to
 edge 2 + k (k cycles late). Resets 1 and 5 release early, 2 and 4 a cycle
-late, 6 three cycles and 7 four cycles late, and 0 and 3 with the cluster.
+late, 6 three cycles, 7 four, 8 six and 9 nine cycles late, and 0 and 3 with
+the cluster. Six cycles is the latest release that the Specification (Core
+reset release) allows, and nine the latest that the hold-off of the first
+grants covers, so reset 9 fails when the hold-off is even one edge short.
 
 The Interface (Resets) has a partition come out of reset with no credit and
 the cluster's record FIFOs grant theirs after reset, so a partition must
@@ -625,11 +628,15 @@ has sent nothing.
 Forcing reaches inside the design, and the sign-off's mutant check builds
 the bench on a flat netlist in which these nets do not exist, so the
 sign-off's build runs reset_credit without the define. The partitions then
-follow their own synchronizers, resets 6 and 7 are left out because they
+follow their own synchronizers, resets 6 to 9 are left out because they
 would repeat a release with the cluster, and the run still checks the six
 release points and the extra pulses. The forced run is an own check, ``make
-reset-skew`` in CI, with ``make test-reset-skew`` as its failing case (the
-simulator's notes in ``tools/``).
+reset-skew`` in CI, with ``make test-reset-skew`` and ``make
+test-reset-skew-holdoff`` as its failing cases (the simulator's notes in
+``tools/``). In the second, a copy of the cluster whose hold-off ends at its
+seventh edge leaves every feed one credit short at the release nine cycles
+late (``reset 9: feed 0 filled 1 of its record FIFO's 2 entries``), and at
+no other release.
 
 Results
 ~~~~~~~

@@ -2770,14 +2770,17 @@ module mdd_tb;
   endfunction
 `endif
 
-  // Eight core resets under traffic, released at six points of the core
+  // Ten core resets under traffic, released at six points of the core
   // cycle. The partitions leave reset with the cluster, one cycle before it,
-  // or one, three or four cycles after it. One extra credit pulse on each
-  // link comes in the first cycle after the partitions' reset ends and one
-  // in the sweep. The first pulse of an early reset falls into the cluster's
-  // own reset and must not count. Without the forcing the skews of three and
-  // four cycles would repeat the run with the cluster, so they are left out.
-  localparam int RESET_SKEWS[8] = '{0, -1, 1, 0, 1, -1, 3, 4};
+  // or one, three, four, six or nine cycles after it. Six is the latest
+  // release that the Specification (Core reset release) allows, nine the
+  // latest that the cluster's hold-off of the first grants covers. One extra
+  // credit pulse on each link comes in the first cycle after the partitions'
+  // reset ends and one in the sweep. The first pulse of an early reset falls
+  // into the cluster's own reset and must not count. Without the forcing the
+  // late skews of more than a cycle would repeat the run with the cluster, so
+  // they are left out.
+  localparam int RESET_SKEWS[10] = '{0, -1, 1, 0, 1, -1, 3, 4, 6, 9};
   localparam int RECORD_FIFO_CREDITS = 2;
 
   int credit_faults = 0;
