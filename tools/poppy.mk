@@ -106,24 +106,24 @@ test-oldest-first-check:
 	fi
 
 # reset_credit in Poppy with the partitions' core reset synchronizers forced
-# a cycle early, and one, three and four cycles late. The sign-off builds the
-# bench without the forcing, because its mutant build is flat.
+# a cycle early, and one, three, four, six and nine cycles late. The sign-off
+# builds the bench without the forcing, because its mutant build is flat.
 RESET_SKEW_BUILD ?= build/reset_skew
 RESET_SKEW_BENCH := $(sort $(wildcard tb/macros/*.v)) tb/mdd_ref_pkg.sv tb/mdd_monitor_pkg.sv tb/mdd_tb.sv
 
 # $(call reset-skew-run,FOLDER,RTL_FILES)
 # Passes only with exit 0, BENCH PASS as the last line, every skew applied
-# and the record FIFO credits of all eight resets reported.
+# and the record FIFO credits of all ten resets reported.
 reset-skew-run = mkdir -p $(1) && \
   printf '%s\n' --timescale 1ns/1ps $(abspath $(RESET_SKEW_BENCH) $(2)) > $(1)/files.f && \
   $(POPPY) sim -f $(1)/files.f -DMDD_TB_FORCE_RESETS --top mdd_tb --seed 1 --build-threads 2 \
     +test=reset_credit +period_ns=0.853333 > $(1)/sim.log 2>&1 && \
   tail -n 1 $(1)/sim.log | grep -q '^BENCH PASS' && \
-  for skew in 'a cycle early' 'a cycle late' '3 cycles late' '4 cycles late'; do \
+  for skew in 'a cycle early' 'a cycle late' '3 cycles late' '4 cycles late' '6 cycles late' '9 cycles late'; do \
     grep -q "partitions $$skew: links took" $(1)/sim.log || exit 1; done && \
-  [ "$$(grep -c '^reset [0-7], partitions .*: records held per feed' $(1)/sim.log)" = 8 ]
+  [ "$$(grep -c '^reset [0-9], partitions .*: records held per feed' $(1)/sim.log)" = 10 ]
 
-.PHONY: reset-skew test-reset-skew
+.PHONY: reset-skew test-reset-skew test-reset-skew-holdoff
 
 reset-skew:
 	@start=$$(date +%s); \
@@ -154,6 +154,31 @@ test-reset-skew:
 	  echo "test-reset-skew: PASS, the run failed on the mutant as it should"; \
 	else \
 	  echo "test-reset-skew: FAIL, the mutant run failed without a record sent without credit"; \
+	  exit 1; \
+	fi
+
+# Bad input: a copy of the cluster whose hold-off of the first grants ends at
+# the seventh edge, not the eighth. The release nine cycles late must then
+# leave every feed one record FIFO credit short, and no other release may.
+RESET_HOLDOFF_MUTANT_BUILD := $(RESET_SKEW_BUILD)/holdoff7
+RESET_HOLDOFF_MUTANT_RTL = $(filter-out rtl/mdd_cluster.sv,$(RESET_CHECK_RTL)) $(RESET_HOLDOFF_MUTANT_BUILD)/mdd_cluster.sv
+
+test-reset-skew-holdoff:
+	mkdir -p $(RESET_HOLDOFF_MUTANT_BUILD)
+	sed "s/localparam int CORE_ABLE_DELAY = 8;/localparam int CORE_ABLE_DELAY = 7;/" rtl/mdd_cluster.sv \
+	  > $(RESET_HOLDOFF_MUTANT_BUILD)/mdd_cluster.sv
+	! cmp -s rtl/mdd_cluster.sv $(RESET_HOLDOFF_MUTANT_BUILD)/mdd_cluster.sv
+	@log=$(RESET_HOLDOFF_MUTANT_BUILD)/sim.log; \
+	if { $(call reset-skew-run,$(RESET_HOLDOFF_MUTANT_BUILD),$(RESET_HOLDOFF_MUTANT_RTL)); }; then \
+	  echo "test-reset-skew-holdoff: FAIL, the run passed a hold-off of seven edges"; \
+	  exit 1; \
+	elif [ "$$(grep -c '^ERROR reset 9: feed [0-7] filled 1 of its record FIFO' $$log)" = 8 ] && \
+	   [ "$$(grep -c '^ERROR reset [0-8]:' $$log)" = 0 ]; then \
+	  grep -m 1 '^ERROR reset 9' $$log; \
+	  echo "test-reset-skew-holdoff: PASS, the release nine cycles late failed as it should"; \
+	else \
+	  grep -m 10 '^ERROR' $$log; \
+	  echo "test-reset-skew-holdoff: FAIL, the run failed other than on the release nine cycles late"; \
 	  exit 1; \
 	fi
 
