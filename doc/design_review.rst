@@ -193,7 +193,7 @@ lost, or a target missed, and minor where only an estimate was off.
      - A partition whose core reset synchronizer releases three or more ``clk_core`` edges after the cluster's, within what the constraints allow, lost the first of the record FIFO's two credit pulses, and at four edges both, so its feed ran on one credit or sent no record again until the next core reset.
      - serious
      - The cluster holds ``core_able`` until its eighth edge after its own release, so a partition released up to nine edges later takes both credits. The constraints of both levels bound the spread to six edges (Specification, Core reset release), and an own check measures it on the signed-off layouts.
-     - Bench run ``reset_credit`` in ``make reset-skew`` with partitions three and four cycles late (every partition must hold both credits); own check ``reset-spread``
+     - Bench run ``reset_credit`` in ``make reset-skew`` with partitions three, four, six and nine cycles late (every partition must hold both credits), failing on a hold-off one edge short (``make test-reset-skew-holdoff``); own check ``reset-spread``
    * - 33
      - Packets of 1,120 to 2,044 bytes of the Rates workload message, back to back on one feed: 9.44 to 13.55 cycles a message against 8, because a packet's buffer words were freed only when its last record retired, so the next packet could not finish arriving while the current one was decoded.
      - serious

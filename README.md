@@ -90,7 +90,7 @@ check that fails on the design before its mend):
   (`make reset-data-check`, in CI, with its own failing cases).
 - The record FIFOs' credits reach partitions that leave core reset up to
   nine edges after the top, against six that the constraints allow
-  (`make reset-skew` with partitions three and four cycles late; own check
+  (`make reset-skew` with partitions three, four, six and nine cycles late; own check
   `reset-spread`: two core edges against nine covered, on this build).
 - Packets up to 1,890 bytes keep 8.00 cycles a message (bench
   `large_packet_rate`).
@@ -170,8 +170,9 @@ Open, with the reason:
   reached by no run of the committed bench, so mutants drawn there would
   likely survive; the reset_ring run sends frames inside the four ring
   cycles after `rst_ring_n` rises and passes only because the bench sends
-  dropped frames again; the credit hold-off's counter could be shortened by
-  a mutant that no bench run sees (only the reset spread check would).
+  dropped frames again; a hold-off of the first grants shortened by a
+  mutant is seen only by the forced `make reset-skew` (nine cycles late) and
+  the reset spread check, not by the sign-off's unforced build.
 
 ## Layout of the repository
 
