@@ -68,8 +68,9 @@ fails on the following.
   operation different) and a fetch without ``valid`` whose data is not zero.
 * A register value that differs from the scoreboard: cluster and partition
   IDs, descriptor read-back including the stored bits 31:17, and in the
-  errors and reset_core runs the packet, record and error-record counters of
-  three feeds and the record counter of one link.
+  errors, reset_core and reset_credit runs the packet, record and
+  error-record counters of every feed and the record counters of both
+  links.
 * A replay in the workload run. No field of its template reads a key, so no
   read log holds one, and the replay counter (``16'h0104``) of every
   partition must read zero at the end.
@@ -458,8 +459,8 @@ so writes are spaced by four ring cycles. Spacing of zero to three ring
 cycles was tried (``+ring_spacing``) and made loading slower, with up to 34
 repeated frames in the workload run. The workload's 24 descriptors take
 4,183 of its core cycles, and the 54 of the conflicts run take 7,766. A
-round of counter reads costs about 750 core cycles, so the counters are read
-only in the errors and reset_core runs. The replay counters of all eight
+round of counter reads, 26 registers, costs about 4,100 core cycles, so the
+counters are read only in the errors, reset_core and reset_credit runs. The replay counters of all eight
 partitions add about 1,700 core cycles to the workload run.
 The replay_contention run takes 2,625 core cycles, 1,443 of them for its
 nine descriptors, and about 2 s in either simulator. With ``MDD_REV_B`` the
@@ -499,8 +500,9 @@ Not covered
 * Descriptor writes while a feed carries traffic on the same template.
 * The limit of six packets in flight is reached only when the decoders fall
   behind, and the bench does not check which beat is held back.
-* The packet, record and error counters are read in two runs, for three
-  feeds and one link each time. The replay counter is checked in the
+* The packet, record and error counters are read once, at the end of the
+  errors, reset_core and reset_credit runs, so each is seen at one count per
+  run. The replay counter is checked in the
   workload run, where it must be zero, in flush_grant, where each round must
   replay once, and in replay_contention on ``rev_b``, where each packet must
   replay once. Elsewhere the number of replays depends on timing that the
@@ -1006,6 +1008,11 @@ the last loop. The sign-off bench check was not run on these sources.
      - 105 (13)
      - 1.81
      -
+
+Since the table was made, the counters are read on every feed (Survivors of
+the present draws, below), which lengthens reset_core to 8,533 and errors to
+7,713 core cycles in the four-state event simulator, where the twelve runs
+together take 60,595.
 
 The product of message_cycles and engines is 24.0, at the goal of 24. The
 engine count is read from the partition ID register, and nothing else in the

@@ -863,40 +863,36 @@ module mdd_tb;
     engines = int'(values[1][15:0]);
   endtask
 
-  // Counters since the last core reset, once the traffic has drained. The
-  // ring moves one frame in 80 ns, so each call reads three partition
-  // counters of different feeds and one link counter.
-  int counter_round = 0;
-
+  // Counters since the last core reset, once the traffic has drained: the
+  // packet, record and error-record counters of every partition and both
+  // link counters. The ring moves one frame in 80 ns and holds one read of
+  // each node at a time, so the 26 reads take about three partition reads'
+  // time per node.
   task automatic check_counters();
     int hops[$];
     logic [15:0] addrs[$];
     logic [31:0] values[$];
-    int feeds[3];
-    int wants[3];
-    int link;
-    for (int k = 0; k < 3; k++) begin
-      feeds[k] = (counter_round + 3 * k) % FEEDS;
-      hops.push_back(1 + feeds[k]);
-      addrs.push_back(16'h0101 + 16'(k));
-    end
-    link = counter_round % LINKS;
-    hops.push_back(0);
-    addrs.push_back(16'h0001 + 16'(link));
-    counter_round++;
-    ring_read_round(hops, addrs, values);
-    wants[0] = packets_seen[feeds[0]];
-    wants[1] = records_seen[feeds[1]];
-    wants[2] = errors_seen[feeds[2]];
-    for (int k = 0; k < 3; k++) begin
-      if (values[k] !== 32'(wants[k])) begin
-        fail($sformatf("feed %0d: register %h reads %0d, expected %0d", feeds[k], addrs[k],
-                       values[k], wants[k]));
+    int wants[$];
+    string names[$];
+    for (int f = 0; f < FEEDS; f++) begin
+      for (int k = 0; k < 3; k++) begin
+        hops.push_back(1 + f);
+        addrs.push_back(16'h0101 + 16'(k));
+        wants.push_back((k == 0) ? packets_seen[f] : (k == 1) ? records_seen[f] : errors_seen[f]);
+        names.push_back($sformatf("feed %0d: register %h", f, 16'h0101 + 16'(k)));
       end
     end
-    if (values[3] !== 32'(link_records[link])) begin
-      fail($sformatf("link %0d: record count reads %0d, expected %0d", link, values[3],
-                     link_records[link]));
+    for (int n = 0; n < LINKS; n++) begin
+      hops.push_back(0);
+      addrs.push_back(16'h0001 + 16'(n));
+      wants.push_back(link_records[n]);
+      names.push_back($sformatf("link %0d: record count", n));
+    end
+    ring_read_round(hops, addrs, values);
+    foreach (values[i]) begin
+      if (values[i] !== 32'(wants[i])) begin
+        fail($sformatf("%s reads %0d, expected %0d", names[i], values[i], wants[i]));
+      end
     end
   endtask
 
