@@ -1,9 +1,11 @@
 // Tallies of the crossbar monitor, read by the testbench at the end of a run
 package mdd_monitor_pkg;
 
-  // Monitors bound, and whether they check oldest-first arbitration
+  // Monitors bound, and whether they check oldest-first arbitration or
+  // rotating priority
   int monitors = 0;
   bit oldest_first = 1'b0;
+  bit rotating = 1'b0;
 
   // Replays seen at the crossbars
   int replays = 0;

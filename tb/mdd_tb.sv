@@ -2003,8 +2003,8 @@ module mdd_tb;
       fail($sformatf("%0d crossbar monitors bound, %0d needed", mdd_monitor_pkg::monitors, FEEDS));
     end
     $display("replay contention: %s", mdd_monitor_pkg::summary());
-    $display("bank arbitration %s", mdd_monitor_pkg::oldest_first ?
-             "checked as oldest first" : "not checked (rotating priority)");
+    $display("bank arbitration %s", mdd_monitor_pkg::oldest_first ? "checked as oldest first" :
+             mdd_monitor_pkg::rotating ? "checked as rotating priority" : "not checked");
     if (mdd_monitor_pkg::contended_younger == 0) begin
       fail("no replayed read met a younger message at its bank");
     end

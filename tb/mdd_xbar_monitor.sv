@@ -1,5 +1,7 @@
 // Bank arbitration seen at each partition's crossbar, bound to its ports.
-// Define MDD_REV_B to require that the oldest request at a bank wins.
+// Without MDD_REV_B each bank must grant in rotating priority, the engine
+// after the last one granted first; define MDD_REV_B to require instead that
+// the oldest request at a bank wins.
 // Reads granted to a flushed tag must start no bank read and reach neither
 // the match nor the operand stage, in both steppings.
 module mdd_xbar_monitor
@@ -41,6 +43,9 @@ module mdd_xbar_monitor
   bit regrant_open[TAGS];
   int regrant_cycles[TAGS];
 
+  // Last engine granted at each bank, for the rotating priority of rev_a
+  int last_granted[BANKS];
+
   initial begin
     where = $sformatf("%m");
     index = mdd_monitor_pkg::monitors;
@@ -48,7 +53,10 @@ module mdd_xbar_monitor
     clear_pipeline();
 `ifdef MDD_REV_B
     mdd_monitor_pkg::oldest_first = 1'b1;
+`else
+    mdd_monitor_pkg::rotating = 1'b1;
 `endif
+    clear_rotation();
     loss_shown = 1'b0;
     foreach (replayed[t]) begin
       replayed[t] = 1'b0;
@@ -96,6 +104,56 @@ module mdd_xbar_monitor
           $error("oldest request at a bank not granted");
           $finish;
         end
+      end
+    end
+  endtask
+
+  // Rotating priority (Specification, Bank arbitration): a bank that no drain
+  // holds grants the first requesting engine after the last one it granted,
+  // counting round from there, and a cycle without a grant leaves the last
+  // one as it was. The arbiter sees requests of tags flushed in that cycle
+  // too, so they count here as well.
+  task automatic clear_rotation();
+    foreach (last_granted[b]) begin
+      last_granted[b] = ENGINES - 1;
+    end
+  endtask
+
+  task automatic check_rotation();
+    for (int b = 0; b < BANKS; b++) begin
+      int want;
+      logic [ENGINES-1:0] requests;
+      logic [ENGINES-1:0] expected;
+      requests = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        requests[e] = rq_valid[e] === 1'b1 && bank_of(e) == b;
+      end
+      want = -1;
+      if (drain_valid[b] !== 1'b1) begin
+        for (int k = 1; k <= ENGINES; k++) begin
+          if (want < 0 && requests[(last_granted[b] + k) % ENGINES]) begin
+            want = (last_granted[b] + k) % ENGINES;
+          end
+        end
+      end
+      expected = '0;
+      if (want >= 0) begin
+        expected[want] = 1'b1;
+      end
+      if ((rq_grant & requests) !== expected) begin
+        mdd_monitor_pkg::order_faults++;
+        if (mdd_monitor_pkg::first_fault == "") begin
+          mdd_monitor_pkg::first_fault = $sformatf(
+              "%s: bank %0d granted %b to requests %b, not engine %0d after engine %0d", where, b,
+              rq_grant & requests, requests, want, last_granted[b]);
+        end
+        $display("ERROR %s", mdd_monitor_pkg::first_fault);
+        $display("BENCH FAIL");
+        $error("rotating priority not kept at a bank");
+        $finish;
+      end
+      if (want >= 0) begin
+        last_granted[b] = want;
       end
     end
   endtask
@@ -314,9 +372,12 @@ module mdd_xbar_monitor
       end
       last_head = '0;
       clear_pipeline();
+      clear_rotation();
     end else if (sweep_done === 1'b1) begin
 `ifdef MDD_REV_B
       check_order();
+`else
+      check_rotation();
 `endif
       check_pipeline();
       track_flush_grants();
