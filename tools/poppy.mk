@@ -72,7 +72,7 @@ replay-run = mkdir -p $(1) && \
   { $(POPPY) sim -f $(1)/files.f $(2) --top mdd_tb --seed $(REPLAY_SEED) --threads 2 --build-threads 2 \
       +test=$(if $(3),$(3),replay_contention) +period_ns=0.853333 > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
 
-.PHONY: replay-contention test-oldest-first-check flush-grant test-flush-grant-check
+.PHONY: replay-contention test-oldest-first-check test-rotation-check flush-grant test-flush-grant-check
 
 replay-contention:
 	@$(call replay-run,$(REPLAY_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES))
@@ -102,6 +102,34 @@ test-oldest-first-check:
 	else \
 	  grep -m 10 -E 'ERROR|Error|error' $$log; \
 	  echo "test-oldest-first-check: FAIL, the run failed without the monitor's message"; \
+	  exit 1; \
+	fi
+
+# Bad input: a copy of the RTL whose bank arbiters move their pointer in
+# every cycle, not only on a grant. replay_contention on rev_a has to fail
+# on the monitor's rotating-priority check and on nothing else.
+ROTATION_MUTANT_BUILD := $(REPLAY_BUILD)/rotation
+ROTATION_MUTANT_RTL_DIR := $(ROTATION_MUTANT_BUILD)/rtl
+
+test-rotation-check:
+	rm -rf $(ROTATION_MUTANT_RTL_DIR)
+	mkdir -p $(ROTATION_MUTANT_RTL_DIR)
+	cp rtl/mdd_*.sv $(ROTATION_MUTANT_RTL_DIR)/
+	sed -i "s/    end else if (|grant) begin/    end else if (1'b1) begin/" $(ROTATION_MUTANT_RTL_DIR)/mdd_bank_arbiter.sv
+	! cmp -s rtl/mdd_bank_arbiter.sv $(ROTATION_MUTANT_RTL_DIR)/mdd_bank_arbiter.sv
+	@$(MAKE) --no-print-directory REPLAY_RTL_DIR=$(ROTATION_MUTANT_RTL_DIR) REPLAY_BUILD=$(ROTATION_MUTANT_BUILD) \
+	  REPLAY_STEPPING=rev_a replay-contention > $(ROTATION_MUTANT_BUILD)/make.log 2>&1; \
+	log=$(ROTATION_MUTANT_BUILD)/rev_a/sim.log; \
+	if [ "$$(cat $(ROTATION_MUTANT_BUILD)/rev_a/status)" = 0 ]; then \
+	  echo "test-rotation-check: FAIL, arbiters that move their pointer without a grant passed"; \
+	  exit 1; \
+	elif grep -q 'BENCH FAIL' $$log && \
+	   grep -q '^ERROR .*u_xbar.u_monitor: bank [0-3] granted [01]* to requests [01]*, not engine' $$log; then \
+	  grep -m 1 '^ERROR' $$log; \
+	  echo "test-rotation-check: PASS, the check failed on the moved pointer as it should"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "test-rotation-check: FAIL, the run failed without the monitor's message"; \
 	  exit 1; \
 	fi
 
