@@ -3,7 +3,8 @@
 // after the last one granted first; define MDD_REV_B to require instead that
 // the oldest request at a bank wins.
 // Reads granted to a flushed tag must start no bank read and reach neither
-// the match nor the operand stage, in both steppings.
+// the match nor the operand stage, and no read is granted twice, in both
+// steppings.
 module mdd_xbar_monitor
   import mdd_pkg::*;
 (
@@ -12,6 +13,7 @@ module mdd_xbar_monitor
   input logic [ENGINES-1:0] rq_valid,
   input logic [ENGINES-1:0][KEY_W-1:0] rq_key,
   input logic [ENGINES-1:0][TAG_W-1:0] rq_tag,
+  input logic [ENGINES-1:0][OPERAND_W-1:0] rq_slot,
   input logic [ENGINES-1:0] rq_grant,
   input logic [ENGINES-1:0] match_valid,
   input logic [ENGINES-1:0] op_valid,
@@ -45,6 +47,12 @@ module mdd_xbar_monitor
 
   // Last engine granted at each bank, for the rotating priority of rev_a
   int last_granted[BANKS];
+
+  // Tag and operand slot of each engine's last granted read, while no flush
+  // has taken that tag since
+  bit read_open[ENGINES];
+  logic [TAG_W-1:0] read_tag[ENGINES];
+  logic [OPERAND_W-1:0] read_slot[ENGINES];
 
   initial begin
     where = $sformatf("%m");
@@ -226,6 +234,7 @@ module mdd_xbar_monitor
   task automatic clear_pipeline();
     for (int e = 0; e < ENGINES; e++) begin
       read_wait[e] = 0;
+      read_open[e] = 1'b0;
       for (int k = 1; k <= STAGES; k++) begin
         stage_valid[e][k] = 1'b0;
         stage_tag[e][k] = '0;
@@ -327,6 +336,30 @@ module mdd_xbar_monitor
     end
   endtask
 
+  // Each read is made once (Specification, Operand pipeline): a read takes
+  // its own operand slot, and one that loses arbitration waits in the
+  // request register until it is granted. The next operand slot of an
+  // engine comes round again only after seven other reads, so two grants in
+  // a row of one tag and slot are the same read twice, unless a flush took
+  // the tag in between and it is read again after the replay.
+  task automatic check_single_reads();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (read_open[e] && flushed(read_tag[e])) begin
+        read_open[e] = 1'b0;
+      end
+      if (rq_valid[e] !== 1'b1 || rq_grant[e] !== 1'b1 || flushed(rq_tag[e])) begin
+        continue;
+      end
+      if (read_open[e] && read_tag[e] === rq_tag[e] && read_slot[e] === rq_slot[e]) begin
+        stale_fault($sformatf("engine %0d granted tag %0d, operand slot %0d, key %0d twice in a row", e,
+                              rq_tag[e], rq_slot[e], rq_key[e]));
+      end
+      read_open[e] = 1'b1;
+      read_tag[e] = rq_tag[e];
+      read_slot[e] = rq_slot[e];
+    end
+  endtask
+
   // Consecutive cycles that a live read waits at its bank
   task automatic track_waits();
     for (int e = 0; e < ENGINES; e++) begin
@@ -380,6 +413,7 @@ module mdd_xbar_monitor
       check_rotation();
 `endif
       check_pipeline();
+      check_single_reads();
       track_flush_grants();
       track_waits();
       count_replayed();
@@ -395,6 +429,7 @@ bind mdd_xbar mdd_xbar_monitor u_monitor (
   .rq_valid(rq_valid),
   .rq_key(rq_key),
   .rq_tag(rq_tag),
+  .rq_slot(rq_slot),
   .rq_grant(rq_grant),
   .match_valid(match_valid),
   .op_valid(op_valid),
