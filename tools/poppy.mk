@@ -72,7 +72,8 @@ replay-run = mkdir -p $(1) && \
   { $(POPPY) sim -f $(1)/files.f $(2) --top mdd_tb --seed $(REPLAY_SEED) --threads 2 --build-threads 2 \
       +test=$(if $(3),$(3),replay_contention) +period_ns=0.853333 > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
 
-.PHONY: replay-contention test-oldest-first-check test-rotation-check flush-grant test-flush-grant-check
+.PHONY: replay-contention test-oldest-first-check test-rotation-check test-single-read-check flush-grant \
+  test-flush-grant-check
 
 replay-contention:
 	@$(call replay-run,$(REPLAY_BUILD)/$(REPLAY_STEPPING),$(REPLAY_DEFINES))
@@ -130,6 +131,36 @@ test-rotation-check:
 	else \
 	  grep -m 10 -E 'ERROR|Error|error' $$log; \
 	  echo "test-rotation-check: FAIL, the run failed without the monitor's message"; \
+	  exit 1; \
+	fi
+
+# Bad input: a copy of the RTL whose engines mark the skid entry valid
+# whenever the request waits, so that a waiting read is granted and then
+# requested again from the stale skid. replay_contention has to fail on the
+# monitor's check that no read is granted twice.
+SINGLE_READ_MUTANT_BUILD := $(REPLAY_BUILD)/single_read
+SINGLE_READ_MUTANT_RTL_DIR := $(SINGLE_READ_MUTANT_BUILD)/rtl
+
+test-single-read-check:
+	rm -rf $(SINGLE_READ_MUTANT_RTL_DIR)
+	mkdir -p $(SINGLE_READ_MUTANT_RTL_DIR)
+	cp rtl/mdd_*.sv $(SINGLE_READ_MUTANT_RTL_DIR)/
+	sed -i 's/skid_valid <= rq_keep && (skid_keep || rq_push);/skid_valid <= rq_keep;/' \
+	  $(SINGLE_READ_MUTANT_RTL_DIR)/mdd_engine.sv
+	! cmp -s rtl/mdd_engine.sv $(SINGLE_READ_MUTANT_RTL_DIR)/mdd_engine.sv
+	@$(MAKE) --no-print-directory REPLAY_RTL_DIR=$(SINGLE_READ_MUTANT_RTL_DIR) REPLAY_BUILD=$(SINGLE_READ_MUTANT_BUILD) \
+	  REPLAY_STEPPING=rev_a replay-contention > $(SINGLE_READ_MUTANT_BUILD)/make.log 2>&1; \
+	log=$(SINGLE_READ_MUTANT_BUILD)/rev_a/sim.log; \
+	if [ "$$(cat $(SINGLE_READ_MUTANT_BUILD)/rev_a/status)" = 0 ]; then \
+	  echo "test-single-read-check: FAIL, engines that repeat a granted read passed"; \
+	  exit 1; \
+	elif grep -q 'BENCH FAIL' $$log && \
+	   grep -q '^ERROR .*u_xbar.u_monitor: engine [0-2] granted tag [0-9]*, operand slot [0-7], key [0-9]* twice in a row' $$log; then \
+	  grep -m 1 '^ERROR' $$log; \
+	  echo "test-single-read-check: PASS, the check failed on the repeated read as it should"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "test-single-read-check: FAIL, the run failed without the monitor's message"; \
 	  exit 1; \
 	fi
 
