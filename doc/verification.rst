@@ -396,7 +396,13 @@ of the whole cluster written flat, in which no ``mdd_xbar`` is left to bind
 to. The runs then print ``no crossbar monitor bound`` and check the records
 and the replay counters alone. The project's own targets (``make
 replay-contention`` and ``make flush-grant``, in CI) run the bench on the
-RTL and fail unless the monitor's summary lines are printed. ``make
+RTL and fail unless the monitor's summary lines are printed. On ``rev_a``
+the monitor requires every bank to grant in rotating priority, and on both
+steppings it requires that no read is granted twice (the same tag and
+operand slot in two grants of an engine in a row, with no flush of the tag
+between). ``make test-rotation-check`` and ``make test-single-read-check``
+run replay_contention on copies of the RTL that break each rule and pass
+only if the monitor fails the run. ``make
 bench-rev_b`` runs both on ``rev_b``. ``make test-oldest-first-check`` runs
 replay_contention with the check on against ``rev_a`` and passes only if the
 monitor fails the run. ``make test-flush-grant-check`` runs flush_grant on a
@@ -510,11 +516,14 @@ Not covered
 * Whether a message that writes more than 13 keys stalled behind an older
   one, and whether a read-log pair met in time. Mutants show it for some
   feeds (Results, Partition draw), and the ports do not.
-* Which engine a bank grants, outside the monitor-bound runs. The sign-off
-  binds the monitor only in replay_contention and flush_grant, and its
-  mutant check runs them without it, so there an arbitration fault shows
-  only through the records and the replay counters. ``make bench-rev_b``
-  and the monitor-bound runs of the Results judge it on the RTL.
+* Which engine a bank grants, and a read granted twice, outside the
+  monitor-bound runs. The sign-off binds the monitor only in
+  replay_contention and flush_grant, and its mutant check runs them without
+  it, so there such a fault shows only through the records and the replay
+  counters. Partition mutants 93 and 99 of the present draw survive the
+  sign-off for this reason (Survivors of the present draws). ``make
+  bench-rev_b`` and the monitor-bound runs of the Results judge both on the
+  RTL.
 * A flushed read that takes the bank from a surviving read in ``rev_a``.
   The flush_grant rounds set up a flushed read alone at its bank, and the
   monitor's stage checks hold for every flushed grant in every bound run,
@@ -1447,6 +1456,137 @@ from 10,576 to 12,350 core cycles and drain from 3,079 to 3,654. The twelve
 runs, built with the simulator against the repository RTL, passed one after
 the other in three loops of 29.3, 32.2 and 29.9 s of wall time, on a host
 where other jobs kept the load near or above the thread count.
+
+Survivors of the present draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last sign-off of both levels (Sign-off of partition-11 and
+cluster-route-09, both steppings) left five survivors in each level's
+draw. The numbers and places below are the sign-off's. Each change was made
+by hand in a copy of the RTL in the build folder, as the sign-off's note
+describes it; the sign-off's own list of mutants was not read, so where the
+note leaves the form open (which reader of an inverted register, which
+descriptor copy) the forms are named in the table. A copy that changes no
+output was run through the twelve runs and reset_credit, in the four-state
+event simulator, with every output of the cluster written at each edge of
+its clock and compared with the same trace of the repository RTL. The same
+trace comparison told the copies of partition mutants 93 and 99 from the
+repository RTL in two and four of the runs. The sign-off was not run again,
+so its lists still name all ten.
+
+.. list-table:: Cluster draw
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Result
+   * - 13
+     - Reset of the cluster registers' ``access_done`` lost (the note names
+       the core reset net by one of its other loads)
+     - Survives, and we believe no output can differ. The register follows
+       ``access_valid``, which the same reset clears at its first edge, and
+       the core reset synchronizer holds the reset for at least two edges,
+       so the register differs only up to the second edge, while the ring
+       node is itself in reset and neither completes an access nor takes
+       read data. The copy gave the same outputs at every edge.
+   * - 16
+     - Bit 2 of the hold-off counter ``able_count`` inverted
+     - Survives, and no output can differ. Inverted at the register's
+       output for every reader, the counter reads 4, 1, 6, 3, 0, 5, 2 and 7
+       from reset, so ``core_able`` still rises at the eighth edge, and the
+       counter has no other reader. An enumeration of both counters side by
+       side over every sequence of the reset found ``core_able`` equal in
+       all nine reachable states, and the copy passed the forced
+       reset_credit run with the same log as the repository RTL. Inverted
+       only at the compare, the hold-off would end at the fourth edge; that
+       copy fails the forced run at the releases six and nine cycles late
+       (Forced reset synchronizers), which the releases up to four cycles
+       late did not show.
+   * - 23
+     - Load enable of ``desc_addr`` and ``desc_wdata`` stuck at 1, feed 6
+     - Survives, and we believe no output can differ. Both registers are
+       used only with ``desc_we`` or ``desc_re``, which rise in the cycle
+       after ``access_valid``, and at that edge both forms load the same
+       access. At other times they reach only the descriptor macros'
+       address and write data while the ring does not use the port. The
+       copy gave the same outputs at every edge.
+   * - 28
+     - Address bit 0 inverted at the macro of dictionary bank 0, feed 4
+     - Survives, and no output can differ. Every read, drain and sweep
+       write of the bank passes the same inversion, so each of the 256
+       words still has exactly one address, and the sweep after each core
+       reset writes all of them. The copy gave the same outputs at every
+       edge.
+   * - 93
+     - Ingress macro read enable stuck at 1 while no header is read, so
+       both macros read in every cycle
+     - Survives, and we believe no output can differ. The read data
+       register takes the macros' outputs in every cycle, and the header
+       stages and the byte queue use it only at the fixed latency after a
+       read, before a later read changes the macro output. Data of a cycle
+       without a read reaches only chunks of zero bytes and the error
+       messages of dropped packets, which use none of its bytes. The copy
+       gave the same outputs at every edge. Not proved.
+
+.. list-table:: Partition draw
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Result
+   * - 14
+     - Bit 14 of ``L`` + 1 stuck at 0 where the length field has one byte
+     - Survives and cannot be caught: a one-byte length is at most 127, so
+       ``L`` + 1 never reaches bit 14 there. The copy gave the same outputs
+       at every edge.
+   * - 19
+     - Bit 21 of the descriptor write data inverted at the write data pin
+       of one engine's descriptor copy
+     - Survives, and no output can differ when the pin is engine 1's or
+       engine 2's. The engines use only bits 16:0 of a descriptor, and a
+       descriptor read returns engine 0's copy (Interface, Register ring).
+       The copy with engine 1's pin gave the same outputs at every edge. At
+       engine 0's pin the bit shows in every read-back: that copy fails
+       reset_ring (``hop 2: descriptor reads 81244004 after ring reset``)
+       and reset_core, so the drawn pin is another engine's.
+   * - 93
+     - ``rq_push`` stuck at 1 in the next state of engine 0's skid valid,
+       so a request that waits is requested again from the stale skid once
+       granted
+     - Caught by the monitor's single-read check in ``make
+       replay-contention`` (``engine 0 granted tag 0, operand slot 4, key
+       852 twice in a row``), and with the monitor bound also by conflicts,
+       drain and random seed 2. The repeated read leaves every record
+       right and moves only timing and read-log fill, so the sign-off's
+       mutant check, which cannot bind the monitor, still lists it.
+   * - 97
+     - Bit 14 of the record counter (``16'h0102``) inverted
+     - Caught by reset_core (``feed 0: register 0102 reads 16390, expected
+       6``) and errors, which now read the three counters of every feed.
+       Before, each run read one feed's record counter, whose count was
+       even in one run and odd in the other, and a bit inverted in the
+       counter's increment or at its output is wrong at only one of the
+       two. Copies with the bit inverted at the register's output, in its
+       increment and in every cycle, in all eight partitions or in feed 0
+       alone, all fail one of the two runs.
+   * - 99
+     - ``|grant`` stuck at 1 in the rotating arbiter's pointer update, so
+       a cycle without a grant moves the pointer
+     - Caught by the monitor's rotating-priority check in ``make
+       replay-contention`` (``bank 0 granted 010 to requests 111, not
+       engine 2 after engine 1``), and with the monitor bound also by
+       conflicts, backlog, drain and random seed 2. Which engine wins
+       changes no record (Specification, Bank arbitration), so the
+       sign-off's mutant check, without the monitor, still lists it.
+
+Of the ten, only partition mutant 97 is caught by the design's bench as
+the sign-off runs it, in two of the twelve runs. Partition mutants 93 and 99
+are caught only by the monitor-bound runs among the own checks, so the
+sign-off's draw keeps them as survivors. The other seven change no output
+as far as we can tell: 14, 16 and 28 for the reasons given, and 13, 19, 23
+and the cluster's 93 as argued above, without a proof.
 
 Earlier fault checks
 ~~~~~~~~~~~~~~~~~~~~

@@ -165,8 +165,10 @@ Open, with the reason:
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
-  never repeated (Verification); surviving mutants in each level's draw
-  (see the sign-off records); the read-withdrawal logic of the ring node is
+  never repeated (Verification); the ten survivors of signoff-07's draws,
+  of which partition mutant 97 is now caught by the bench, 93 and 99 only
+  by the crossbar monitor of the own checks, and seven change no output as
+  far as we can tell (Verification, Survivors of the present draws); the read-withdrawal logic of the ring node is
   reached by no run of the committed bench, so mutants drawn there would
   likely survive; the reset_ring run sends frames inside the four ring
   cycles after `rst_ring_n` rises and passes only because the bench sends
