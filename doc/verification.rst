@@ -1021,7 +1021,10 @@ the last loop. The sign-off bench check was not run on these sources.
 Since the table was made, the counters are read on every feed (Survivors of
 the present draws, below), which lengthens reset_core to 8,533 and errors to
 7,713 core cycles in the four-state event simulator, where the twelve runs
-together take 60,595.
+together take 60,595. Built with the sign-off's simulator on these sources
+(``--binary --timing``, one job), all twelve passed one after the other in
+28 s of wall time, reset_core in 8,521 and errors in 7,713 core cycles; the
+sign-off bench check itself was not run.
 
 The product of message_cycles and engines is 24.0, at the goal of 24. The
 engine count is read from the partition ID register, and nothing else in the
@@ -1570,7 +1573,10 @@ so its lists still name all ten.
        counter's increment or at its output is wrong at only one of the
        two. Copies with the bit inverted at the register's output, in its
        increment and in every cycle, in all eight partitions or in feed 0
-       alone, all fail one of the two runs.
+       alone, all fail one of the two runs in the four-state event
+       simulator. Built with the sign-off's simulator, the three forms in
+       all eight partitions fail both runs, each on feed 0's counter among
+       others.
    * - 99
      - ``|grant`` stuck at 1 in the rotating arbiter's pointer update, so
        a cycle without a grant moves the pointer
