@@ -1575,8 +1575,7 @@ so its lists still name all ten.
        increment and in every cycle, in all eight partitions or in feed 0
        alone, all fail one of the two runs in the four-state event
        simulator. Built with the sign-off's simulator, the three forms in
-       all eight partitions fail both runs, each on feed 0's counter among
-       others.
+       all eight partitions fail both runs.
    * - 99
      - ``|grant`` stuck at 1 in the rotating arbiter's pointer update, so
        a cycle without a grant moves the pointer
