@@ -1593,6 +1593,13 @@ sign-off's draw keeps them as survivors. The other seven change no output
 as far as we can tell: 14, 16 and 28 for the reasons given, and 13, 19, 23
 and the cluster's 93 as argued above, without a proof.
 
+The two new monitor checks run wherever the monitor is bound, also in the
+sign-off's coverage check of the cluster's second extra bench. Built with
+the sign-off's simulator and the monitor bound, replay_contention,
+flush_grant, conflicts, drain and the seven runs of the first extra bench
+passed on the repository RTL, and replay_contention printed the rotating
+check as on.
+
 Earlier fault checks
 ~~~~~~~~~~~~~~~~~~~~
 
