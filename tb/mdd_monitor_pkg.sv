@@ -24,6 +24,10 @@ package mdd_monitor_pkg;
   int order_faults = 0;
   string first_fault = "";
 
+  // Cycles in which a request of each engine in the second round, of age
+  // ENGINES or more, met one of the first round at its bank
+  int second_round_contended[8];
+
   // Longest wait of any read at its bank, and the age of that read
   int longest_read_wait = 0;
   int longest_read_age = 0;

@@ -2994,6 +2994,9 @@ module mdd_tb;
     if (mdd_monitor_pkg::monitors > 0) begin
       $display("bank waits: longest %0d cycles, by a read at age %0d", mdd_monitor_pkg::longest_read_wait,
                mdd_monitor_pkg::longest_read_age);
+      $display("bank rounds: second-round requests met a first-round one in %0d, %0d and %0d cycles (engines 0 to 2)",
+               mdd_monitor_pkg::second_round_contended[0], mdd_monitor_pkg::second_round_contended[1],
+               mdd_monitor_pkg::second_round_contended[2]);
     end
     if (total_records == 0) begin
       fail("no record was checked");

@@ -166,6 +166,21 @@ module mdd_xbar_monitor
     end
   endtask
 
+  // Requests of both rounds at one bank
+  task automatic count_rounds();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!live(e) || age(rq_tag[e]) < ENGINES || drain_valid[bank_of(e)] === 1'b1) begin
+        continue;
+      end
+      for (int o = 0; o < ENGINES; o++) begin
+        if (o != e && live(o) && bank_of(o) == bank_of(e) && age(rq_tag[o]) < ENGINES) begin
+          mdd_monitor_pkg::second_round_contended[e]++;
+          break;
+        end
+      end
+    end
+  endtask
+
   // Reads of replayed messages: each waiting cycle is lost to another
   // engine at the bank, or blocked by a drain
   task automatic count_replayed();
@@ -417,6 +432,7 @@ module mdd_xbar_monitor
       track_flush_grants();
       track_waits();
       count_replayed();
+      count_rounds();
       track_replays();
     end
   end
