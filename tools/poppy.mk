@@ -287,6 +287,68 @@ test-flush-grant-check:
 	  exit 1; \
 	fi
 
+# Conflicts and drain with the crossbar monitor bound, on the stepping and
+# folders above. Of the monitor-bound runs only these two bring a request of
+# the second round (age 3 to 5) to a bank together with one of the first, so
+# each passes only if every engine's count of such cycles is above zero, as
+# well as on exit 0 with BENCH PASS as the last line.
+MONITOR_RUNS_BUILD ?= build/monitor_runs
+MONITOR_TESTS := conflicts drain
+
+.PHONY: monitor-runs test-age-round-check
+
+monitor-runs:
+	@status=0; \
+	for test in $(MONITOR_TESTS); do \
+	  folder=$(MONITOR_RUNS_BUILD)/$(REPLAY_STEPPING)/$$test; \
+	  $(call replay-run,$$folder,$(REPLAY_DEFINES),$$test); \
+	  log=$$folder/sim.log; \
+	  grep -E '^bank waits|^bank rounds|^FIGURE cycles' $$log; \
+	  if [ "$$(cat $$folder/status)" = 0 ] && \
+	     [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     grep -q '^bank rounds: .* in [1-9][0-9]*, [1-9][0-9]* and [1-9][0-9]* cycles' $$log; then \
+	    echo "$$test with the monitor ($(REPLAY_STEPPING)): PASS"; \
+	  else \
+	    grep -m 10 -E 'ERROR|Error|error' $$log; \
+	    echo "$$test with the monitor ($(REPLAY_STEPPING)): FAIL, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Bad input: a copy of rev_b's RTL in which the age order takes engine 2's
+# request for the first round when it compares the rounds of a pair. Both
+# runs have to fail on the monitor's oldest-first check and on nothing else.
+AGE_ROUND_MUTANT_BUILD := $(MONITOR_RUNS_BUILD)/age_round
+AGE_ROUND_MUTANT_RTL_DIR := $(AGE_ROUND_MUTANT_BUILD)/rtl
+
+test-age-round-check: rtl-rev_b
+	rm -rf $(AGE_ROUND_MUTANT_RTL_DIR)
+	mkdir -p $(AGE_ROUND_MUTANT_RTL_DIR)
+	cp $(REV_B_BUILD)/rtl/mdd_*.sv $(AGE_ROUND_MUTANT_RTL_DIR)/
+	sed -i "s/if (second_round\[first\] == second_round\[second\]) begin/if (second_round[first] == (second == 2 ? 1'b0 : second_round[second])) begin/" \
+	  $(AGE_ROUND_MUTANT_RTL_DIR)/mdd_age_order.sv
+	! cmp -s $(REV_B_BUILD)/rtl/mdd_age_order.sv $(AGE_ROUND_MUTANT_RTL_DIR)/mdd_age_order.sv
+	@$(MAKE) --no-print-directory $(REV_B_BENCH_VARS) REPLAY_RTL_DIR=$(AGE_ROUND_MUTANT_RTL_DIR) \
+	  MONITOR_RUNS_BUILD=$(AGE_ROUND_MUTANT_BUILD) monitor-runs > $(AGE_ROUND_MUTANT_BUILD)/make.log 2>&1; \
+	status=0; \
+	for test in $(MONITOR_TESTS); do \
+	  folder=$(AGE_ROUND_MUTANT_BUILD)/rev_b/$$test; \
+	  if [ "$$(cat $$folder/status)" = 0 ]; then \
+	    echo "test-age-round-check: FAIL, $$test passed an age order with engine 2 always in the first round"; \
+	    status=1; \
+	  elif grep -q 'BENCH FAIL' $$folder/sim.log && \
+	     grep -q '^ERROR .*u_xbar.u_monitor: bank [0-3] granted .* with the oldest tag' $$folder/sim.log; then \
+	    grep -m 1 '^ERROR' $$folder/sim.log; \
+	  else \
+	    grep -m 10 -E 'ERROR|Error|error' $$folder/sim.log; \
+	    echo "test-age-round-check: FAIL, $$test failed without the monitor's message"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "test-age-round-check: PASS, both runs failed on the mutant as they should"; fi; \
+	exit $$status
+
 # Rate runs of the cluster bench, large packets and write-heavy templates,
 # on the stepping that REPLAY_STEPPING and the folders above name. The bench
 # is the sign-off's build, without the crossbar monitor. Each run passes only
