@@ -24,6 +24,7 @@ include flow/handoff/handoff.mk
 test: function design-decoder reset-check test-reset-check reset-data-check test-reset-data-check \
   replay-contention test-oldest-first-check test-rotation-check test-single-read-check \
   reset-skew test-reset-skew test-reset-skew-holdoff flush-grant test-flush-grant-check ring-broadcast bench-rev_b \
+  monitor-runs monitor-runs-rev_b test-age-round-check \
   test-check-placement test-vt-mix test-handoff-scripts test-eco-count \
   flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
@@ -42,6 +43,13 @@ flow-decoder:
 	$(MAKE) synth-mdd_decoder place-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
 	$(MAKE) check-placed-mdd_decoder check-placement-mdd_decoder DECODER_BUILD=$(DECODER_BUILD)
 	python3 scripts/vt_mix.py $(PLACED_DEF)
+
+# Conflicts and drain with the crossbar monitor on rev_b, where the
+# oldest-first check sees requests of both rounds
+.PHONY: monitor-runs-rev_b
+
+monitor-runs-rev_b: rtl-rev_b
+	$(MAKE) monitor-runs $(REV_B_BENCH_VARS)
 
 # The Vt check must fail on a placement with too much SLVT
 test-vt-mix:
