@@ -1472,7 +1472,7 @@ mutants 103 and 105 of the earlier draw under Mutants, with the reasons
 given there; they were not run again. ``rev_b``'s partition keeps 15, 20,
 93 and 97, the forms of ``rev_a``'s 14, 19, 93 and 97, and 19 (bit 2 of the
 age order's second round stuck at 0), which lies in ``rev_b``'s own age
-order and has not been looked into. Each change was made
+order and is described after the tables. Each change was made
 by hand in a copy of the RTL in the build folder, as the sign-off's note
 describes it; the sign-off's own list of mutants was not read, so where the
 note leaves the form open (which reader of an inverted register, which
@@ -1599,6 +1599,63 @@ are caught only by the monitor-bound runs among the own checks, so the
 sign-off's draw keeps them as survivors. The other seven change no output
 as far as we can tell: 14, 16 and 28 for the reasons given, and 13, 19, 23
 and the cluster's 93 as argued above, without a proof.
+
+``rev_b``'s mutant 19 holds ``second_round[2]`` at 0 where the age order
+for bank arbiter 0 is formed, so engine 2's request counts as one of the
+first round there. Engine 2 is in the second round when it already requests
+for its next message (tag 5 with the head at 0 to 2, or tag 2 with the head
+at 3 to 5). A pair with engine 2 is then ordered by place in the round and
+not by round, or the reverse, so at bank 0 a younger request of engine 2
+can beat an older one of engine 0 or 1, or neither is granted. No record
+changes (Specification, Bank arbitration), but the grants do, and with them
+the cycles at which records leave. The note names line 37, the assignment
+that the round compare selects, but leaves the reader open, so we made five
+forms by hand in copies of ``rev_b``'s RTL, each feeding arbiter 0 alone,
+and two more that change all four arbiters.
+
+.. list-table:: ``rev_b`` partition mutant 19, seed 1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Form
+     - Result
+   * - Round compare, both pairs with engine 2 (bank 0, and all banks)
+     - ``make bench-rev_b`` passes. With the monitor, conflicts fails
+       (``u_feed0.u_xbar.u_monitor: bank 0 granted 001, not engine 2 with the
+       oldest tag 5 (head 2)``) and so does drain (``bank 0 granted 000, not
+       engine 0 with the oldest tag 3 (head 1)``). Without it drain takes
+       3,637 core cycles instead of 3,628 and conflicts 12,344 instead of
+       12,332, with every record right
+   * - Round compare, pair of engines 0 and 2 or of engines 1 and 2 alone
+     - ``make bench-rev_b`` passes. Conflicts and drain fail on the
+       oldest-first check with the monitor
+   * - Value taken when the rounds differ
+     - ``make bench-rev_b`` passes. Conflicts and drain fail on the
+       oldest-first check with the monitor, and without it drain takes
+       3,661 core cycles
+   * - Every reader (bank 0, and all banks)
+     - ``make bench-rev_b`` passes. Conflicts and drain fail on the
+       oldest-first check with the monitor
+
+The three runs of ``make bench-rev_b`` printed the same figures on every
+form as on the repository RTL, because none of them brings a request of the
+second round to a bank together with one of the first, so their
+oldest-first check never sees the round logic. The monitor now counts such
+cycles for every engine. On ``rev_b`` conflicts shows 19, 13 and 10 of them
+for engines 0 to 2 and drain 219, 215 and 203, while replay_contention,
+flush_grant and ring_broadcast show none. ``make monitor-runs-rev_b`` runs
+conflicts and drain with the monitor on ``rev_b`` and passes only when
+every engine's count is above zero, and ``make monitor-runs`` does the same
+on ``rev_a``. Both passed on the repository RTL. The failing case, ``make
+test-age-round-check``, runs both on a copy with the round compare form in
+all four arbiters and passes only if both fail with the oldest-first
+message, which they did. All three targets are in ``make test``. Without
+the monitor, workload, conflicts, backlog, links, reset_core, reset_mac,
+reset_ring, ring_sweep, errors, drain and random (seeds 1 and 2) passed on
+the round compare and value forms at bank 0, as the sign-off's mutant check
+found, so the mutant remains a survivor of its draw, like partition mutants
+93 and 99. The rate runs, write_rate, record_stall, flush_tail and
+reset_credit were not run without the monitor on any form.
 
 The two new monitor checks run wherever the monitor is bound, also in the
 sign-off's coverage check of the cluster's second extra bench. Built with
