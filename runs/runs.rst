@@ -258,7 +258,7 @@ Bench figures of the workload run (cluster bench, all feeds at line rate):
    * - partition-11
      - 9268838 (clone of signoff-07)
      - decoder, 3
-     - GDS; sign-off (signoff-07, first run): 27 checks pass, gatesim failed on an assertion's power-up state, mended in 785a51b
+     - GDS; sign-off (signoff-07, first run): 27 checks pass, gatesim failed on an assertion's power-up state, mended in 785a51b; second run SIGNOFF PASS
      - 71,689 synthesized, 85,433 placed
      - +38.59 (flow); +43.7 at sign-off
      - 0
@@ -268,7 +268,7 @@ Bench figures of the workload run (cluster bench, all feeds at line rate):
    * - partition-rev_b-02, ECO on partition-11's layout
      - 9268838
      - decoder, 3, ``rev_b``
-     - GDS; sign-off in signoff-07
+     - GDS; SIGNOFF PASS in signoff-08
      - 76 removed, 43 added, 0 moved
      - +32.96 (stage)
      - 0
@@ -278,7 +278,7 @@ Bench figures of the workload run (cluster bench, all feeds at line rate):
    * - cluster-route-09
      - 9268838 (clone of signoff-07)
      - cluster
-     - GDS after three ECO rounds; sign-off in signoff-07
+     - GDS after three ECO rounds; SIGNOFF PASS at ``rev_a`` in signoff-08 (signoff-07 failed levels on the run order), SIGNOFF PASS at ``rev_b`` in signoff-08
      - 33,612 placed
      - +23.6 in the ECO stage
      - 0
