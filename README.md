@@ -18,39 +18,40 @@ reset, the record FIFOs' first credits wait eight core edges after the
 cluster's release, buffer words are freed as records retire, and the commit
 passes to the next message once the committing one has no dictionary
 access left. Both levels of both steppings were laid out again from a fresh
-clone (runs partition-11 and cluster-route-09), and their sign-off is
-signoff-07 (`runs/signoff-07.rst`), which is still running at the commit of
-this README; what it has judged so far is in Status. The figures below name
-their runs.
+clone (runs partition-11 and cluster-route-09) and are signed off: SIGNOFF
+PASS for the partition and the cluster at `rev_a` and at `rev_b` (records
+signoff-07 and signoff-08, `runs/`). The figures below name their runs.
 
 ## Targets and results
 
-Figures of partition-11 and cluster-route-09 come from signoff-07 and the
-own checks on its files (`runs/signoff-07.rst`, `runs/own-checks-07.rst`);
-where a row names cluster-route-08, the figure is of the previous layout
-(`runs/signoff-06.rst`) and the new one is not judged yet. Bench figures come
-from the bench at the commit of this README.
+Layout figures are of partition-11 and cluster-route-09 at `rev_a`, from the
+sign-off runs in signoff-07 (the partition) and signoff-08 (the cluster)
+and from the own checks on their files (`runs/own-checks-07.rst`). The runs
+at `rev_b` (signoff-08, `runs/own-checks-08.rst`) give the same figures
+within 0.2 ps, 0.1 mW and 0.1 point, except the cell count and the mutants,
+which the table names. Bench figures come from the bench at the commit of
+this README.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: +1.5 ps (signoff-07, levels failed on run order); flat register-to-register and port paths +2.4 ps at SS | signoff-07, own checks |
-| Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS; flat +6.4 ps at FF, ports included | signoff-07, own checks |
+| `clk_core` 1.171875 GHz at SS, setup uncertainty 25 ps, 5% OCV | partition: setup slack +43.7 ps at SS; cluster: +1.5 ps at SS; flat register-to-register and port paths +2.4 ps at SS | signoff-07, signoff-08, own checks |
+| Hold at FF (and SS), uncertainty 8 ps | partition: +6.3 ps at FF, +20.6 ps at SS; cluster +7.7 ps at FF; flat +6.4 ps at FF, ports included | signoff-07, signoff-08, own checks |
 | Insertion delay at most 595 ps, skew at most 100 ps, flat to every flop and SRAM | `clk_core` 489.7 ps and 57.6 ps at SS, 352.8 ps and 56.8 ps at FF; top part 215.1 to 221.8 ps at the partitions' pins (share 250 ps); inside the partitions up to 272.4 ps (share 310 ps); insertion figure for neighbours 461.6 ps at SS, 371.2 ps at TT, 323.6 ps at FF | own checks (`runs/own-checks-07.rst`) |
 | One field per engine per cycle: engine-cycles per message at most 24 | 8.00 x 3 = 24.0 | bench `workload` |
 | The same for packets up to 2,048 bytes | 8.00 cycles a message up to 1,890 bytes; 8.40 at 2,044 bytes, a listed miss | bench `large_packet_rate` |
 | The same with write-heavy templates | 10.00 cycles a message at 16 written fields of 24 wherever they lie, 18.00 at 24; 24 deltas 24.83, a listed miss | benches `write_heavy_rate`, `write_rate`, `delta_rate` |
 | Engines 3 to 6 | 3 | `mdd_pkg` |
-| Partition cells: planned 26,000, limit 52,000 | 71,689 synthesized (the size check allows 78,000) | signoff-07 |
+| Partition cells: planned 26,000, limit 52,000 | 71,689 synthesized, 71,015 at `rev_b` (the size check allows 78,000) | signoff-07, signoff-08 |
 | Partition 1:2, die-area goal 31,500 um2 | 125.855 x 249.55 um (31,407 um2), 59.6% of the core in cells and macros; cluster core 86.7% | signoff-07, own checks |
-| Cluster die-area goal 300,000 um2 | 535.464 x 559.44 um (299,560 um2), the same die as cluster-route-08, since the partition's outline is unchanged | cluster-route-09 (final DEF) |
+| Cluster die-area goal 300,000 um2 | 535.464 x 559.44 um (299,560 um2), the same die as cluster-route-08, since the partition's outline is unchanged | signoff-08 |
 | Partition layers M1 to M5, cluster to M7 | partition routed within M1 to M5 | signoff-07 |
 | SLVT at most 32% of cells | partition 4.3% (rev_a and rev_b), cluster top 10.8% | own checks, partition-11, cluster-route-09 |
-| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.21%; cluster: ir check passed (signoff-07) | signoff-07 |
+| Static IR drop at most 1.0% in the partition, 1.5% at the top | partition 0.21%; cluster 1.23% (VSS) and 0.89% (VDD), fed at the specification's bumps | signoff-07, signoff-08 |
 | Static IR drop at most 2.5% per rail, both levels | 0.69% (VDD) and 1.60% (VSS), every cell of both levels at its place | own check (flat) |
-| Power on the workload | partition 79.7 mW, of it 59.6 mW in the macros | signoff-07 |
-| DRC and LVS | pass at both levels (the deck on 65 of the partition's 325 windows and 605 of the cluster's 3,024, as the command draws them) | signoff-07 |
+| Power on the workload | partition 79.7 mW, of it 59.6 mW in the macros; cluster 647.2 mW, of it 637.7 mW in the partitions | signoff-07, signoff-08 |
+| DRC and LVS | pass at both levels and steppings (the deck on 65 of the partition's 325 windows and 605 of the cluster's 3,024, as the command draws them) | signoff-07, signoff-08 |
 | Scan: every chain shifts | 10 of 10 partition chains and 13 of 13 cluster chains, both steppings | own checks, partition-11, cluster-route-09 |
-| Bench, coverage, mutants | partition: lines 100%, branches 99.8%, mutants 93.3% (all) and 85.0% (control) | signoff-07 |
+| Bench, coverage, mutants | lines 100%, branches 99.8% at both levels; mutants 93.3% and 85.0% (partition, all and control), 90.0% and 90.0% (partition `rev_b`), 86.7% and 85.0% (cluster); the partition's control draw 90.0% with the bench after these runs (no sign-off) | signoff-07, signoff-08 |
 
 ## Status
 
@@ -90,8 +91,9 @@ check that fails on the design before its mend):
   (`make reset-data-check`, in CI, with its own failing cases).
 - The record FIFOs' credits reach partitions that leave core reset up to
   nine edges after the top, against six that the constraints allow
-  (`make reset-skew` with partitions three, four, six and nine cycles late; own check
-  `reset-spread`: two core edges against nine covered, on this build).
+  (`make reset-skew` with partitions three, four, six and nine cycles
+  late; own check `reset-spread`: two core edges against nine covered, on
+  this build).
 - Packets up to 1,890 bytes keep 8.00 cycles a message (bench
   `large_packet_rate`).
 - 16 written copy fields of 24 take 10.00 cycles a message wherever they
@@ -108,41 +110,43 @@ check that fails on the design before its mend):
   third round on its own extraction, since nets that the edit splits keep
   stale parasitics in that session (run cluster-route-09).
 
-State of signoff-07, in a fresh clone (the tree of 9268838 for the
+Sign-off of this build, in a fresh clone (the tree of 9268838 for the
 layouts; 785a51b for the sign-off runs, whose RTL differs only in a
 simulation-only guard of an assertion, with an identical netlist):
 
-- Partition `rev_a`: SIGNOFF PASS, 28 checks, on 785a51b (the second full
-  run). The first run had passed 27 checks and failed gatesim, because the
-  ring node's new assertion fired on the random power-up state of the
-  gate-level runs; the assertion now waits for the node's first ring reset
-  and stays out of synthesis, and the netlist did not change.
-- Partition `rev_b`: in progress (frozen, LVS and crossings passed on an
-  earlier start that was stopped for memory).
-- Cluster `rev_a`: the third full run, on 785a51b, passed 28 checks, the
-  design rule check among them (605 of 3,024 windows), and failed one,
-  levels, because it started while the partition's second run was still
-  in progress and found no finished partition run on that GDS; `--only
-  levels` afterwards passes. The cluster is therefore not signed off on
-  this layout by one run; the whole run must be repeated after the
-  partition's (as `make signoff` orders them). Setup +1.5 ps at SS, hold
-  +7.7 ps, die 299,560 um2. Two earlier starts had been stopped when free
-  memory fell under 2.5 GB.
-- Cluster `rev_b`: built (`make cluster-rev_b`, its frozen check passed on
-  the earlier layouts), not signed off in this session.
-- Own checks on these layouts (`runs/own-checks-07.rst`): scan shift (10
-  of 10 and 13 of 13 chains in both steppings), Vt mix, the reset check,
-  flat timing (thinnest +2.4 ps of setup at SS, from a partition's
-  `pkt_start` register to a stamp queue clock gate at the top), flat clock
-  with both shares, reset spread (two core edges against nine covered) and
-  utilization and flat IR drop (0.69% VDD, 1.60% VSS, against 2.5%) pass
-  on rev_a; the flat checks of rev_b wait for rev_b's sign-off runs.
+| Level and stepping | Result | Setup at SS, hold at FF | Record |
+|---|---|---|---|
+| Partition `rev_a` | SIGNOFF PASS, 28 checks | +43.7 ps, +6.3 ps | signoff-07 (second run) |
+| Partition `rev_b` | SIGNOFF PASS, 29 checks (frozen among them) | +43.7 ps, +6.3 ps | signoff-08 |
+| Cluster `rev_a` | SIGNOFF PASS, 29 checks (levels among them) | +1.5 ps, +7.7 ps | signoff-08 |
+| Cluster `rev_b` | SIGNOFF PASS, 30 checks (frozen and levels among them) | +1.5 ps, +7.7 ps | signoff-08 |
+
+The first partition run of signoff-07 failed gatesim on the ring node's new
+assertion, which judged the random power-up state of the gate-level runs;
+the assertion now waits for the node's first ring reset and stays out of
+synthesis. The cluster's run in signoff-07 had failed levels only, because
+it started before the partition's run had ended; signoff-08 ran each
+cluster after its partition, as `make signoff` orders them.
+
+The sign-off runs used the bench of 785a51b. Later commits changed only
+the bench and its runs: a counter check of every feed, two more checks in
+the crossbar monitor, conflicts and drain with the monitor bound on both
+steppings, and the forced reset skew run at six and nine cycles late. At
+44258dc, CI's run of the cluster's bench, coverage and mutants checks
+passed with the same survivors, and the partition's same three checks, run
+alone (no sign-off), caught mutant 97 as well: 90.0% of the control draw
+against 85.0%, 93.3% over all modules as before.
+
+Own checks on these layouts (`runs/own-checks-07.rst` for `rev_a`,
+`runs/own-checks-08.rst` for `rev_b`) pass on both steppings: scan shift
+(10 of 10 and 13 of 13 chains), Vt mix, the reset check, flat timing
+(thinnest +2.4 ps of setup at SS, from a partition's `pkt_start` register
+to a stamp queue clock gate at the top), flat clock with both shares, reset
+spread (two core edges against nine covered), utilization and flat IR
+drop (0.69% VDD, 1.60% VSS at `rev_a`, against 2.5%, the same at `rev_b`).
 
 Open, with the reason:
 
-- The sign-off of this build is not complete (above): the partition at
-  `rev_a` is signed off; the cluster at `rev_a`, and both levels of `rev_b`,
-  are not.
 - Packets of 2,044 bytes take 8.40 cycles a message, not 8: such a packet
   fills all 256 words of the buffer, so the next one completes only after
   the last record of the current one, and packets are decoded only after
@@ -158,23 +162,27 @@ Open, with the reason:
   once. The bench's `delta_rate` run, which holds it to 12, fails in both
   steppings and is kept as a listed miss outside CI and the sign-off's
   bench (`make -f tools/poppy.mk rate-runs RATE_TESTS=delta_rate`).
-- CI time: `make test` grew again (ring, reset data, reset skew and rate
-  runs); it has not been timed on this build.
 - Size: the partition is 2.8 times the planned 26,000 cells and holds nine
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
+- Surviving mutants: the sign-off's draws keep five in the partition at each
+  stepping and seven in the cluster (signoff-07, signoff-08). With the
+  bench that came after those runs, partition mutant 97 is caught by the
+  bench, 93 and 99 only by the crossbar monitor of the own runs, which the
+  sign-off's netlist cannot bind, and the others in `rev_a`'s draws change
+  no output as far as we can tell, three of them proved (Verification,
+  Survivors of the present draws). `rev_b`'s mutant 19, in its own age
+  order, changes grants but no record, and is caught only by the
+  monitor-bound conflicts and drain runs.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
-  never repeated (Verification); the ten survivors of signoff-07's draws,
-  of which partition mutant 97 is now caught by the bench, 93 and 99 only
-  by the crossbar monitor of the own checks, and seven change no output as
-  far as we can tell (Verification, Survivors of the present draws); the read-withdrawal logic of the ring node is
-  reached by no run of the committed bench, so mutants drawn there would
+  never repeated (Verification); the read-withdrawal logic of the ring node
+  is reached by no run of the committed bench, so mutants drawn there would
   likely survive; the reset_ring run sends frames inside the four ring
   cycles after `rst_ring_n` rises and passes only because the bench sends
   dropped frames again; a hold-off of the first grants shortened by a
-  mutant is seen only by the forced `make reset-skew` (nine cycles late) and
-  the reset spread check, not by the sign-off's unforced build.
+  mutant is seen only by the forced `make reset-skew` (six and nine cycles
+  late) and the reset spread check, not by the sign-off's unforced build.
 
 ## Layout of the repository
 
@@ -202,7 +210,7 @@ and rumur (Debian's `rumur` package).
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: `.ci/run` calls it |
+| `make test` | The test command that CI runs: `.ci/run` calls it (2,725 s from a fresh clone with an empty HOME at 8b5e0e6, most of it in the cluster's mutant check) |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level, then the own checks (about four hours on 15 cores) |
 | `make layouts` | Both levels to GDS, with the partition's views for the cluster |
 | `make own-checks` | Scan shift, reset check, flat timing, flat clock, reset spread, flat IR drop, utilization and Vt mix on the signed-off layouts |
