@@ -1463,26 +1463,26 @@ where other jobs kept the load near or above the thread count.
 Survivors of the present draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off of partition-11 and cluster-route-09 left five survivors in
-the partition's draws and seven in the cluster's. The numbers and places
-below are the sign-off's. The cluster's control draw also keeps 102 (the
-prefix pass's limit of six packets in its table stuck open, feed 2) and 104
-(engine 2's choice bit stuck at 1 for its second drain, feed 1), which are
-mutants 103 and 105 of the earlier draw under Mutants, with the reasons
-given there; they were not run again. ``rev_b``'s partition keeps 15, 20,
-93 and 97, the forms of ``rev_a``'s 14, 19, 93 and 97, and 19 (bit 2 of the
-age order's second round stuck at 0), which lies in ``rev_b``'s own age
-order and is described after the tables. Each change was made
-by hand in a copy of the RTL in the build folder, as the sign-off's note
-describes it; the sign-off's own list of mutants was not read, so where the
-note leaves the form open (which reader of an inverted register, which
-descriptor copy) the forms are named in the table. A copy that changes no
-output was run through the twelve runs and reset_credit, in the four-state
-event simulator, with every output of the cluster written at each edge of
-its clock and compared with the same trace of the repository RTL. The same
-trace comparison told the copies of partition mutants 93 and 99 from the
-repository RTL in two and four of the runs. The sign-off ran on the bench
-before these changes, so its lists still name them all.
+The sign-off of partition-11 and cluster-route-09 left five survivors in the
+partition's draws and seven in the cluster's. The numbers and places below
+are the sign-off's. The cluster's control draw also keeps 102 (the prefix
+pass's limit of six packets in its table stuck open, feed 2) and 104 (engine
+2's choice bit stuck at 1 for its second drain, feed 1), which are mutants
+103 and 105 of the earlier draw under Mutants, with the reasons given there;
+they were not run again. ``rev_b``'s partition keeps 15, 20, 93 and 97, the
+forms of ``rev_a``'s 14, 19, 93 and 97, and 19 (bit 2 of the age order's
+second round stuck at 0), which lies in ``rev_b``'s own age order and is
+described after the tables. Each change was made by hand in a copy of the
+RTL in the build folder, as the sign-off's note describes it; the sign-off's
+own list of mutants was not read, so where the note leaves the form open
+(which reader of an inverted register, which descriptor copy) the forms are
+named in the table. A copy that changes no output was run through the twelve
+runs and reset_credit, in the four-state event simulator, with every output
+of the cluster written at each edge of its clock and compared with the same
+trace of the repository RTL. The same trace comparison told the copies of
+partition mutants 93 and 99 from the repository RTL in two and four of the
+runs. The sign-off ran on the bench before these changes, so its lists still
+name them all.
 
 .. list-table:: Cluster draw
    :header-rows: 1
