@@ -132,6 +132,14 @@ and 29 there. Mutants 102 and 104 are the six-packet limit and the second
 drain choice that Verification discusses under Mutants, there numbered 103
 and 105.
 
+The cluster's run at ``rev_b`` notes that its design's own bench alone
+catches 83.3% of the draw over all modules and 80.0% of the control draw
+("which is what binds at a release"). Mutants 23 (the age order's
+``late_first``) and 95 (the order unit's ``retired[1]``) are caught only by
+the extra bench's replay_contention and flush_tail, so a run with
+``--release`` would fail the 85% bar over all modules at ``rev_b``. No such
+run was made.
+
 After the runs, ``signoff run signoff/mdd_decoder.toml --only
 lock,design,bench,coverage,mutants`` in a clone of 44258dc, with the
 netlist of these layouts, judged the bench that came after them (no

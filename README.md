@@ -175,6 +175,12 @@ Open, with the reason:
   Survivors of the present draws). `rev_b`'s mutant 19, in its own age
   order, changes grants but no record, and is caught only by the
   monitor-bound conflicts and drain runs.
+- Release bars: the cluster at `rev_b` would fail the mutant bar over all
+  modules at a release, where only the design's own bench counts. That
+  bench alone catches 25 of its 30 (83.3% against 85%), since mutants 23
+  (age order) and 95 (the order unit's `retired[1]`) are caught only by
+  the extra bench's replay_contention and flush_tail runs (Verification).
+  No run with `--release` has been made.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); the read-withdrawal logic of the ring node
   is reached by no run of the committed bench, so mutants drawn there would
