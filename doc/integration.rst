@@ -176,34 +176,52 @@ constraint of ``rst_core_n``, which reaches registers on those leaves
 RTL freeze
 ----------
 
-The RTL was frozen at commit 9a106e7. The layout and sign-off runs since
-then (partition-08, cluster-route-01 and later) called for no RTL change:
-every fix was in the flow scripts, the constraints or the sign-off
-configuration. Coverage runs in CI with the
-bench (100% of lines and 99.8% of branches). A later RTL change needs a
-reason from a report, a review or a failing test, and is listed here with
-it.
+The RTL was frozen at commit 9a106e7. Coverage runs in CI with the bench
+(100% of lines and 99.8% of branches). A later RTL change needs a reason
+from a report, a review or a failing test, and is listed here with it.
+
+The signed-off layouts and views (partition-11, its ``rev_b`` ECO
+partition-rev_b-02, and cluster-route-09) were built from the RTL of
+commit 374f353, which holds every change below but the last; the sign-off
+runs read the RTL of 785a51b, whose last change is outside synthesis and
+leaves the netlist the same.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
 
    * - Change
      - Reason
+   * - The prefix pass frees buffer words as each message retires, up to
+       the start of the oldest message in flight, not only at the packet's
+       last record (``mdd_prefix``, ``mdd_ingress_read``)
+     - Packets over 1,024 bytes took 9.44 to 13.55 cycles a message against
+       8 (Design review, row 33)
+   * - The ring node takes every frame addressed to it while its core
+       domain is able, not only with ``busy`` clear, and a read it takes
+       withdraws an unfetched result and an older read still in flight
+       (``mdd_ring_node``)
+     - Broadcast writes kept on the ring back to back never completed
+       (Design review, row 30)
    * - The cluster's ``core_able``, which starts the record FIFOs' first
        credits, rises at the eighth core edge after the cluster's core reset
-       release instead of the first (``mdd_cluster``, top only)
-     - The reset_credit run failed with the partitions' core reset forced
-       to end four core edges after the cluster's, since no feed sent a
-       record again, and the constraints allow six (Specification, Core
-       reset release). The partition is unchanged. The cluster layouts up
-       to cluster-route-08 were made before this change.
-   * - The commit of the ordering unit passes to the next message once the
+       release instead of the first (``mdd_cluster``)
+     - A partition released three or more core edges after the cluster lost
+       its first credits (Design review, row 32)
+   * - The ingress write side takes its one-time reset events (the drop
+       record, the clearing of ``packet_open`` and ``discard``, the buffer
+       write enable) from registered copies of its reset synchronizer
+       outputs, and the ring node's request toggle and ``busy`` follow its
+       launch register alone (``mdd_ingress_write``, ``mdd_ring_node``)
+     - A MAC reset could lose or double an open packet's drop record
+       (Design review, row 31)
+   * - The ordering unit's commit passes to the next message once the
        committing one has had no dictionary access left for three cycles,
        not only at its retire (``mdd_order``, ``mdd_order_pending``,
-       ``mdd_engine`` with a two-bit output of the accesses still ahead of
-       each message, and its wiring in ``mdd_decoder``)
+       ``mdd_engine``, ``mdd_decoder``)
      - Write-heavy templates ran one message at a time when their written
-       fields came first (Design review, row 19; Specification, Retire,
-       commit and drain). No port changes, and synthesis grows by 257 cells.
-       The partition's layouts, its sign-off runs and the ``rev_b`` ECO were
-       made before this change.
+       fields came first (Design review, rows 19 and 34)
+   * - The ring node's ``round_trip`` assertion, which flags a launch that
+       finds the previous access still out, starts after the node's first
+       ring reset and stands outside synthesis (``mdd_ring_node``)
+     - The sign-off's gate-level simulation, which starts from a random
+       state, fired it at the first ``clk_ring`` edge
