@@ -93,7 +93,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": ["MDD_REV_B"]
   },
   "spec": "doc/specification.rst",
   "model": "build/rev_b/tb/mdd_ref_pkg.sv",

@@ -422,7 +422,7 @@ Runs
    * - ``test=workload``
      - One 24-field template of copy fields. Every feed at line rate, six packets of 21 messages of 14 bytes (6-byte header, fields 0 to 2 and five of the other 21 present with one byte each, the rest absent and not recorded). Reads the cluster ID and one partition ID, and at the end the replay counters of all eight partitions.
    * - ``test=conflicts``
-     - The six templates of the table above and template 6 (Read-log depth). On every feed, the 21 packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives 23 packets with no core reset between them. After they drain, descriptor 21 of template 6 is rewritten to record into slot C and each feed gets seven pair packets that probe field 21, then two packets of three pairs in which a message with fields 0 to 30 absent is followed by one with every field present, so the writer reaches 14 pending entries and waits until it is oldest.
+     - First the traffic of ``test=replay_contention`` (Bank arbitration) from the core reset; on ``rev_b``, whose design files give the bench ``MDD_REV_B``, every partition's replay counter must then have risen by exactly six. Then the six templates of the table above and template 6 (Read-log depth). On every feed, the 21 packets of template 6 pairs, then two packets of eight picks, where a pick of template 4 or 5 gives three messages in a row. Each feed thus receives 23 packets with no core reset between them. After they drain, descriptor 21 of template 6 is rewritten to record into slot C and each feed gets seven pair packets that probe field 21, then two packets of three pairs in which a message with fields 0 to 30 absent is followed by one with every field present, so the writer reaches 14 pending entries and waits until it is oldest.
    * - ``test=backlog``
      - Feeds 0 and 4 each get 64 back-to-back short messages of an 8-field template whose every field writes (increment and delta, mostly absent).
    * - ``test=links``

@@ -140,6 +140,15 @@ module mdd_tb;
   longint core_cycles = 0;
   int core_resets = 0;
 
+  // The replay counters' values at the last mark_replays; a core reset
+  // clears the counters
+  logic [31:0] replay_base[FEEDS] = '{default: '0};
+  always @(negedge rst_core_n) begin
+    foreach (replay_base[i]) begin
+      replay_base[i] = '0;
+    end
+  end
+
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -1237,6 +1246,10 @@ module mdd_tb;
     int ids[$];
     logic [31:0] words[$];
 
+    // A replayed read that meets a younger one at its bank, from a core
+    // reset (the replay contention run's traffic)
+    replay_contention_phase();
+
     // One key written three times in one message
     define_template(0, '{descriptor(2'd1, 2'd0, 300, 2'd0, 1'b0),
                          descriptor(2'd3, 2'd0, 300, 2'd1, 1'b0),
@@ -1912,19 +1925,32 @@ module mdd_tb;
     drain(4000);
   endtask
 
-  // Replay counters of all partitions
-  task automatic check_replays(input int count);
+  // Replay counters of all partitions, counted from the last mark_replays
+  // or core reset
+  task automatic read_replays(output logic [31:0] values[$]);
     int hops[$];
     logic [15:0] addrs[$];
-    logic [31:0] values[$];
     for (int h = 1; h <= FEEDS; h++) begin
       hops.push_back(h);
       addrs.push_back(16'h0104);
     end
     ring_read_round(hops, addrs, values);
+  endtask
+
+  task automatic mark_replays();
+    logic [31:0] values[$];
+    read_replays(values);
     foreach (values[i]) begin
-      if (values[i] !== 32'(count)) begin
-        fail($sformatf("feed %0d: %0d replays, expected %0d", i, values[i], count));
+      replay_base[i] = values[i];
+    end
+  endtask
+
+  task automatic check_replays(input int count);
+    logic [31:0] values[$];
+    read_replays(values);
+    foreach (values[i]) begin
+      if (values[i] - replay_base[i] !== 32'(count)) begin
+        fail($sformatf("feed %0d: %0d replays, expected %0d", i, values[i] - replay_base[i], count));
       end
     end
   endtask
@@ -1942,7 +1968,9 @@ module mdd_tb;
     put_message(packet, 0, 35'(present), fields, 2);
   endfunction
 
-  task automatic test_replay_contention();
+  // Also the first phase of the conflicts run, so that the design's own
+  // bench holds rev_b to its replay count
+  task automatic replay_contention_phase();
     int ids[$];
     logic [31:0] words[$];
 
@@ -1958,6 +1986,7 @@ module mdd_tb;
     define_template(1, '{descriptor(2'd0, 2'd0, 0, 2'd3, 1'b1)});
     ids = '{0, 1};
     load_templates(ids);
+    mark_replays();
 
     // Writer, replayed reader and a younger reader in each packet. After the
     // flush the two readers issue again one cycle apart, all at bank 0. In
@@ -1991,6 +2020,10 @@ module mdd_tb;
 `ifdef MDD_REV_B
     check_replays(6);
 `endif
+  endtask
+
+  task automatic test_replay_contention();
+    replay_contention_phase();
 
     // The sign-off's mutant check runs this bench on a flat netlist, where
     // no crossbar is left to bind to. The records are still checked there,
