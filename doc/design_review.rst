@@ -158,7 +158,7 @@ lost, or a target missed, and minor where only an estimate was off.
      - No bound on the wait of a read at its bank is stated. Derived from the plan, the youngest message can wait about 320 bank cycles under ``rev_b`` and about 190 under ``rev_a``.
      - minor
      - None yet. The bound is not stated in the Specification and was not derived again here. The monitor measures the longest wait of any read.
-     - Monitor-bound runs on the RTL (Verification, Stepping rev_b): longest wait 10 cycles in replay_contention and 6 in conflicts on ``rev_b`` (6 and 4 on ``rev_a``), 19 in drain, where drains hold the bank.
+     - Monitor-bound runs on the RTL (Verification, Stepping rev_b): longest wait 10 cycles in replay_contention and 11 in conflicts on ``rev_b`` (6 and 7 on ``rev_a``), 19 in drain, where drains hold the bank.
    * - 26
      - The head tag reaches the four arbiters through ``mdd_age_order`` in the cycle of the grant, a combinational path from the ordering unit's head register through the age order and the arbiters to the bank input registers, which ``rev_a``'s registered pointers did not have.
      - serious

@@ -1197,7 +1197,9 @@ monitor.
 All fourteen runs were also run in the four-state simulator with the monitor
 bound to every partition, on both steppings, with ``MDD_REV_B`` on for
 ``rev_b``. All passed, and the oldest-first check held in every run of
-``rev_b``. The longest wait of any read at its bank was as follows.
+``rev_b``. The longest wait of any read at its bank was as follows (the
+conflicts row is from ``make monitor-runs`` and ``monitor-runs-rev_b`` with
+the replay contention traffic at the run's start).
 
 .. list-table::
    :header-rows: 1
@@ -1208,10 +1210,10 @@ bound to every partition, on both steppings, with ``MDD_REV_B`` on for
      - Longest wait, ``rev_a``
      - Longest wait, ``rev_b``
    * - conflicts
-     - 12,350
-     - 12,350
-     - 4 (age 3)
-     - 6 (age 4)
+     - 16,268
+     - 18,001
+     - 7 (age 2)
+     - 11 (age 2)
    * - drain
      - 3,642
      - 3,633
@@ -1625,7 +1627,8 @@ and two more that change all four arbiters.
        oldest tag 5 (head 2)``) and so does drain (``bank 0 granted 000, not
        engine 0 with the oldest tag 3 (head 1)``). Without it drain takes
        3,637 core cycles instead of 3,628 and conflicts 12,344 instead of
-       12,332, with every record right
+       12,332 (before conflicts began with the replay contention traffic),
+       with every record right
    * - Round compare, pair of engines 0 and 2 or of engines 1 and 2 alone
      - ``make bench-rev_b`` passes. Conflicts and drain fail on the
        oldest-first check with the monitor
@@ -1641,7 +1644,7 @@ The three runs of ``make bench-rev_b`` printed the same figures on every
 form as on the repository RTL, because none of them brings a request of the
 second round to a bank together with one of the first, so their
 oldest-first check never sees the round logic. The monitor now counts such
-cycles for every engine. On ``rev_b`` conflicts shows 19, 13 and 10 of them
+cycles for every engine. On ``rev_b`` conflicts shows 21, 23 and 12 of them
 for engines 0 to 2 and drain 219, 215 and 203, while replay_contention,
 flush_grant and ring_broadcast show none. ``make monitor-runs-rev_b`` runs
 conflicts and drain with the monitor on ``rev_b`` and passes only when
