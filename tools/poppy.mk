@@ -400,3 +400,41 @@ ring-broadcast:
 	  echo "ring-broadcast ($(REPLAY_STEPPING)): FAIL, see $$log"; \
 	  exit 1; \
 	fi
+
+# Bad input for the replay count of the design's own bench: a copy of rev_b's
+# RTL whose age order never puts tag e + E in the first round (late_first
+# held at 0 for every engine). The conflicts run, built as the sign-off
+# builds the design's bench (no crossbar monitor) with MDD_REV_B, has to
+# fail on the replay count and on nothing before it.
+REPLAY_COUNT_MUTANT_BUILD := build/replay_count_check
+REPLAY_COUNT_MUTANT_RTL_DIR := $(REPLAY_COUNT_MUTANT_BUILD)/rtl
+
+.PHONY: test-replay-count-check
+
+test-replay-count-check: rtl-rev_b
+	rm -rf $(REPLAY_COUNT_MUTANT_BUILD)
+	mkdir -p $(REPLAY_COUNT_MUTANT_RTL_DIR)
+	cp $(REV_B_BUILD)/rtl/mdd_*.sv $(REPLAY_COUNT_MUTANT_RTL_DIR)/
+	sed -i "s/late_first\[e\] = (head_tag > TAG_W'(e)) && /late_first[e] = 1'b0 \&\& /" \
+	  $(REPLAY_COUNT_MUTANT_RTL_DIR)/mdd_age_order.sv
+	! cmp -s $(REV_B_BUILD)/rtl/mdd_age_order.sv $(REPLAY_COUNT_MUTANT_RTL_DIR)/mdd_age_order.sv
+	@folder=$(REPLAY_COUNT_MUTANT_BUILD); log=$$folder/sim.log; \
+	printf '%s\n' --timescale 1ns/1ps $(abspath $(REPLAY_COUNT_MUTANT_RTL_DIR)/mdd_pkg.sv \
+	  $(filter-out %/mdd_pkg.sv,$(sort $(wildcard $(REV_B_BUILD)/rtl/mdd_*.sv))) \
+	  $(sort $(wildcard $(REV_B_BUILD)/tb/macros/*.v)) \
+	  $(addprefix $(REV_B_BUILD)/tb/,mdd_ref_pkg.sv mdd_monitor_pkg.sv mdd_tb.sv)) \
+	  | sed "s#$(abspath $(REV_B_BUILD))/rtl/#$(abspath $(REPLAY_COUNT_MUTANT_RTL_DIR))/#" > $$folder/files.f; \
+	$(POPPY) sim -f $$folder/files.f -D MDD_REV_B --top mdd_tb --seed 1 --threads 2 --build-threads 2 \
+	  +test=conflicts +period_ns=0.853333 > $$log 2>&1; code=$$?; \
+	first=$$(grep -m 1 '^ERROR' $$log); \
+	if [ $$code = 0 ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "test-replay-count-check: FAIL, conflicts passed an age order that never puts a late tag first"; \
+	  exit 1; \
+	elif echo "$$first" | grep -q '^ERROR feed [0-7]: [0-9]* replays, expected 6'; then \
+	  echo "$$first"; \
+	  echo "test-replay-count-check: PASS, the replay count failed on the mutant as it should"; \
+	else \
+	  grep -m 10 -E 'ERROR|Error|error' $$log; \
+	  echo "test-replay-count-check: FAIL, the run failed without the replay count's message"; \
+	  exit 1; \
+	fi
