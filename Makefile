@@ -24,7 +24,7 @@ include flow/handoff/handoff.mk
 test: function design-decoder reset-check test-reset-check reset-data-check test-reset-data-check \
   replay-contention test-oldest-first-check test-rotation-check test-single-read-check \
   reset-skew test-reset-skew test-reset-skew-holdoff flush-grant test-flush-grant-check ring-broadcast bench-rev_b \
-  monitor-runs monitor-runs-rev_b test-age-round-check \
+  monitor-runs monitor-runs-rev_b test-age-round-check test-replay-count-check \
   test-check-placement test-vt-mix test-handoff-scripts test-eco-count \
   flow-decoder scan-shift-placed-mdd_decoder equivalence-mdd_decoder early-decoder early-cluster
 
