@@ -1465,9 +1465,11 @@ where other jobs kept the load near or above the thread count.
 Survivors of the present draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off of partition-11 and cluster-route-09 left five survivors in the
-partition's draws and seven in the cluster's. The numbers and places below
-are the sign-off's. The cluster's control draw also keeps 102 (the prefix
+The sign-off of partition-11 and cluster-route-09 (signoff-08) left five
+survivors in the partition's draws and seven in the cluster's; the release
+runs (signoff-09), with the bench that followed, leave four in the
+partition's at each stepping and the same seven in the cluster's. The
+numbers and places below are the sign-off's. The cluster's control draw also keeps 102 (the prefix
 pass's limit of six packets in its table stuck open, feed 2) and 104 (engine
 2's choice bit stuck at 1 for its second drain, feed 1), which are mutants
 103 and 105 of the earlier draw under Mutants, with the reasons given there;
@@ -1596,11 +1598,23 @@ name them all.
        sign-off's mutant check, without the monitor, still lists it.
 
 Of the ten in the tables, only partition mutant 97 is caught by the design's bench as
-the sign-off runs it, in two of the twelve runs. Partition mutants 93 and 99
+the sign-off runs it, in two of the twelve runs; the release runs (signoff-09)
+list it as caught. Partition mutants 93 and 99
 are caught only by the monitor-bound runs among the own checks, so the
 sign-off's draw keeps them as survivors. The other seven change no output
 as far as we can tell: 14, 16 and 28 for the reasons given, and 13, 19, 23
 and the cluster's 93 as argued above, without a proof.
+
+In the draws of ``rev_b``'s cluster, mutants 23 (the age order's
+``late_first`` stuck at 0 in feed 2) and 95 (the ordering unit's
+``retired[1]`` inverted in feed 2) were caught in signoff-08 only by the
+extra bench's replay_contention and flush_tail runs, so the design's own
+bench caught 25 of the 30 over all modules, under the 85% that a release
+requires. With the conflicts run beginning with the replay contention
+traffic and holding ``rev_b`` to six replays a partition, the release run
+of signoff-09 names conflicts as the run that catches both: 26 of 30 and
+17 of 20 by the design's own bench. ``make test-replay-count-check`` shows
+the replay count failing on ``late_first`` held at 0 in every arbiter.
 
 ``rev_b``'s mutant 19 holds ``second_round[2]`` at 0 where the age order
 for bank arbiter 0 is formed, so engine 2's request counts as one of the

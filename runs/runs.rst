@@ -229,6 +229,37 @@ Overflow counts routing tracks over the real capacity at global route.
      - +7.95 at FF (stage)
      - 0 router violations
      - oldest-first arbiters; routed netlist proved equal to ``rev_b``'s RTL
+   * - partition-11
+     - 9268838 (clone of signoff-07)
+     - decoder, 3
+     - GDS; sign-off (signoff-07, first run): 27 checks pass, gatesim failed on an assertion's power-up state, mended in 785a51b; second run SIGNOFF PASS; SIGNOFF PASS with ``--release`` in signoff-09
+     - 71,689 synthesized, 85,433 placed
+     - +38.59 (flow); +43.7 at sign-off
+     - 0
+     - +6.3 at FF at sign-off
+     - 0
+     - outline frozen at the RTL freeze, 59.6% utilization; IR 0.21%; 79.7 mW
+   * - partition-rev_b-02, ECO on partition-11's layout
+     - 9268838
+     - decoder, 3, ``rev_b``
+     - GDS; SIGNOFF PASS in signoff-08, and with ``--release`` in signoff-09
+     - 76 removed, 43 added, 0 moved
+     - +32.96 (stage)
+     - 0
+     - +7.41 at FF (stage)
+     - 0 router violations
+     - patch budgets 160 ps at the register inputs
+   * - cluster-route-09
+     - 9268838 (clone of signoff-07)
+     - cluster
+     - GDS after three ECO rounds; SIGNOFF PASS at ``rev_a`` in signoff-08 (signoff-07 failed levels on the run order), SIGNOFF PASS at ``rev_b`` in signoff-08; with ``--release`` in signoff-09: SIGNOFF PASS at both steppings
+     - 33,612 placed
+     - +23.6 in the ECO stage
+     - 0
+     - +6.8 in the ECO stage
+     - 0
+     - third round on the stage's own extraction judges the round on the sign-off's parasitics
+
 
 Bench figures of the workload run (cluster bench, all feeds at line rate):
 
@@ -255,33 +286,3 @@ Bench figures of the workload run (cluster bench, all feeds at line rate):
      - 3
      - 8.00
      - 24.0
-   * - partition-11
-     - 9268838 (clone of signoff-07)
-     - decoder, 3
-     - GDS; sign-off (signoff-07, first run): 27 checks pass, gatesim failed on an assertion's power-up state, mended in 785a51b; second run SIGNOFF PASS
-     - 71,689 synthesized, 85,433 placed
-     - +38.59 (flow); +43.7 at sign-off
-     - 0
-     - +6.3 at FF at sign-off
-     - 0
-     - outline frozen at the RTL freeze, 59.6% utilization; IR 0.21%; 79.7 mW
-   * - partition-rev_b-02, ECO on partition-11's layout
-     - 9268838
-     - decoder, 3, ``rev_b``
-     - GDS; SIGNOFF PASS in signoff-08
-     - 76 removed, 43 added, 0 moved
-     - +32.96 (stage)
-     - 0
-     - +7.41 at FF (stage)
-     - 0 router violations
-     - patch budgets 160 ps at the register inputs
-   * - cluster-route-09
-     - 9268838 (clone of signoff-07)
-     - cluster
-     - GDS after three ECO rounds; SIGNOFF PASS at ``rev_a`` in signoff-08 (signoff-07 failed levels on the run order), SIGNOFF PASS at ``rev_b`` in signoff-08
-     - 33,612 placed
-     - +23.6 in the ECO stage
-     - 0
-     - +6.8 in the ECO stage
-     - 0
-     - third round on the stage's own extraction judges the round on the sign-off's parasitics

@@ -20,7 +20,9 @@ passes to the next message once the committing one has no dictionary
 access left. Both levels of both steppings were laid out again from a fresh
 clone (runs partition-11 and cluster-route-09) and are signed off: SIGNOFF
 PASS for the partition and the cluster at `rev_a` and at `rev_b` (records
-signoff-07 and signoff-08, `runs/`). The figures below name their runs.
+signoff-07 and signoff-08, `runs/`), and again with the release bars on the
+bench of 1cc06b5 (record signoff-09; SIGNOFF PASS for all four). The figures below
+name their runs.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ this README.
 | Power on the workload | partition 79.7 mW, of it 59.6 mW in the macros; cluster 647.2 mW, of it 637.7 mW in the partitions | signoff-07, signoff-08 |
 | DRC and LVS | pass at both levels and steppings (the deck on 65 of the partition's 325 windows and 605 of the cluster's 3,024, as the command draws them) | signoff-07, signoff-08 |
 | Scan: every chain shifts | 10 of 10 partition chains and 13 of 13 cluster chains, both steppings | own checks, partition-11, cluster-route-09 |
-| Bench, coverage, mutants | lines 100%, branches 99.8% at both levels; mutants 93.3% and 85.0% (partition, all and control), 90.0% and 90.0% (partition `rev_b`), 86.7% and 85.0% (cluster); the partition's control draw 90.0% with the bench after these runs (no sign-off) | signoff-07, signoff-08 |
+| Bench, coverage, mutants (the design's own bench, as a release counts them) | lines 100%, branches 99.8% at both levels; mutants 93.3% and 90.0% (partition, all and control), 90.0% and 95.0% (partition `rev_b`), 86.7% and 85.0% (cluster), 86.7% and 85.0% (cluster `rev_b`) | signoff-09 |
 
 ## Status
 
@@ -128,14 +130,31 @@ synthesis. The cluster's run in signoff-07 had failed levels only, because
 it started before the partition's run had ended; signoff-08 ran each
 cluster after its partition, as `make signoff` orders them.
 
-The sign-off runs used the bench of 785a51b. Later commits changed only
-the bench and its runs: a counter check of every feed, two more checks in
-the crossbar monitor, conflicts and drain with the monitor bound on both
-steppings, and the forced reset skew run at six and nine cycles late. At
-44258dc, CI's run of the cluster's bench, coverage and mutants checks
-passed with the same survivors, and the partition's same three checks, run
-alone (no sign-off), caught mutant 97 as well: 90.0% of the control draw
-against 85.0%, 93.3% over all modules as before.
+Release runs of the same layouts (record signoff-09, `signoff run
+SIGNOFF.toml --release` in a fresh clone of 1cc06b5, whose RTL is that of
+785a51b). Its bench adds what came after signoff-08: a counter check of
+every feed, the crossbar monitor's checks, and the conflicts run beginning
+with the replay contention traffic, held on `rev_b` to six replays a
+partition. A release counts only the design's own bench for the mutant
+bars, allows nothing pending, and compares the figures with the record:
+
+| Level and stepping | Result | Mutants, all and control (bars 85%, 70%) |
+|---|---|---|
+| Partition `rev_a` | SIGNOFF PASS, 29 checks (record among them) | 93.3%, 90.0% |
+| Partition `rev_b` | SIGNOFF PASS, 30 checks | 90.0%, 95.0% |
+| Cluster `rev_a` | SIGNOFF PASS, 30 checks (levels and record among them) | 86.7%, 85.0% |
+| Cluster `rev_b` | SIGNOFF PASS, 31 checks (frozen, levels and record among them) | 86.7%, 85.0% |
+
+Setup, hold, die, IR drop and power equal signoff-08's within 0.01 ps and
+0.1 mW. Later commits change only documents, the make targets of the
+failing cases and their notes, not the RTL, the bench or the layouts.
+`.ci/run` was not run from a fresh clone at these commits: its one start,
+beside the two partition runs, was stopped when memory ran out. The make
+targets that run the changed bench (monitor-runs on both steppings,
+test-age-round-check, replay-contention, flush-grant, ring-broadcast,
+bench-rev_b, reset-skew and their failing cases, and the new
+test-replay-count-check) were run one by one at 1cc06b5 to f3733b0 and
+passed.
 
 Own checks on these layouts (`runs/own-checks-07.rst` for `rev_a`,
 `runs/own-checks-08.rst` for `rev_b`) pass on both steppings: scan shift
@@ -166,21 +185,14 @@ Open, with the reason:
   SRAMs at three engines, so the cluster has 72 macros against the 80 of
   the statement of work, which counted four engines. The locked cells limit
   (52,000) is below the netlist, which the size check still allows.
-- Surviving mutants: the sign-off's draws keep five in the partition at each
-  stepping and seven in the cluster (signoff-07, signoff-08). With the
-  bench that came after those runs, partition mutant 97 is caught by the
-  bench, 93 and 99 only by the crossbar monitor of the own runs, which the
-  sign-off's netlist cannot bind, and the others in `rev_a`'s draws change
-  no output as far as we can tell, three of them proved (Verification,
-  Survivors of the present draws). `rev_b`'s mutant 19, in its own age
-  order, changes grants but no record, and is caught only by the
-  monitor-bound conflicts and drain runs.
-- Release bars: the cluster at `rev_b` would fail the mutant bar over all
-  modules at a release, where only the design's own bench counts. That
-  bench alone catches 25 of its 30 (83.3% against 85%), since mutants 23
-  (age order) and 95 (the order unit's `retired[1]`) are caught only by
-  the extra bench's replay_contention and flush_tail runs (Verification).
-  No run with `--release` has been made.
+- Surviving mutants: the release runs' draws keep four in the partition at
+  `rev_a` and at `rev_b` and seven in the cluster at `rev_b` (signoff-09).
+  Partition mutants 93 and 99 are caught only by the crossbar monitor of
+  the own runs, which the sign-off's netlist cannot bind, and the others in
+  `rev_a`'s draws change no output as far as we can tell, three of them
+  proved (Verification, Survivors of the present draws). `rev_b`'s mutant
+  19, in its own age order, changes grants but no record, and is caught
+  only by the monitor-bound conflicts and drain runs.
 - Listed misses: a one-off conflicts-run mismatch on an early build that
   never repeated (Verification); the read-withdrawal logic of the ring node
   is reached by no run of the committed bench, so mutants drawn there would
